@@ -1,0 +1,396 @@
+Rosalind-SDM slice specification
+================================
+
+The slice is the lookup-table soft demapper and equalizer of a 1.6T coherent DSP. Each slice takes
+``LANES`` dual-polarization PS-64QAM symbols per core cycle from carrier recovery and returns six LLRs for
+each symbol to the FEC decoder, eight core cycles later. Its lookup tables adapt from the decoder's decided
+bits. The DSP runs 64 slices side by side at ``LANES = 2`` (136 GBd), or 128 at ``LANES = 1``.
+
+The block is built on ASAP7 and closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C. The top module and
+sign-off level is ``sdm_slice``. Ports and registers are listed in the Interface specification. This
+document gives the function, the timing of every internal event that can be seen at the ports, the
+floorplan and the clocking.
+
+Everything below is written for ``LANES = 2``. At ``LANES = 1`` there is one lane (lane 0), four tables,
+``cr_data[31:0]``, ``dec_bits[11:0]`` and ``llr_data[71:0]``, and lane 0 takes its next neighbor from
+``nbe_rx``.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Meaning
+   * - cycle *c*
+     - The core cycle that begins at rising edge *c* of ``core_clk``, counted from core reset (see Resets).
+       An input driven in cycle *c* is sampled at the end of cycle *c*.
+   * - slot *c*
+     - What ``cr_valid``, ``cr_pilot`` and ``cr_data`` carry in cycle *c*.
+   * - data slot
+     - A slot with ``cr_valid`` high and ``cr_pilot`` low, in which the core is ready.
+   * - pilot slot
+     - A slot with ``cr_valid`` and ``cr_pilot`` high, in which the core is ready.
+   * - idle slot
+     - Every slot that is not a data slot (pilot slots, invalid cycles, and every slot before the core is
+       ready).
+   * - *p*, *l*, *s*
+     - Polarization (X = 0, Y = 1), lane (0, 1) and segment (0 = in-phase, written ``i``; 1 = quadrature,
+       written ``q``).
+   * - boundary
+     - A cycle whose number is a multiple of 64. Configuration updates and commands from the APB side take
+       effect at boundaries.
+   * - *D*
+     - The round trip: the decided bits of slot *c* arrive on ``dec_bits`` in cycle *c* + *D*.
+
+Data path
+---------
+
+Samples
+~~~~~~~
+
+Each sample is an 8-bit signed in-phase part *I* and an 8-bit signed quadrature part *Q*. Symbol (*p*, *l*)
+of a slot is ``cr_data[32l+16p+15 : 32l+16p]``, with *I* in the low byte and *Q* in the high byte. The
+neighbor ports carry one lane's samples in the same order, X in bits 15:0 and Y in bits 31:16.
+
+The 128 symbols of a chip cycle are spread over the slices in order. Lane 0 is the earlier symbol of the pair.
+The window of a symbol is its previous neighbor, the symbol and its next neighbor. Lane 0 takes its previous
+neighbor from ``nbw_rx`` (the west slice's lane 1) and lane 1 takes its next neighbor from ``nbe_rx`` (the
+east slice's lane 0).
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Loaded at the end of
+     - Work in that cycle
+   * - S1
+     - *c*
+     - capture of ``cr_*`` at the north edge; transmit registers capture lane 0 and lane 1
+   * - S2
+     - *c* + 1
+     - window assembly with ``nbw_rx`` and ``nbe_rx`` of cycle *c* + 1
+   * - S3
+     - *c* + 2
+     - scale
+   * - S4
+     - *c* + 3
+     - quantize to table addresses, registered at each table
+   * - macro
+     - *c* + 4
+     - address, write enable and write data into the table
+   * - S6
+     - *c* + 5
+     - table access and even/odd select, registered at the table
+   * - S7
+     - *c* + 6
+     - lane sum and saturation
+   * - S8
+     - *c* + 7
+     - output register at the south edge
+
+The LLRs of slot *c* are on ``llr_valid`` and ``llr_data`` in cycle *c* + 8. For an idle slot
+``llr_valid`` is low and ``llr_data`` is zero in that cycle.
+
+The transmit registers drive ``nbw_tx`` (lane 0) and ``nbe_tx`` (lane 1) in cycle *c* + 1 with the samples of
+slot *c* whatever ``cr_valid`` and ``cr_pilot`` are, and with zero when slot *c* came before the core was
+ready. A neighbor slice's ``nbw_tx`` or ``nbe_tx`` of cycle *c* + 1 is therefore the sample that this slice's
+S2 needs in cycle *c* + 1.
+
+Window and scale
+~~~~~~~~~~~~~~~~
+
+For polarization *p* the four samples of cycle *c* + 1 are *W* (``nbw_rx``), *A* (lane 0 of slot *c*), *B*
+(lane 1 of slot *c*) and *E* (``nbe_rx``). The window of lane 0 is (*W*, *A*, *B*) and that of lane 1 is
+(*A*, *B*, *E*).
+
+Each part *x* of each of the four samples is scaled by the polarization's scale *k* (8-bit unsigned, 32
+stands for 1.0)::
+
+    y = clamp(floor(x * k / 32), -128, 127)
+
+Quantize
+~~~~~~~~
+
+Each polarization has fifteen 8-bit signed thresholds for the centre sample, *tc*\ [0..14], and three for the
+neighbors, *tn*\ [0..2]. For segment *s* of the window (*u*, *v*, *w*) of symbol (*p*, *l*), with *u*, *v*
+and *w* the scaled parts of that segment::
+
+    qu = number of j in 0..2  with u >= tn[j]
+    qv = number of j in 0..14 with v >= tc[j]
+    qw = number of j in 0..2  with w >= tn[j]
+    a  = 64*qu + 4*qv + qw
+
+The thresholds need not be in order. The address *a* (8 bits) indexes the table of (*p*, *l*, *s*).
+
+Tables
+~~~~~~
+
+There are eight tables, one for each (*p*, *l*, *s*). Each lives on one ``fakeram7_128x64`` macro. An entry
+is six 5-bit two's-complement LLRs, LLR *n* in bits 5n+4 : 5n. Row *r* of a macro holds entry 2r in bits
+29:0 and entry 2r+1 in bits 59:30; bits 63:60 are written as zero. Entry *a* is therefore in row a[7:1],
+half a[0]. The table map in the Integration notes names the macro of each table.
+
+The two lane copies of a (*p*, *s*) table always receive the same writes, because each macro gives one read
+per cycle and both lanes read in the same cycle. Writes come from the APB table load and the refresh engine,
+and are made only in the macro cycle *c* + 4 of an idle slot *c*. A read for a data slot sees every write made
+in an earlier cycle.
+
+Lane sum
+~~~~~~~~
+
+For symbol (*p*, *l*) and each bit *n* in 0..5::
+
+    LLR[n] = clamp(Tp,l,i[ai][n] + Tp,l,q[aq][n], -31, 31)
+
+The result is a 6-bit two's-complement value in ``llr_data[72l+36p+6n+5 : 72l+36p+6n]``. A positive LLR
+favours a zero bit. Refreshed entries lie in -15..15, so the clamp acts only on loaded entries of -16.
+
+Adaptation path
+---------------
+
+Counted symbol
+~~~~~~~~~~~~~~
+
+In each cycle one symbol position is a candidate for counting: in slot *c* it is *p* = *c* mod 2 and
+*l* = (*c* div 2) mod 2 (at ``LANES = 1``, *l* = 0). Slot *c*'s candidate is counted only if all of these
+hold:
+
+- slot *c* is a data slot and slot *c* - 1 is not a pilot slot;
+- counting enable is set in the configuration that applies to slot *c*;
+- polarization *p* is not under a clear for slot *c* (see Count stores).
+
+A counted symbol becomes a record: its lane and the addresses *ai* and *aq* of its two segments. Its decided
+bits *b*\ [0..5] are ``dec_bits[12l+6p+5 : 12l+6p]`` in cycle *c* + *D*, where *D* is the round trip that
+applies to slot *c*. Decided bits in other cycles are not used.
+
+Delay line
+~~~~~~~~~~
+
+The records wait for their decided bits in the ``fakeram7_2048x39`` macro. A row holds the record of an X
+slot in bits 17:0 and that of the following Y slot in bits 35:18 (bit 17 or 35 valid, bit 16 or 34 lane,
+then *aq* and *ai*); bits 38:36 are zero. Rows are written on even cycles and read on odd cycles through
+11-bit pointers whose distance follows *D*. *D* may be set from 16 to 2040.
+
+A record is discarded, and accesses no count store, if an update that changes *D* is applied at a boundary
+*B* with *c* < *B* <= *c* + *D* + 1, where *D* is the old value. Rows that were not written since reset read
+as not valid.
+
+Count stores
+~~~~~~~~~~~~
+
+Each (*p*, *s*) has a ``fakeram_256x64`` count store. Entry *a* holds a 10-bit visit count *v* in bits 9:0
+and six 9-bit bit-one counts *o*\ [n] in bits 10+9n+8 : 10+9n.
+
+The record of a counted slot *c* updates entry *ai* of store (*p*, i) and entry *aq* of store (*p*, q). Both
+stores read the entry in cycle *c* + *D* + 1 and write it in cycle *c* + *D* + 2 ("in cycle *t*" means that
+the macro samples the access at the end of cycle *t*)::
+
+    v' = v + 1
+    o'[n] = o[n] + b[n]
+    if v' > 1023 or o'[n] > 511 for any n:
+        v' = floor(v' / 2);  o'[n] = floor(o'[n] / 2) for every n
+
+A count therefore never clamps, and *o*\ [n] <= *v* always holds. The next record of the same polarization
+reads two cycles later and sees the written value.
+
+After a core reset the four stores are swept to zero, entry *k* in cycle *k* for *k* = 0..255. The core does
+not become ready before cycle 256, so no record meets the sweep.
+
+A clear command for polarization *p*, applied at boundary *B* with *D* the round trip that applies from *B*,
+acts as follows. Slots of polarization *p* from *B* to *E* - 1 are not counted, with *E* = *B* + *D* + 264.
+Records counted before *B* finish their updates by cycle *B* + *D* + 1. The sweep then writes zero into entry
+*k* of both stores of *p* in cycle *B* + *D* + 8 + *k*, for *k* = 0..255. The clear ends at *E*. Because
+records made under the old thresholds drain into the stores before the sweep, the cleared stores hold only
+counts of symbols that were quantized under the configuration in effect from *B*.
+
+Refresh
+~~~~~~~
+
+The refresh engine converts counts into table rows. It works on one row *r* at a time (*r* is 0 after core
+reset). For row *r* it reads entries 2r and 2r+1 of each of the four count stores. A store is free in cycle
+*t* if no count update reads or writes it in *t* and no sweep writes it in *t*. Starting at the row's start
+cycle, each store reads entry 2r in its first free cycle and entry 2r+1 in its next free cycle. A read in
+cycle *t* sees every write of an earlier cycle.
+
+Let *t*\ :sub:`last` be the cycle of the last of the eight reads. The four converted rows are written into all
+eight tables (row *r* of store (*p*, *s*) into tables (*p*, 0, *s*) and (*p*, 1, *s*)) in the macro cycle
+*w* = *m* + 4 of the first idle slot *m* with *w* >= *t*\ :sub:`last` + 16 that a table load does not take.
+Then *r* becomes *r* + 1 (modulo 128) and the next row starts in cycle *w* + 1.
+
+Each LLR is computed from an entry's counts through a log table. For an integer *n* in 0..1023 let
+*x* = 2n + 1, *e* the position of the leading one of *x* (0..10), and *f* the five bits of *x* that follow the
+leading one, with zeros appended where fewer than five follow. Then::
+
+    L(n) = 32*e + T[f]
+    T[0..31] = 0 1 3 4 5 7 8 9 10 11 13 14 15 16 17 18 19 20 21 22 22 23 24 25 26 27 27 28 29 30 31 31
+    d = L(v - o[n]) - L(o[n])
+    LLR[n] = clamp(floor((d + 8) / 16), -15, 15)
+
+*T*\ [f] is round(32 * log2(1 + f/32)), so the LLR is close to round(2 * (log2(v - o + 0.5) - log2(o + 0.5))).
+The gain of 2 is fixed. Refreshed entries lie in -15..15, so the strongest zero and the strongest one carry
+the same weight.
+
+Freeze and counting
+~~~~~~~~~~~~~~~~~~~
+
+Counting enable and freeze are separate fields of the configuration. Counting enable decides whether slots are
+counted. Freeze stops the refresh engine. In every cycle in which freeze is set, or the core is not ready, the
+engine is held at the start of row *r*: reads made for an unwritten row are dropped, and no refresh write is
+decided. A refresh write in cycle *w* needs freeze clear in cycle *w* - 1. When freeze clears at boundary
+*B*, row *r* starts in cycle *B*. Freeze does not stop counting, so counts build up while the tables keep
+their contents.
+
+After either reset counting enable is clear and freeze is set.
+
+Configuration and commands
+--------------------------
+
+The configuration is the thresholds and scale of each polarization, *D*, counting enable and freeze. Software
+writes it into staging registers on the APB side and sends it with the commit register, so the data path
+never runs on a mix of old and new values. A commit, a table load and a clear are posted: the write ends at
+once and the command reaches the core through a request and acknowledge handshake with held data.
+
+Let *T* be the rising edge of ``apb_pclk`` at which the write completes. The core applies an update or command
+at the first boundary that begins at least 6 core cycles after *T*. It never applies it at a boundary that
+begins before *T*, and may apply it at one that begins within 6 core cycles after *T*. Software and the
+testbench time a write so that no boundary begins within 6 core cycles after *T* when the exact cycle matters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Applied at *B*
+     - Effect
+   * - update
+     - Thresholds, scale, *D* and counting enable apply to every slot from *B* on; freeze applies in every
+       cycle from *B* on. A change of *D* discards records as the Delay line section says.
+   * - table load
+     - The staged row is written into the masked (*p*, *s*) tables, both lane copies, in the macro cycle of
+       the first idle slot *m* with *m* + 3 >= *B*. That idle slot is then not available to refresh.
+   * - clear
+     - As the Count stores section says, for each polarization in the mask.
+
+The update stays pending until it is applied, the load until its row is written, and the clear until *E*.
+Status shows each as pending until the acknowledge has crossed back to the APB side.
+
+Start-up
+~~~~~~~~
+
+After power-on, with both resets released:
+
+1. Wait until status shows the core ready.
+2. Load every row of the four (*p*, *s*) tables.
+3. Write thresholds, scale and *D*, keep freeze set, set counting enable, and commit.
+4. Wait *D* + 16 cycles plus 32,768 cycles (about 64 visits per entry on average), so that the counts
+   describe the traffic.
+5. Clear freeze and commit.
+
+Change of thresholds or scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write the new thresholds or scale with freeze set, and commit.
+2. Clear the counts of that polarization, and wait until status shows the clear done.
+3. Wait 32,768 cycles.
+4. Clear freeze and commit.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` is active low and asynchronous at the pin. It passes through a two-flop synchronizer on
+``core_clk``, and every functional flop of the core takes a synchronous reset from it. It must stay low for
+at least 16 ``core_clk`` periods and 4 ``apb_pclk`` periods, with both clocks running, so that the core's
+pipeline and handshakes are cleared and the APB side sees the reset.
+
+Cycle 0 begins at the second rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high. The core
+applies no update or command before cycle 256, so the first slot that it can take is slot 256.
+
+A core reset alone clears the pipeline, the delay line's fill state, the count stores (by the sweep), the
+refresh engine (*r* = 0) and the core's copy of the configuration. The tables keep their contents. The APB side
+sees the reset through a synchronized flag. It then drops a pending table load or clear (the command is lost),
+sets freeze and clears counting enable in both its staging and committed values, and sends the committed
+configuration again when the core leaves reset. The core is ready from the boundary at which that update is
+applied, and never before cycle 256. Software then repeats the start-up sequence from step 3. Setting freeze
+keeps the tables as they were, because a refresh from empty stores would write zero LLRs.
+
+Until the core is ready, ``cr_*`` and ``dec_bits`` are ignored, nothing is counted or refreshed, ``llr_valid``
+is low, and a table load or clear ends with PSLVERR.
+
+APB reset
+~~~~~~~~~
+
+``apb_presetn`` is active low and asynchronous at the pin. It passes through a two-flop synchronizer on
+``apb_pclk``, and every functional flop of the APB side takes a synchronous reset from it. It must stay low for
+at least 4 ``apb_pclk`` periods and 16 ``core_clk`` periods.
+
+Let A1 be the first rising edge of ``apb_pclk`` at which ``apb_presetn`` is sampled high, and A2, A3 the
+following ones. An access whose setup phase is sampled before A3 ends with PSLVERR and changes nothing. The
+first access that can be accepted has its setup phase at A3 and completes at A4.
+
+An APB reset alone returns every register to its reset value and drops pending commands on the APB side. At
+A3 the APB side sends the reset-value configuration to the core as one update; the core applies it like any
+other (with *T* = A3). A table load or clear that the core has already taken is completed in the core.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain sees the other's reset state through a synchronized flag. A handshake whose other side is in
+reset is abandoned and started afresh. When both resets end, the core becomes ready at the boundary at which
+the APB side's first update is applied, and never before cycle 256.
+
+In test mode (``test_mode`` high) each reset synchronizer is bypassed, so that scan controls the reset from
+the pin.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+   * - core_clk
+     - ``core_clk``
+     - 941 ps
+     - 10 ns
+   * - apb_pclk
+     - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold uncertainty 10 ps for both in both modes,
+with 5% OCV; the macros' views are typical-only and are derated by 10%. Setup closes at SS and hold at SS and
+FF. Mode ``func`` holds ``scan_en`` and ``test_mode`` low. Mode ``shift`` runs both clocks at 100 MHz with
+``scan_en`` and ``test_mode`` high.
+
+Only these cross between the domains: two-flop synchronizers for single bits (the reset flags, ready and
+status bits, handshake requests and acknowledges), the held data of the configuration, table-load and clear
+handshakes (stable while the request is up), and the reset synchronizers.
+
+Clock gates are the kit's ICG cells behind ``sdm_clock_gate``, with SE on ``scan_en``. The data path stages
+are gated by valid, the adaptation path by freeze and activity, and the register banks by write. Each gate's
+enable includes its domain's synchronized reset, so that gated flops see clock edges while reset is asserted.
+
+Floorplan and physical design
+-----------------------------
+
+The floorplan, pin plan, power plan and clock tree are given in the Physical design document, with the
+figures derived from the measured netlist.
+
+Verification
+------------
+
+The reference model in ``model/`` implements this specification at the ports, cycle by cycle, for ``LANES``
+1 and 2. It generates the testbench's stimulus and expected outputs into ``tests/cases/``. The testbench
+compares ``llr_valid`` and ``llr_data`` in every checked cycle, at exactly eight cycles after the slot.
