@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again
+later from the same documents. Each row below is a case that was worked through and shown to fail on the plan
+as it stood. The fix is in the specification and the RTL. The last column names the bench run
+(``+test=NAME``), model test or layout run that covers the case, as described in the Verification document.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Freeze stopped counting and refresh together. After loading with freeze set and then clearing it, refresh
+       rewrote about 63 rows from zero counts before the first decided bit returned (*D* = 2040).
+     - serious
+     - Counting enable and freeze are separate. Both resets leave counting off and freeze set. The start-up
+       sequence waits *D* + 16 + 32,768 cycles before freeze is cleared.
+     - ``startup``
+   * - R2
+     - Only a core reset cleared the counts, so after a change of scale refresh wrote LLRs from counts of the
+       old address mapping for about 0.5 ms.
+     - serious
+     - Clear command per polarization, with the change sequence in the specification.
+     - ``retune``
+   * - R3
+     - A polarization's thresholds and scale took six APB writes, each sent alone, so about 256 symbols were
+       quantized on a mix of old and new values.
+     - serious
+     - Staging registers and a commit register; one update applied at a 64-cycle boundary; update pending in
+       status; PSLVERR on a commit while pending.
+     - ``retune``
+   * - R4
+     - Clock gates kept the synchronous reset from gated flops at power-on, and kept ``llr_data`` at its last
+       value after a valid cycle.
+     - serious
+     - Every gate's enable includes the synchronized reset; S8 loads while S7 or S8 holds a data slot.
+     - four-state reset simulation; every run (``llr_data`` zero when not valid)
+   * - R5
+     - An access that completed just after ``apb_presetn`` rose returned no error but was lost to the register's
+       synchronous reset.
+     - serious
+     - PSLVERR on every access whose setup phase comes before A3; the first accepted access completes at A4.
+     - ``reset_apb``
+   * - R6
+     - A core reset alone returned the core's configuration copy to reset values while the APB side still showed
+       the old ones.
+     - serious
+     - The APB side resends the committed configuration when the core leaves reset; the core is not ready until
+       it is applied.
+     - ``reset_core``
+   * - R7
+     - Macro power at the strip's ends, fed from one bump per rail at the centre, used 1.9% of the supply before
+       any standard cell.
+     - serious
+     - The grid is fed at the micro-bump array over the slice, with bumps of both rails over each end cluster.
+     - sign-off drop check with those sources; hand calculation in the Physical design document
+   * - R8
+     - The plan's cell estimate reached 60 to 70% of the required 50,000 placed instances.
+     - serious
+     - None to the architecture. The first synthesis counts; the planned size is corrected to the measured count.
+     - first synthesis cell report (runs)
+   * - R9
+     - Each slice took 583 ps of the neighbor path, so two slices together needed 1,166 ps of a 913 ps cycle.
+     - minor
+     - Transmit registers at the east and west edges; output delay 611 ps on the transmit ports.
+     - sign-off timing, port budgets
+   * - R10
+     - Two confident bit-1 entries summed to -32 and saturated to -31, while bit-0 entries reached +30 only.
+     - minor
+     - Refresh writes -15 to +15; the sum saturates to -31 to +31.
+     - ``saturation``
+   * - R11
+     - A load of one lane copy left its twin different until refresh, and for ever while frozen.
+     - minor
+     - The load mask names the four (p, segment) tables, each written into both lane copies.
+     - ``load_refresh``
+   * - R12
+     - With 4 um pin channels the inner count stores run about 9 um under the delay line's ends, with 13.7 um
+       between them.
+     - minor
+     - Checked at the first trial route; turned count stores are the alternative.
+     - placement run, global route around the corridor
+   * - R13
+     - A macro clock offset of 60 ps at SS shrinks to about 33 ps at FF, which left about -2 ps of hold at the
+       macro inputs.
+     - minor
+     - The macro clock branch arrives at least 45 ps before the feeding flops at FF.
+     - clock-tree measurement script, sign-off hold at FF
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset alone, with *D* = 2040 and freeze clear, swept the counts and refresh then wrote zero LLRs
+       into about 55 rows before any count returned.
+     - serious
+     - On a core reset the APB side sets freeze and clears counting enable in its staging and committed values
+       before it resends them. Software repeats the start-up sequence from enabling counting.
+     - ``reset_core``
+   * - S2
+     - A clear issued right after a commit let about 870 records quantized under the old thresholds, still in
+       the delay line, be counted into the freshly cleared stores.
+     - serious
+     - The clear drains first: slots of that polarization are not counted from the boundary, the records made
+       before it finish within *D* + 1 cycles, and the sweep starts *D* + 8 cycles after the boundary.
+     - ``retune``; model test of the drain property
+   * - S3
+     - A staging write after a posted table load, or an APB reset, could change the row before the core had
+       written it.
+     - serious
+     - Staging writes to the load registers end with PSLVERR while the load is pending, and the core copies the
+       row when the request arrives, so an APB reset cannot reach it.
+     - ``load_refresh``, ``reset_apb``
+   * - S4
+     - The last slice of the chip (63) needs the next cycle's symbol of slice 0 as its east neighbor, and slice 0
+       needs the previous cycle's symbol of slice 63, so a plain ring gives two wrong windows in every 128
+       symbols per polarization.
+     - serious
+     - The slice is unchanged. The Integration notes specify the end connections: carrier recovery drives
+       slice 63's ``nbe_rx`` with slice 0's lane 0 sample of the same cycle, and slice 63's ``nbe_tx`` reaches
+       slice 0's ``nbw_rx`` through one extra register.
+     - ``neighbor`` (slice ports only); the chip connection is not tested here
+   * - S5
+     - The plan gave two lower limits for refreshed LLRs (-15 and -16), so two readings of one entry could differ.
+     - minor
+     - The refresh formula saturates to -15..15; -16 is reachable only by a table load.
+     - ``saturation``; model test of the LLR formula
