@@ -1,0 +1,587 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import math
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+import arith
+from apb import (CENTRE, CLEAR, CLEAR_BUSY, COMMIT, CONTROL, DELAY, ID, LOAD, LOAD_DATA0, LOAD_DATA1,
+                 LOAD_INDEX, LOAD_PENDING, NEIGHBOR, READY, SCALE, STATUS, UPDATE_PENDING, Uncertain,
+                 centre_words, pack_bytes)
+from core import RESET_CONFIG, ModelError
+from scenario import NOMINAL_PHASE, P, Run, edge_after
+from traffic import Fixed, Traffic, Uniform
+
+MINIMUM_RESET = 43
+ROWS = 128
+
+
+# configuration through the staging registers
+
+def config_registers(config):
+    values = {
+        CONTROL: int(config.count_enable) | (int(config.freeze) << 1),
+        DELAY: config.delay,
+    }
+    for p in (0, 1):
+        values[SCALE[p]] = config.scale[p]
+        for address, word in zip(CENTRE[p], centre_words(config.centre[p])):
+            values[address] = word
+        values[NEIGHBOR[p]] = pack_bytes(config.neighbor[p])
+    return values
+
+
+def stage(run, config):
+    current = run.registers()
+    for address, value in config_registers(config).items():
+        if current[address] != value:
+            run.write(address, value)
+
+
+def commit(run, config, boundary=None, earliest=None):
+    stage(run, config)
+    return run.timed(COMMIT, 1, boundary=boundary, earliest=earliest)
+
+
+def spread_thresholds(rng, spacing=14):
+    centre = sorted(rng.randrange(-6 * spacing, 6 * spacing) for _ in range(15))
+    neighbor = sorted(rng.randrange(-5 * spacing, 5 * spacing) for _ in range(3))
+    return tuple(centre), tuple(neighbor)
+
+
+def random_config(rng, **fields):
+    centre_x, neighbor_x = spread_thresholds(rng)
+    centre_y, neighbor_y = spread_thresholds(rng)
+    config = replace(RESET_CONFIG, centre=(centre_x, centre_y), neighbor=(neighbor_x, neighbor_y),
+                     scale=(rng.randrange(24, 44), rng.randrange(24, 44)))
+    return replace(config, **fields)
+
+
+def random_row(rng, low=-16, high=15):
+    return arith.pack_row(tuple(rng.randint(low, high) for _ in range(6)),
+                          tuple(rng.randint(low, high) for _ in range(6)))
+
+
+def rows_written(run):
+    return sum(1 for kind, _, _ in run.log if kind == "refresh")
+
+
+# bring-up
+
+# without fill the caller loads the tables; with it a refresh pass over the swept stores writes LLR 0
+def bring_up(run, fill=True):
+    plan = run.reset(core=(0, MINIMUM_RESET + 2), apb=(0, MINIMUM_RESET + 2))
+    run.advance(math.ceil(max(plan["third"])) + 1)
+    run.read(ID)
+    if not fill:
+        run.poll(STATUS, READY, READY | UPDATE_PENDING)
+        return
+    config = replace(RESET_CONFIG, freeze=False)
+    commit(run, config)
+    start = rows_written(run)
+    run.advance_until(lambda: rows_written(run) >= start + ROWS)
+
+
+def load_row(run, row, mask, data):
+    current = run.registers()
+    index = row | (mask << 8)
+    writes = [(LOAD_INDEX, index), (LOAD_DATA0, data & 0xFFFFFFFF), (LOAD_DATA1, data >> 32)]
+    writes = [(address, value) for address, value in writes if current[address] != value]
+    for position, (address, value) in enumerate(writes):
+        if position == 0:
+            run.timed(address, value)
+        else:
+            run.write(address, value)
+    return run.timed(LOAD, 1)
+
+
+def load_all(run, data_of_row, mask=0xF):
+    boundary = None
+    for row in range(ROWS):
+        boundary = load_row(run, row, mask, data_of_row(row))
+    return boundary
+
+
+# runs
+
+# no idle slot, so no table write, in [start, stop)
+def quiet(run, start, stop):
+    traffic = copy.copy(run.source_at(start))
+    steady = copy.copy(traffic)
+    steady.valid = 1.0
+    steady.pilot_period = None
+    steady.pilot_chance = 0.0
+    steady.pattern = None
+    run.source(steady, at=start)
+    run.source(traffic, at=stop)
+
+
+def core_reset(run, start, length):
+    quiet(run, start - 8, start + 8)
+    run.reset(core=(start, length))
+    return start + length + 2 + 256
+
+
+def wait_ready(run):
+    return run.poll(STATUS, READY, READY | UPDATE_PENDING)
+
+
+def workload(lanes):
+    run = Run("workload", lanes)
+    bring_up(run, fill=False)
+    rows = [random_row(run.rng) for _ in range(ROWS)]
+    last_load = load_all(run, lambda row: rows[row])
+    run.advance(last_load + 8)
+
+    config = replace(RESET_CONFIG, delay=500, count_enable=True, freeze=True)
+    run.source(Traffic(pilot_period=32, pilot_phase=run.now % 32, errors=0.01))
+    counting = commit(run, config)
+    run.advance(counting + config.delay + 16 + 2048)
+
+    live = commit(run, replace(config, freeze=False))
+    start = live + 64
+    run.marker("measure_start", start)
+    run.marker("measure_end", start + 4096)
+    run.advance(start + 4096 + 16)
+    return run
+
+
+def startup(lanes):
+    run = Run("startup", lanes)
+    bring_up(run, fill=False)
+    rows = [random_row(run.rng, -15, 15) for _ in range(ROWS)]
+    last_load = load_all(run, lambda row: rows[row])
+    run.advance(last_load + 8)
+
+    run.source(Traffic(pilot_period=32, pilot_phase=(run.now + 11) % 32, errors=0.02))
+    config = random_config(run.rng, delay=300, count_enable=True, freeze=True)
+    counting = commit(run, config)
+    run.marker("warm_up", counting)
+    run.advance(counting + config.delay + 16 + 1024)
+    rewritten = rows_written(run)
+    live = commit(run, replace(config, freeze=False))
+    if rows_written(run) != rewritten:
+        raise ModelError("a row was rewritten while frozen")
+    run.marker("unfrozen", live)
+    run.advance(live + 2500)
+
+    ready = core_reset(run, run.free_cycle(24), 64)
+    run.advance(ready)
+    wait_ready(run)
+    early = replace(config, delay=2040, count_enable=True, freeze=True)
+    counting = commit(run, early)
+    live = commit(run, replace(early, freeze=False))
+    run.marker("unfrozen_early", live)
+    run.advance(live + 2600)
+    return run
+
+
+def reset_core(lanes):
+    run = Run("reset_core", lanes)
+    bring_up(run)
+    config = random_config(run.rng, delay=100, count_enable=True, freeze=False)
+    run.source(Traffic(pilot_period=32, pilot_phase=run.now % 32, errors=0.02))
+    live = commit(run, config)
+    run.advance(live + 1500)
+
+    start = run.free_cycle(24)
+    length = 64
+    ready = core_reset(run, start, length)
+    quiet(run, ready - 2, ready + 3)
+    release = start + length
+    run.marker("core_reset", start)
+    run.write(COMMIT, 1, at=release + 1, expect=1)
+    run.read(STATUS)
+    run.read(CONTROL)
+    run.write(LOAD, 1, expect=1)
+    run.write(CLEAR, 1, expect=1)
+    run.read(DELAY)
+    run.marker("first_ready_slot", ready)
+    run.advance(ready)
+    wait_ready(run)
+
+    counting = commit(run, replace(config, freeze=True))
+    run.advance(counting + config.delay + 16 + 512)
+    live = commit(run, config)
+    run.advance(live + 1500)
+    return run
+
+
+# the accesses aimed at A1 and A2 need an APB edge well inside the bench cycle after the release
+def apb_release_for(run, earliest, length):
+    earliest = max(earliest, run.generated + length)
+    for release in range(earliest, earliest + 400):
+        first = edge_after(release + 0.5, NOMINAL_PHASE) - (release + 0.5)
+        if not 3.6 <= first <= 7.8:
+            continue
+        third = [edge_after(release + 0.5, phase) + 2 * P for phase in run.phases]
+        try:
+            run.boundary_for(min(third), max(third))
+        except Uncertain:
+            continue
+        if release - length < run.generated:
+            continue
+        return release
+    raise ModelError("no release cycle found")
+
+
+def reset_apb(lanes):
+    run = Run("reset_apb", lanes, phase_window_ns=2.5)
+    run.note("the setup phases at A1 and A2 assume rising edges of apb_pclk within 2.5 ns of 5 ns + j * 10 ns")
+    bring_up(run)
+    config = random_config(run.rng, delay=200, count_enable=True, freeze=False)
+    run.source(Traffic(pilot_period=32, pilot_phase=3, errors=0.02))
+    live = commit(run, config)
+    run.advance(live + 800)
+
+    length = 48
+    release = apb_release_for(run, run.idle_apb_until() + length + 8, length)
+    plan = run.reset(apb=(release - length, length))
+    run.marker("apb_reset", release - length)
+    run.write(SCALE[0], 0x11, at=release - length // 2, expect=1)
+    run.write(CONTROL, 1, at=release + 1, expect=1)
+    run.write(SCALE[0], 0x30)
+    run.read(SCALE[0])
+    run.read(CONTROL)
+    run.read(DELAY)
+    run.read(STATUS)
+    run.marker("reset_update", plan["boundary"])
+    run.advance(plan["boundary"] + 300)
+    live = commit(run, config)
+    run.advance(live + 600)
+
+    release = apb_release_for(run, run.idle_apb_until() + length + 8, length)
+    plan = run.reset(apb=(release - length, length))
+    run.marker("apb_reset", release - length)
+    run.write(CONTROL, 1, at=release + 12, expect=1)
+    run.write(SCALE[1], 0x18)
+    run.read(SCALE[1])
+    run.read(CONTROL)
+    run.read(STATUS)
+    run.advance(plan["boundary"] + 300)
+    live = commit(run, config)
+    run.advance(live + 600)
+
+    cleared = run.timed(CLEAR, 1)
+    load_row(run, 2, 0xF, random_row(run.rng))
+    run.advance(max(cleared, run.log_last("update")) + 4)
+    taken = run.boundary_of_last("load")
+    start = max(cleared, taken, run.idle_apb_until()) + 2
+    release = apb_release_for(run, start + length, length)
+    plan = run.reset(apb=(release - length, length))
+    run.marker("apb_reset_while_commands_run", release - length)
+    run.advance(release + 40)
+    run.poll(STATUS, READY, READY | LOAD_PENDING | CLEAR_BUSY)
+    run.advance(plan["boundary"] + 64)
+    live = commit(run, config)
+    run.advance(live + 1500)
+    return run
+
+
+def reset_both(lanes):
+    run = Run("reset_both", lanes)
+    bring_up(run)
+    traffic = Traffic(valid=0.85, pilot_chance=0.05, errors=0.02)
+    config = random_config(run.rng, delay=40, count_enable=True, freeze=False)
+    run.source(traffic)
+    live = commit(run, config)
+    run.advance(live + 600)
+
+    run.marker("core_reset_alone")
+    ready = core_reset(run, run.free_cycle(24), MINIMUM_RESET)
+    run.advance(ready)
+    wait_ready(run)
+    live = commit(run, config)
+    run.advance(live + 300)
+
+    release = apb_release_for(run, run.idle_apb_until() + MINIMUM_RESET + 8, MINIMUM_RESET)
+    run.marker("apb_reset_alone", release - MINIMUM_RESET)
+    plan = run.reset(apb=(release - MINIMUM_RESET, MINIMUM_RESET))
+    run.advance(plan["boundary"] + 40)
+    live = commit(run, config)
+    run.advance(live + 300)
+
+    start = run.free_cycle(24)
+    run.marker("both_resets", start)
+    quiet(run, start - 8, start + 8)
+    run.reset(core=(start, MINIMUM_RESET), apb=(start, MINIMUM_RESET))
+    run.advance(start + MINIMUM_RESET + 2 + 256)
+    wait_ready(run)
+    live = commit(run, config)
+    run.advance(live + 300)
+
+    # both resets at each offset of a commit's transfer
+    for offset in range(0, 105, 5):
+        update = random_config(run.rng, delay=run.rng.randrange(16, 200), count_enable=True, freeze=True)
+        stage(run, update)
+        at = run.next_boundary(run.free_cycle(8), 8)
+        start = at + offset
+        quiet(run, start - 8, start + 8)
+        run.reset(core=(start, MINIMUM_RESET), apb=(start, MINIMUM_RESET))
+        run.marker(f"commit_then_resets_after_{offset}", at)
+        run.write(COMMIT, 1, at=at, wiped=True)
+        ready = start + MINIMUM_RESET + 2 + 256
+        run.advance(ready + 32)
+        wait_ready(run)
+    run.advance(run.now + 64)
+    return run
+
+
+def delay(lanes):
+    run = Run("delay", lanes)
+    bring_up(run)
+    run.source(Traffic(valid=0.8, pilot_period=32, pilot_phase=7, errors=0.01))
+    config = random_config(run.rng, count_enable=True, freeze=False)
+    for value, hold in ((16, 1500), (17, 1200), (2040, 2600), (2039, 2600), (301, 900)):
+        live = commit(run, replace(config, delay=value))
+        run.marker(f"delay_{value}", live)
+        run.advance(live + hold)
+    return run
+
+
+def pilots(lanes):
+    run = Run("pilots", lanes)
+    bring_up(run)
+    config = random_config(run.rng, delay=45, count_enable=True, freeze=False)
+    start = run.now
+
+    def pattern(k):
+        offset = k - start
+        frame = offset % 32
+        if offset < 900:
+            if frame in (0, 1) or (offset // 32 % 3 == 1 and frame in (16, 17, 18)):
+                return 1, 1
+            if offset // 32 % 4 == 2 and frame in (9, 11):
+                return 1, 1
+            return 1, 0
+        if offset < 1500:
+            return 1, 0
+        if offset < 2100:
+            gap = (offset * 7919) % 23
+            return (0, 0) if gap in (0, 5, 6, 13, 14, 15) else (1, 0)
+        return None
+
+    mixed = Traffic(valid=0.75, pilot_chance=0.08, errors=0.02)
+
+    def chooser(k):
+        flags = pattern(k)
+        return flags if flags is not None else mixed.flags(k, run.rng)
+
+    run.source(Traffic(pattern=chooser, errors=0.02))
+    live = commit(run, config)
+    run.advance(start + 3300)
+    return run
+
+
+def saturation(lanes):
+    run = Run("saturation", lanes)
+    bring_up(run)
+    config = replace(RESET_CONFIG, delay=20, count_enable=True, freeze=True)
+    steer = {(0, lane): Fixed(-100, -90, 0b000111) for lane in range(2)}
+    steer.update({(1, lane): Fixed(-70, -60, 0) for lane in range(2)})
+    neighbors = {0: Fixed(-100, -90, 0), 1: Fixed(-70, -60, 0)}
+    steady = Traffic(lane_symbols=steer, neighbor_symbols=neighbors)
+    run.source(steady)
+    counting = commit(run, config)
+    run.marker("saturate", counting)
+    run.advance(counting + 2300)
+
+    run.source(Traffic(pilot_period=8, pilot_phase=run.now % 8, lane_symbols=steer, neighbor_symbols=neighbors))
+    live = commit(run, replace(config, freeze=False))
+    run.marker("refresh_extremes", live)
+    written = rows_written(run)
+    run.advance_until(lambda: rows_written(run) >= written + 42)
+    run.advance(run.now + 300)
+
+    frozen = commit(run, config)
+    run.advance(frozen + 8)
+    strongest = arith.pack_row((-16,) * 6, (-16, 15, -16, 15, 0, -1))
+    load_row(run, 2, 0b0001, strongest)
+    load_row(run, 4, 0b0010, strongest)
+    load_row(run, 6, 0b0100, arith.pack_row((15,) * 6, (-16,) * 6))
+    last = load_row(run, 40, 0b1000, arith.pack_row((15,) * 6, (-16,) * 6))
+    run.marker("loaded_extremes", last)
+    run.advance(last + 600)
+    return run
+
+
+def load_refresh(lanes):
+    run = Run("load_refresh", lanes)
+    bring_up(run)
+    config = random_config(run.rng, delay=24, count_enable=True, freeze=False)
+    run.source(Traffic(pilot_period=32, pilot_phase=run.now % 32, errors=0.02))
+    live = commit(run, config)
+    run.advance(live + 600)
+
+    for row in (3, 40, 77, 120):
+        load_row(run, row, 0xF, random_row(run.rng))
+    deferred = sum(1 for kind, _, _ in run.log if kind == "deferred")
+
+    run.timed(LOAD_INDEX, 9 | (0x5 << 8))
+    run.write(LOAD_DATA0, 0x12345678)
+    quiet(run, run.free_cycle(4), run.free_cycle(330))
+    run.timed(LOAD, 1)
+    run.write(LOAD_INDEX, 0x0F7F, expect=1)
+    run.write(LOAD_DATA0, 0xFFFFFFFF, expect=1)
+    run.write(LOAD_DATA1, 0x0FFFFFFF, expect=1)
+    run.write(LOAD, 1, expect=1)
+    run.read(LOAD_INDEX)
+    run.read(LOAD_DATA0)
+    run.read(STATUS)
+    run.timed(COMMIT, 1, accept=lambda at, landing: landing - at > 40)
+    run.write(COMMIT, 1, expect=1)
+    run.timed(CLEAR, 2)
+    run.write(CLEAR, 1, expect=1)
+    run.write(CLEAR, 0, expect=1)
+    run.write(DELAY, 15, expect=1)
+    run.write(DELAY, 2041, expect=1)
+    run.write(DELAY, 2047, expect=1)
+    run.read(DELAY)
+    run.write(ID, 0, expect=1)
+    run.write(STATUS, 0, expect=1)
+    run.read(0x028, expect=1)
+    run.write(0x07C, 1, expect=1)
+    run.read(0x0FF, expect=1)
+    run.read(0x00B)
+    run.read(0x062)
+    run.read(COMMIT)
+    run.read(LOAD)
+    run.read(CLEAR)
+    run.poll(STATUS, READY, 0xF)
+
+    run.timed(LOAD_INDEX, 17)
+    empty = run.timed(LOAD, 1)
+    run.marker("empty_mask_load", empty)
+    run.advance(empty + 200)
+    if sum(1 for kind, _, _ in run.log if kind == "deferred") <= deferred:
+        raise ModelError("no refresh write was deferred by a load")
+
+    ready = core_reset(run, run.free_cycle(24), 64)
+    release = ready - 258
+    run.write(LOAD, 1, at=release + 1, expect=1)
+    run.write(CLEAR, 3, expect=1)
+    run.write(COMMIT, 1, expect=1)
+    run.write(LOAD_INDEX, 4)
+    run.advance(ready)
+    run.poll(STATUS, READY, 0xF)
+    run.timed(LOAD, 1)
+    live = commit(run, config)
+    run.advance(live + 600)
+    return run
+
+
+def neighbor(lanes):
+    run = Run("neighbor", lanes)
+    bring_up(run)
+    extremes = Uniform([-128, 127, 0, -1, 1, -127, 126, 64, -64])
+    wide = Uniform()
+    config = random_config(run.rng, delay=30, count_enable=True, freeze=False)
+    run.source(Traffic(valid=0.8, pilot_chance=0.06, symbols=wide, neighbors=extremes, errors=0.05))
+    live = commit(run, config)
+    run.advance(live + 700)
+
+    edge_centre = (127, -128, 0, 5, -5, 100, -100, 127, -128, 64, -64, 1, -1, 30, -30)
+    settings = [
+        replace(config, scale=(255, 1), centre=(edge_centre, RESET_CONFIG.centre[1]),
+                neighbor=((127, -128, 0), (-128, -128, 127))),
+        replace(config, scale=(0, 64)),
+        replace(config, scale=(33, 200), neighbor=((0, 0, 0), (90, -90, 10))),
+    ]
+    for index, setting in enumerate(settings):
+        source = Traffic(valid=0.9, pilot_chance=0.05, symbols=extremes if index % 2 else wide,
+                         neighbors=wide if index % 2 else extremes, errors=0.05)
+        run.source(source)
+        live = commit(run, setting)
+        run.marker(f"setting_{index}", live)
+        run.advance(live + 600)
+    return run
+
+
+def retune(lanes):
+    run = Run("retune", lanes)
+    bring_up(run)
+    first = random_config(run.rng, delay=60, count_enable=True, freeze=False)
+    run.source(Traffic(pilot_period=32, pilot_phase=run.now % 32, errors=0.02))
+    live = commit(run, first)
+    run.advance(live + 900)
+
+    second = random_config(run.rng, delay=60, count_enable=True, freeze=False)
+    switch = commit(run, second)
+    run.marker("commit_applies", switch)
+    run.write(COMMIT, 1, expect=1)
+    run.advance(switch + 400)
+
+    frozen = commit(run, replace(second, scale=(second.scale[0] + 9, second.scale[1]), freeze=True))
+    cleared = run.timed(CLEAR, 1)
+    run.marker("clear_x", cleared)
+    run.advance(cleared + second.delay + 264)
+    run.poll(STATUS, READY, READY | CLEAR_BUSY)
+    run.advance(run.now + 1200)
+    live = commit(run, replace(second, scale=(second.scale[0] + 9, second.scale[1])))
+    run.advance(live + 400)
+
+    cleared = run.timed(CLEAR, 2)
+    run.marker("clear_y_refresh_live", cleared)
+    run.advance(cleared + second.delay + 264)
+    run.poll(STATUS, READY, READY | CLEAR_BUSY)
+    run.advance(run.now + 300)
+
+    third = replace(second, delay=90)
+    stage(run, third)
+    at = run.next_boundary(run.idle_apb_until() + 8, 2)
+    together = run.write(COMMIT, 1, at=at)
+    again = run.write(CLEAR, 3)
+    if together != again:
+        raise ModelError("commit and clear did not meet at one boundary")
+    run.marker("commit_and_clear", together)
+    run.advance(together + third.delay + 264 + 100)
+    run.poll(STATUS, READY, READY | CLEAR_BUSY | UPDATE_PENDING)
+    run.advance(run.now + 600)
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "startup": startup,
+    "reset_core": reset_core,
+    "reset_apb": reset_apb,
+    "reset_both": reset_both,
+    "delay": delay,
+    "pilots": pilots,
+    "saturation": saturation,
+    "load_refresh": load_refresh,
+    "neighbor": neighbor,
+    "retune": retune,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generates the bench vectors from the reference model.")
+    parser.add_argument("--out", default="tests/cases", help="output folder")
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2))
+    parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    names = arguments.runs or list(RUNS)
+    total = 0
+    for name in names:
+        try:
+            run = RUNS[name](arguments.lanes)
+            core_text, apb_text = run.finish()
+        except ModelError as error:
+            print(f"{name}: {error}", file=sys.stderr)
+            return 1
+        (out / f"{name}.core").write_text(core_text)
+        (out / f"{name}.apb").write_text(apb_text)
+        cycles = run.now
+        total += cycles
+        print(f"{name}: {cycles} cycles")
+    print(f"total: {total} cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

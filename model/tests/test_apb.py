@@ -1,0 +1,69 @@
+import apb
+from apb import ApbSide
+from core import RESET_CONFIG
+
+
+def ready_side():
+    side = ApbSide(2, 1)
+    side.state["in_reset"] = 0
+    side.state["status"] = apb.READY
+    return side
+
+
+def access(side, write, address, data=0, time=100.0):
+    error, value, mask, command = side.perform([[time]], write, address, data)
+    return error, value & mask, command
+
+
+def test_reset_values():
+    side = ready_side()
+    expected = {apb.ID: 0x53440201, apb.STATUS: 1, apb.CONTROL: 2, apb.DELAY: 0x40, apb.LOAD_INDEX: 0,
+                0x040: 0x20, 0x044: 0xC0B0A090, 0x048: 0x00F0E0D0, 0x04C: 0x40302010, 0x050: 0x00706050,
+                0x054: 0x004000C0, 0x074: 0x004000C0, apb.COMMIT: 0}
+    for address, value in expected.items():
+        assert access(side, False, address)[:2] == (0, value)
+    assert apb.config_from(side.state["registers"]) == RESET_CONFIG
+
+
+def test_errors():
+    side = ready_side()
+    assert access(side, True, apb.ID, 1)[0] == 1
+    assert access(side, True, apb.STATUS, 1)[0] == 1
+    assert access(side, False, 0x028)[0] == 1
+    assert access(side, True, apb.DELAY, 15)[0] == 1
+    assert access(side, True, apb.DELAY, 2041)[0] == 1
+    assert access(side, True, apb.DELAY, 2040)[0] == 0
+    assert access(side, True, apb.CLEAR, 0)[0] == 1
+    assert access(side, True, apb.COMMIT, 1)[2][0] == "update"
+    assert access(side, True, apb.COMMIT, 1)[0] == 1
+    assert access(side, True, apb.LOAD, 1)[2] == ("load", 0, 0, 0)
+    assert access(side, True, apb.LOAD_INDEX, 5)[0] == 1
+    assert access(side, False, apb.STATUS)[1] == apb.READY | apb.UPDATE_PENDING | apb.LOAD_PENDING
+    side.state["status"] = 0
+    assert access(side, True, apb.CLEAR, 1)[0] == 1
+    assert access(side, True, apb.LOAD, 1)[0] == 1
+
+
+def test_low_address_bits_and_field_masks():
+    side = ready_side()
+    assert access(side, True, apb.LOAD_INDEX | 3, 0xFFFFFFFF)[0] == 0
+    assert access(side, False, apb.LOAD_INDEX)[1] == 0xF7F
+    assert access(side, True, 0x050, 0xFFFFFFFF)[0] == 0
+    assert access(side, False, 0x052)[1] == 0x00FFFFFF
+
+
+def test_in_reset_every_access_fails():
+    side = ApbSide(2, 1)
+    assert access(side, False, apb.ID)[0] == 1
+    assert access(side, True, apb.CONTROL, 1)[0] == 1
+
+
+def test_uncertain_status_bit_is_masked():
+    side = ready_side()
+    side.state["status"] |= apb.LOAD_PENDING
+    side.add(90.0, 120.0, apb.status_clear(apb.LOAD_PENDING), "load ack")
+    error, value, mask, command = side.perform([[100.0]], False, apb.STATUS, 0)
+    assert mask == 0xFFFFFFFF & ~apb.LOAD_PENDING
+    assert value == apb.READY
+    error, value, mask, command = side.perform([[130.0]], False, apb.STATUS, 0)
+    assert (value, mask) == (apb.READY, 0xFFFFFFFF)
