@@ -210,8 +210,11 @@ The centre thresholds reset to *tc*\ [j] = -112 + 16j (registers 0xC0B0_A090, 0x
 registers return the staged values. ``COMMIT``, ``CLEAR`` and ``LOAD`` read as zero.
 
 Status bits are synchronized into the APB domain, so they follow the core by two to three ``apb_pclk``
-cycles. Update pending is set by a commit and by the APB side's own resend after a reset, and cleared when the
-core's acknowledge arrives. Load pending and clear busy are set by their commands and cleared in the same way.
+cycles. Update pending is set by a commit and by the APB side's own resend after either reset (at A3 after an
+APB reset), and cleared when the core's acknowledge arrives. Load pending and clear busy are set by their
+commands and cleared in the same way. They also show a command that the core took before an APB reset, until
+the core has finished it, so that a new command cannot meet it. Only bits 10:0 of a ``DELAY`` write are range
+checked; the upper bits are ignored.
 
 Errors
 ~~~~~~
@@ -289,6 +292,13 @@ Where requests meet
    * - Core reset while a load or clear is pending
      - The command is dropped; its pending bit clears.
    * - APB reset while a load or clear is pending
-     - The APB side forgets it; if the core had taken it, the core completes it.
+     - The APB side forgets it. If the core had taken it, the core completes it, and load pending or clear busy
+       reads 1 until then.
+   * - APB reset while an update is on its way to the core
+     - If the core had taken it, it is applied at its boundary, and the reset-value update sent at A3 follows it.
+       If both fall on one boundary, only the reset values are seen.
+   * - ``CONTROL`` written while the core is in reset
+     - The write lands in staging. Freeze and counting enable are forced once, when the APB side first sees the
+       core in reset.
    * - ``dec_bits`` in a cycle that carries no counted symbol's bits
      - Ignored.

@@ -1,0 +1,38 @@
+PYTHON ?= python3
+THREADS ?= 4
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: kit synth equivalence check-withdrawn clean FORCE
+
+# the design's sources as the sign-off configuration lists them, else every file in rtl/
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+# run-time copy of the kit; the set-up redoes its work only when the installed platform or the script changes
+build/kit/kit.mk: kit/setup_kit.py FORCE
+	$(PYTHON) kit/setup_kit.py
+
+kit: build/kit/kit.mk
+
+-include build/kit/kit.mk
+
+# the build stops on any instance of the withdrawn SRAM macro; call it on every netlist, DEF and GDS that it makes
+CHECK_WITHDRAWN = $(PYTHON) scripts/check_withdrawn.py
+
+include model/model.mk
+-include flow/flow.mk
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+check-withdrawn:
+	$(CHECK_WITHDRAWN) $(wildcard $(SYNTH_NETLIST) build/layout/*.def build/layout/*.gds)
+
+clean:
+	rm -rf build/synth build/kit
+
+FORCE:

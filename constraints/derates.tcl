@@ -1,0 +1,12 @@
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have only a typical view, so they get twice the derate on delays and checks
+set macro_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
+set_timing_derate -late 1.10 -cell_check $macro_cells

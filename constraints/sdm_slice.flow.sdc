@@ -1,0 +1,17 @@
+set constraints [file dirname [file normalize [info script]]]
+set core_period 941
+set apb_period 10000
+set timed_ports all
+
+source [file join $constraints clocks.tcl]
+source [file join $constraints derates.tcl]
+source [file join $constraints ports.tcl]
+source [file join $constraints scan.tcl]
+
+# scan_en and test_mode stay free, so that one layout closes both shift and function.
+# They take the budget of the scan ports.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $core_scan_delay $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+
+source [file join $constraints crossings.tcl]

@@ -1,0 +1,422 @@
+Physical design
+===============
+
+The slice is laid out as a strip about four times as wide as it is tall, between carrier recovery on the north
+edge and the FEC decoder on the south edge. Lane 0 lives in the west half and lane 1 in the east half, each next
+to its neighbor port, its tables and its LLR pins. The eight tables and four count stores line the two long
+edges at the ends of the strip, and the delay line, turned on its side, takes the middle of the north edge.
+
+The flow runs in stages, each of which reads the previous stage's database and writes its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Script
+     - Work
+   * - floorplan
+     - ``flow/floorplan.tcl``, ``flow/pins.tcl``
+     - outline from the netlist, macros, halos and channels, rows, taps, pins
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - every flop replaced by its scan twin
+   * - power grid
+     - ``flow/pdn.tcl``
+     - rails, straps, mesh, bump feed points
+   * - placement
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - global placement, chain stitching, reports, trial global route
+
+``make floorplan`` and ``make place`` run the stages. A stage runs again only when the content of its scripts,
+inputs or settings changes. ``make layout-picture`` draws ``doc/layout.png`` from the placed DEF.
+
+Outline
+-------
+
+The core area follows from a starting utilization of 52%, counted as the standard-cell area of the scanned
+netlist plus the macro area, over the core area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}
+
+*A*\ :sub:`cells` is read from the netlist that the floorplan stage loads, with every flop counted at the area
+of its scan twin, because the swap comes after the floorplan. *A*\ :sub:`macros` is 9,085.2 um² (eight
+16.72 x 21.60 um tables, four 16.72 x 42.00 um count stores and one 20.33 x 166.60 um delay line). The height
+is the square root of a quarter of the area, rounded to whole rows (0.270 um), and the width is the area over
+the height, rounded up to whole sites (0.054 um). A margin of 1.08 um (four rows) between die and core holds
+the pins and keeps the rows and the M2 tracks in step with the origin.
+
+The floorplan stage prints these figures and writes them into ``outline.txt`` in the build folder. The outline
+is frozen at RTL freeze, and the figures below are those of the last run.
+
+Macros
+------
+
+A script finds each macro by its master and instance name and computes its position from the sizes of the
+macros beside it. All macros are fixed before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Instances, west to east
+     - Edge
+     - Orientation
+     - Pins face
+   * - ``g_lane[0].u_table_x_i``, ``g_lane[0].u_table_x_q``
+     - north, west end
+     - mirrored (MY)
+     - east
+   * - ``u_delay``
+     - north, centre
+     - turned (R90)
+     - south
+   * - ``g_lane[1].u_table_x_q``, ``g_lane[1].u_table_x_i``
+     - north, east end
+     - unrotated (R0)
+     - west
+   * - ``g_lane[0].u_table_y_i``, ``g_lane[0].u_table_y_q``, ``u_count_x_i``, ``u_count_x_q``
+     - south, west end
+     - mirrored (MY)
+     - east
+   * - ``u_count_y_q``, ``u_count_y_i``, ``g_lane[1].u_table_y_q``, ``g_lane[1].u_table_y_i``
+     - south, east end
+     - unrotated (R0)
+     - west
+
+Each name stands for the macro inside that wrapper (``.u_ram.u_macro``). The signal pins of every macro are on
+M4 along one short side, so the tables and count stores face the centre of the strip. The delay line is
+166.6 um long and cannot stand in the strip, so it is turned with its pins to the south. The outer macros sit
+against the core edge, which leaves no row too short for a tap beside them.
+
+Every signal pin of the three masters lies at 12 nm modulo the 48 nm M4 pitch, so each macro's lower edge is
+placed on a multiple of 48 nm and its pins fall on M4 tracks. The delay line's x position is chosen so that
+its turned pins fall on M5 tracks. Every position is on the 1 nm manufacturing grid.
+
+Each macro has a halo of 1.08 um, within which no row is made. A channel of 4 um lies on each pin side,
+between neighbouring macros and between the inner macros and the cells. Each channel carries a partial
+placement blockage of 50%, which keeps room for the pin wires and still takes the few buffers that a macro
+input may need.
+
+Corridor under the delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inner count stores (``u_count_x_q`` and ``u_count_y_q``) run under the ends of the delay line. The gap
+between a store's top edge and the delay line's lower edge is the corridor through which the west and east
+ends reach the centre on M2 to M4. The placement stage measures it after the trial global route (see Results).
+Where it does not route, the count stores are turned (R270, pins north), which lowers them to 16.72 um and
+widens the corridor. The setting ``FLOW_TURN_COUNT_STORES=1`` selects that arrangement.
+
+Pins
+----
+
+The pins are spread evenly within their group, each on a track of its layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 10 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``cr_data[31:0]``
+     - north
+     - M5
+     - from the west tables' channel to a quarter of the way along the delay line
+   * - ``cr_valid``, ``cr_pilot``, ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - centre
+   * - ``cr_data[63:32]``
+     - north
+     - M5
+     - from three quarters of the way along the delay line to the east tables' channel
+   * - ``llr_data[71:0]``
+     - south
+     - M5
+     - from the west count stores' channel to the centre group
+   * - ``llr_valid``, ``dec_bits[23:0]``
+     - south
+     - M5
+     - centre
+   * - ``llr_data[143:72]``
+     - south
+     - M5
+     - east of the centre group
+   * - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - west
+     - M4
+     - in front of the X tables
+   * - ``nbw_rx``, ``nbw_tx``
+     - west
+     - M4
+     - between the end tables
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - west
+     - M4
+     - in front of the Y tables
+   * - ``nbe_rx``, ``nbe_tx``
+     - east
+     - M4
+     - between the end tables
+
+The middle half of the delay line stays free of sample pins, so each lane's samples enter at its own end of the
+strip. West and east pins in front of a table reach the cells over the table on M6, because the
+tables block M1 to M4.
+
+Rows and routing layers
+-----------------------
+
+The rows are cut 1.08 um from each macro. ``TAPCELL_ASAP7_75t_L`` serves as tap and as end cap, with taps at
+25 um, as the platform places them. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the supply mesh.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4
+     - straps over the cells and across the upright macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps over the cells and across the turned delay line's M4 supply pins
+   * - M7
+     - vertical
+     - 0.288
+     - 5.4
+     - links M6 to the mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - mesh, fed at the bumps
+
+The pitch is that of one rail, and the VDD and VSS straps of a layer alternate. The tables and count stores have
+their supply stripes along their long side on M4, which the M5 straps cross. The turned delay line's stripes
+run north to south, so the M6 straps cross them, through a via stack. The V6 cuts between M6 and M7 and the
+V8 cuts between M8 and M9 are set further apart than the via generator would place them, to meet the cut
+spacing rules.
+
+Bumps
+~~~~~
+
+The grid is fed only at the chip's micro-bump sites over the slice. They form an array of 50 um pitch centred
+on the slice, two rows deep, with VDD and VSS alternating along each row and from row to row. Each end cluster
+of macros therefore has a bump of each rail over it in each row. Under each bump the power grid stage takes
+every crossing of that rail's M8 and M9 straps within a 16 um pad as a feed point, and writes the list in the
+sign-off configuration's form (``power.sources``).
+
+Static drop
+~~~~~~~~~~~
+
+The drop is derived here for the west cluster, the densest load, and the east cluster is its mirror. The
+limit is 2% of 0.63 V, 12.6 mV on each rail.
+
+The loads are the macro powers of the specification and an estimate of 10 mW for the standard cells (about
+0.4 uW per cell for 25,000 cells), spread over the cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+   * - table (``fakeram7_128x64``)
+     - 1.0
+     - 1.59
+   * - count store (``fakeram_256x64``)
+     - 1.4
+     - 2.22
+   * - delay line (``fakeram7_2048x39``)
+     - 1.8
+     - 2.86
+   * - west cluster (four tables, two count stores)
+     - 6.8
+     - 10.8
+   * - standard cells (estimate)
+     - 10
+     - 15.9
+
+The sheet resistances are the kit's: 0.463 ohm/sq on M5, 0.380 on M6 and 0.401 on M7 to M9. One cut of V4 or
+V5 has 11.8 ohm, of V6 or V7 8.2 ohm and of V8 6.3 ohm. A set of straps of width *w* at pitch *p* acts, along
+its direction, as a sheet of *R*\ :sub:`sq` *p*/*w*, so the M8 and M9 mesh is a sheet of about 1.35 ohm/sq for
+each rail.
+
+Each cluster has two VDD bumps over it, one in each row, which take about 5.4 mA of macro current each, and
+about 0.8 mA of cells around them. Current spreads from a pad of radius *a* = 8 um to a radius *r* of about
+28 um, where the neighbouring bumps of the rail take over. The strip's edge lies about 14 um from the bump
+row, so the spreading is counted twice, as in a half plane:
+
+.. math::
+
+   \Delta V_{mesh} = 2 \cdot \frac{I R_s}{2 \pi} \ln\frac{r}{a}
+   = 2 \cdot \frac{6.2\,\mathrm{mA} \cdot 1.35\,\Omega}{2 \pi} \ln 3.5 = 3.3\,\mathrm{mV}
+
+Below the mesh the current of one table (1.59 mA, the densest macro at 4.4 uA/um²) goes down through the straps
+over it: three VDD straps on M5 and M7 and four on M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Step
+     - Resistance (ohm)
+     - Drop (mV)
+   * - M8 and M9 mesh, bump to the cluster
+     - 0.54
+     - 3.3
+   * - M8 to M7, 84 cuts at each of twelve crossings
+     - 0.01
+     - 0.0
+   * - M7 to M6, 4 cuts at each of twelve crossings
+     - 0.17
+     - 0.3
+   * - M6 along the table, fed every 5.4 um
+     -
+     - 0.1
+   * - M6 to M5, 2 cuts at each of twelve crossings
+     - 0.49
+     - 0.8
+   * - M5 along the table, fed every 5.4 um
+     -
+     - 0.3
+   * - M5 to the macro's M4 pins, 2 cuts at each of 84 crossings
+     - 0.07
+     - 0.1
+   * - Total
+     -
+     - 4.9
+
+The rails under the cells add less than 0.1 mV, because a row draws about 0.3 uA/um and the M5 straps feed the
+rails every 5.4 um. The drop is about 4.9 mV, 0.8% of 0.63 V on each rail, which leaves more than half of the
+limit to the chip's own grid and bumps. The figure rests on typical-only macro powers and on an estimate of the
+cells, so it is an estimate. The sign-off drop check, with the feed points of the bump list as sources,
+replaces it.
+
+Scan
+----
+
+Every flop is scanned. After the floorplan each flop is replaced, under its own name, by the SDFH flop of the
+same drive and threshold voltage, with SE on ``scan_en``. SDFH has only QN, which matches the DFFHQN flops
+that synthesis uses. A flop with Q would keep its function through an inverter between the new QN and its old
+output net, and no other flop type is accepted.
+
+After the first global placement the flops are stitched into eight chains, from ``scan_in[k]`` to
+``scan_out[k]``:
+
+- Chains 0 to 6 hold the ``core_clk`` flops, found by tracing each clock pin back through buffers and clock
+  gates to its port. The flops are cut by height into seven bands of equal count. Each chain runs east along
+  the upper half of its band and back west along the lower half, so it starts and ends near the scan ports on
+  the west edge.
+- Chain 7 holds the ``apb_pclk`` flops, in the same pattern over the whole strip.
+- No chain ends on the first stage of a synchronizer (``*.stage1*``). Where one would, the flop before it
+  in the band takes its place at the end.
+- Each element's SI joins the QN net of the element before it, so the chain inverts once per flop.
+  ``scan_out[k]`` is driven by a new buffer from the last QN, in place of its tie to zero.
+
+The chain order, with each chain's clock and ports, is written into ``chains.txt`` in the build folder for the
+shift simulation.
+
+Placement
+---------
+
+Global placement runs timing-driven and routability-driven at a target density of 0.60
+(``FLOW_PLACE_DENSITY``) with the flow SDC (5% OCV, 28 ps setup uncertainty) at SS. On the same netlist, targets
+of 0.45 and 0.75 gave a total negative slack of -643 ps and -1,245 ps, against -379 ps at 0.60. The platform's weak cells are not used, and flops and clock gates stay
+LVT. After stitching a second, incremental pass runs only if the chains add more than 5% to the wire length,
+because a chain ordered by location adds little.
+
+The placement stage then reports setup slack and its total at SS, the five worst paths, the utilization, the
+threshold-voltage mix and a global route of the whole design with the use of each corridor. It stops with an
+error, and writes no placed database, on any of these:
+
+- a constraint that names an object that does not exist,
+- an endpoint or input that ``check_setup`` finds unconstrained and that no delay limit times,
+- a macro that is not fixed, off the manufacturing grid, outside the core or over another macro,
+- a supply pin on no net, or a supply net that fails ``check_power_grid``.
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow's settings to this document: the utilization
+at the floorplan, the aspect, the halos and pin-side channels, the edge and half of every pin, the orientation
+of each macro, the eight chains and their connections, and the top signal layer. The cases in
+``tests/cases/floorplan/`` each break one of these on a copy of the real inputs, and each must be caught.
+
+Results
+-------
+
+The last run took the netlist of the first full synthesis (17,689 cells, 4,281 flops) through global
+placement, with the flow SDC. ``check_setup`` lists the reset pins and the first stages of their
+synchronizers, which only a ``set_max_delay`` bounds, and the placement stage accepts them because each has a
+timed path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - standard-cell area of the scanned netlist
+     - 2,897.8 um²
+   * - core (width x height)
+     - 303.750 x 75.870 um, 23,045.5 um²
+   * - die
+     - 305.910 x 78.030 um
+   * - utilization at the floorplan
+     - 52.0%
+   * - utilization after global placement, taps included
+     - 53%
+   * - corridor under each end of the delay line
+     - 13.49 um
+   * - worst setup slack at SS, before any repair
+     - -97 ps
+   * - total negative slack at SS
+     - -379 ps
+   * - global route overflow (first routes, final)
+     - 3,263 gcell edges, none
+   * - busiest layer across the west corridor
+     - M4, 92 wires on 281 tracks (33%)
+   * - busiest layer across the east corridor
+     - M4, 86 wires on 281 tracks (31%)
+   * - cells by threshold voltage (SLVT, RVT, LVT)
+     - 15.1%, 37.9%, 47.1% of 19,613
+   * - chains
+     - seven of 502 or 503 flops on ``core_clk``, one of 766 on ``apb_pclk``
+   * - bumps and feed points
+     - 12 bumps, 54 feed points on each rail
+
+The corridor routes with room to spare, so the count stores stay upright. The turned arrangement was placed
+once for comparison on the same netlist. It gave -25 ps of worst slack and -510 ps in total, and its first
+routes fell short on 244 gcell edges, against 3,263 upright, whose tightest spot is at the south edge by the inner
+west count store. Both end with no overflow.
+
+Four of the five worst paths run from the S6 registers of the Y tables to the lane sum (S7), where a full adder drives the wire across the strip
+with a slow transition. The fifth runs from the core copy of the Y scale through the scale multipliers (S3).
+The timing repair after placement is expected to remove both kinds. No repair, clock tree or routing has been
+run on this layout, and the static drop above has not yet been checked by the sign-off drop analysis.

@@ -1,0 +1,278 @@
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set out $::env(FLOW_OUT)
+
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(FLOW_CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(KIT_MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS_SS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design sdm_slice
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value step} {
+  return [expr {int(round(double($value) / $step)) * $step}]
+}
+
+proc snap_down {value step offset} {
+  return [expr {int(floor(double($value - $offset) / $step)) * $step + $offset}]
+}
+
+proc snap_up {value step offset} {
+  return [expr {int(ceil(double($value - $offset) / $step)) * $step + $offset}]
+}
+
+# area of the scanned netlist
+set cell_area 0
+set macro_area 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    incr flop_count
+    set twin_master [[ord::get_db] findMaster [lindex $twin 0]]
+    if {$twin_master eq "NULL"} {
+      error "no scan twin [lindex $twin 0] in the libraries for [$inst getName]"
+    }
+    set area [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu}]
+    if {[lindex $twin 1]} {
+      set inverter [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+      set area [expr {$area + double([$inverter getWidth]) * [$inverter getHeight] / $dbu / $dbu}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# outline from the starting utilization
+set utilization 0.52
+set aspect 4.0
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_target / $aspect) * $dbu}] $row_height]
+set core_width [expr {int(ceil($core_target * $dbu * $dbu / $core_height / $site_width)) * $site_width}]
+
+# the margin holds the pins, and keeps rows and tracks in step with the origin
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [um $die_width] [um $die_height]] \
+  -core_area [list [um $margin] [um $margin] [um [expr {$margin + $core_width}]] [um [expr {$margin + $core_height}]]]
+source $::env(KIT_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+set core_centre [expr {($core_llx + $core_urx) / 2}]
+
+# macros by master and instance name
+set tables {}
+set stores {}
+set delay_line ""
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master_name eq "fakeram7_128x64" && [regexp {g_lane\\?\[([0-9])\\?\]\.u_table_([xy]_[iq])\.u_ram\.u_macro$} $name -> lane table]} {
+    dict set tables $lane $table $inst
+  } elseif {$master_name eq "fakeram_256x64" && [regexp {^u_count_([xy]_[iq])\.u_ram\.u_macro$} $name -> store]} {
+    dict set stores $store $inst
+  } elseif {$master_name eq "fakeram7_2048x39" && $name eq "u_delay.u_ram.u_macro"} {
+    set delay_line $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    error "macro $name ($master_name) has no place in the floorplan"
+  }
+}
+set lanes [llength [dict keys $tables]]
+if {$delay_line eq "" || [dict size $stores] != 4 || $lanes < 1 || $lanes > 2} {
+  error "expected the delay line, 4 count stores and the tables of 1 or 2 lanes"
+}
+foreach lane [dict keys $tables] {
+  if {[dict size [dict get $tables $lane]] != 4} {
+    error "lane $lane has [dict size [dict get $tables $lane]] tables, not 4"
+  }
+}
+
+# signal pins of every macro master sit at y = 12 nm modulo the 48 nm M4 pitch
+set m4_pitch 48
+set m5_pitch 48
+set m5_offset 12
+set channel [snap [expr {4.0 * $dbu}] $site_width]
+set halo [expr {4 * $row_height}]
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# west end faces east (MY), east end faces west (R0)
+proc place_row {insts y side} {
+  global core_llx core_urx channel
+  if {$side eq "west"} {
+    set x $core_llx
+    foreach inst $insts {
+      place_at $inst $x $y MY
+      set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
+    }
+    return $x
+  }
+  set x $core_urx
+  foreach inst $insts {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    place_at $inst $x $y R0
+    set x [expr {$x - $channel}]
+  }
+  return [expr {$x + $channel}]
+}
+
+set table_height [[[dict get $tables 0 x_i] getMaster] getHeight]
+set north_y [snap_down [expr {$core_ury - $table_height}] $m4_pitch 0]
+set south_y [snap_up $core_lly $m4_pitch 0]
+set east_lane [expr {$lanes - 1}]
+
+# the count stores can be turned (R270, pins north) where the corridor under the delay line does not route
+set turn_stores [expr {[info exists ::env(FLOW_TURN_COUNT_STORES)] && $::env(FLOW_TURN_COUNT_STORES)}]
+
+set west_north_end [place_row [list [dict get $tables 0 x_i] [dict get $tables 0 x_q]] $north_y west]
+set west_south [list [dict get $tables 0 y_i] [dict get $tables 0 y_q]]
+set east_south [list [dict get $tables $east_lane y_i] [dict get $tables $east_lane y_q]]
+if {$lanes == 1} {
+  set west_south [list [dict get $tables 0 y_i]]
+  set east_south [list [dict get $tables 0 y_q]]
+}
+if {!$turn_stores} {
+  lappend west_south [dict get $stores x_i] [dict get $stores x_q]
+  lappend east_south [dict get $stores y_i] [dict get $stores y_q]
+}
+set west_south_end [place_row $west_south $south_y west]
+set east_south_start [place_row $east_south $south_y east]
+set east_north_start $core_urx
+if {$lanes == 2} {
+  set east_north_start [place_row [list [dict get $tables 1 x_i] [dict get $tables 1 x_q]] $north_y east]
+}
+
+if {$turn_stores} {
+  set store_width [[[dict get $stores x_i] getMaster] getHeight]
+  set store_y [snap_up $core_lly $m4_pitch 0]
+  set x $west_south_end
+  foreach store {x_i x_q} {
+    place_at [dict get $stores $store] $x $store_y R270
+    set x [expr {$x + $store_width + $channel}]
+  }
+  set west_south_end $x
+  set x $east_south_start
+  foreach store {y_i y_q} {
+    set x [expr {$x - $channel - $store_width}]
+    place_at [dict get $stores $store] $x $store_y R270
+  }
+  set east_south_start $x
+}
+
+# delay line turned with its pins south, centred, pins on M5 tracks
+set delay_master [$delay_line getMaster]
+set delay_length [$delay_master getHeight]
+set delay_depth [$delay_master getWidth]
+set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
+set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
+set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
+place_at $delay_line $delay_x $delay_y R90
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
+# rows, end caps and taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x [um $halo] \
+  -halo_width_y [um $halo]
+
+# routing channels on the pin sides keep room for wires and a few buffers
+set channel_density 50
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  switch $orientation {
+    MY {
+      set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+    }
+    R0 {
+      set region [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    R90 {
+      set region [list [$box xMin] [expr {[$box yMin] - $channel}] [$box xMax] [$box yMin]]
+    }
+    R270 {
+      set region [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $channel}]]
+    }
+  }
+  set region [list [expr {max([lindex $region 0], $core_llx)}] [expr {max([lindex $region 1], $core_lly)}] \
+                   [expr {min([lindex $region 2], $core_urx)}] [expr {min([lindex $region 3], $core_ury)}]]
+  create_blockage -region [lmap value $region {um $value}] -max_density $channel_density
+}
+
+# corridor between the inner count stores and the ends of the delay line
+set corridor ""
+foreach store {x_q y_q} {
+  set box [[dict get $stores $store] getBBox]
+  set delay_box [$delay_line getBBox]
+  if {[$box xMax] > [$delay_box xMin] && [$box xMin] < [$delay_box xMax]} {
+    lappend corridor [um [expr {[$delay_box yMin] - [$box yMax]}]]
+  }
+}
+
+source [file join [file dirname [info script]] pins.tcl]
+
+set core_area [expr {double($core_width) * $core_height / $dbu / $dbu}]
+set figures [list \
+  "netlist $::env(FLOW_NETLIST)" \
+  "flops [format %d $flop_count]" \
+  "cell_area_um2 [format %.1f $cell_area]" \
+  "macro_area_um2 [format %.1f $macro_area]" \
+  "core_width_um [format %.3f [um $core_width]]" \
+  "core_height_um [format %.3f [um $core_height]]" \
+  "core_area_um2 [format %.1f $core_area]" \
+  "die_width_um [format %.3f [um $die_width]]" \
+  "die_height_um [format %.3f [um $die_height]]" \
+  "aspect [format %.2f [expr {double($core_width) / $core_height}]]" \
+  "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]" \
+  "count_stores_turned $turn_stores" \
+  "corridor_um [join $corridor { }]"]
+set stream [open $out/outline.txt w]
+puts $stream [join $figures \n]
+close $stream
+puts [join $figures \n]
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

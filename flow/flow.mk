@@ -1,0 +1,86 @@
+# physical flow: floorplan, scan, power grid and global placement
+
+-include build/kit/kit.mk
+-include tools/layout.mk
+
+FLOW_OUT ?= build/layout
+FLOW_NETLIST ?= build/synth/sdm_slice.synth.v
+FLOW_SDC ?= constraints/sdm_slice.flow.sdc
+FLOW_SDC_FILES ?= $(wildcard constraints/*.tcl) $(FLOW_SDC)
+FLOW_TURN_COUNT_STORES ?= 0
+FLOW_ROUTING_LAYERS ?= M2-M7
+FLOW_CLOCK_LAYERS ?= M4-M7
+FLOW_PLACE_DENSITY ?= 0.60
+
+FLOW_CELL_LEFS = $(foreach vt,L R SL,$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
+               $(KIT_MACRO_LIBS_SS)
+FLOW_KIT_STAMP = build/kit/stamp.json
+
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
+
+$(FLOW_KIT_STAMP): build/kit/kit.mk ;
+
+# a stage runs again only when the content of its inputs or settings changes
+# $(call flow_inputs,FILES,SETTINGS)
+define flow_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: floorplan place layout-picture check-floorplan early flow-clean FORCE
+
+floorplan: $(FLOW_OUT)/floorplan.odb
+place: $(FLOW_OUT)/placed.odb check-floorplan
+
+# floorplan, macros, rows and pins
+$(FLOW_OUT)/floorplan.inputs: flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(FLOW_NETLIST) $(FLOW_KIT_STAMP) FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES))
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs
+	@rm -f $@ $(@:.odb=.def)
+	$(call layout_run,flow/floorplan.tcl,$(FLOW_OUT)/floorplan.log)
+
+# scan flops
+$(FLOW_OUT)/swapped.inputs: flow/scan_swap.tcl flow/scan_cells.tcl $(FLOW_OUT)/floorplan.odb FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),)
+
+$(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.inputs
+	@rm -f $@ $(@:.odb=.def)
+	$(call layout_run,flow/scan_swap.tcl,$(FLOW_OUT)/swapped.log)
+
+# power grid
+$(FLOW_OUT)/pdn.inputs: flow/pdn.tcl $(FLOW_OUT)/swapped.odb FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),)
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs
+	@rm -f $@ $(@:.odb=.def)
+	$(call layout_run,flow/pdn.tcl,$(FLOW_OUT)/pdn.log)
+
+# global placement, scan stitching and the placement reports
+$(FLOW_OUT)/placed.inputs: flow/place.tcl flow/scan_stitch.tcl flow/scan_cells.tcl $(FLOW_SDC_FILES) $(FLOW_OUT)/pdn.odb FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_ROUTING_LAYERS) $(FLOW_CLOCK_LAYERS) $(FLOW_PLACE_DENSITY))
+
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/placed.inputs
+	@rm -f $@ $(@:.odb=.def)
+	$(call layout_run,flow/place.tcl,$(FLOW_OUT)/place.log)
+
+check-floorplan: $(FLOW_OUT)/placed.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --outline $(FLOW_OUT)/outline.txt \
+	  --chains $(FLOW_OUT)/chains.txt --flow flow/flow.mk --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  --cases tests/cases/floorplan
+
+early: $(FLOW_OUT)/placed.odb
+	signoff run signoff/sdm_slice.toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early
+
+# picture of the placed design
+layout-picture: doc/layout.png
+
+doc/layout.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log
+
+flow-clean:
+	rm -f $(FLOW_OUT)/*.inputs $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def

@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets of the slice."""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_PCT = 52.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+ASPECT = (3.5, 4.5)
+TOP_SIGNAL_LAYER = 7
+CORE_CHAINS = 7
+SYNC_FIRST_STAGE = "*.stage1*"
+SHOWN_FAULTS = 40
+
+EDGES = [
+    ("north", ["cr_*", "core_clk", "core_rst_n"]),
+    ("south", ["llr_*", "dec_bits*"]),
+    ("west", ["nbw_*", "apb_*", "scan_*", "test_mode"]),
+    ("east", ["nbe_*"]),
+]
+LANE_BITS = {"cr_data": 32, "llr_data": 72}
+
+# outward normal of each pin side, and the DEF orientations as (mirror in x, quarter turns counterclockwise)
+NORMALS = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+ORIENTATIONS = {
+    "N": (False, False, 0), "W": (False, False, 1), "S": (False, False, 2), "E": (False, False, 3),
+    "FN": (True, False, 0), "FS": (False, True, 0), "FW": (False, True, 1), "FE": (True, False, 1),
+}
+
+
+class Failures(list):
+    def add(self, text):
+        self.append(text)
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        use = None
+        layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "class": "", "pins": {}, "directions": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE" and pin is None:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "PIN":
+                pin = words[1]
+                use = "SIGNAL"
+            elif words[0] == "DIRECTION" and pin is not None:
+                macros[name]["directions"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                use = words[1]
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None and use in ("SIGNAL", "CLOCK"):
+                box = tuple(float(value) for value in words[1:5])
+                macros[name]["pins"].setdefault(pin, []).append((layer, box))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return macros
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "routed_layers": set(), "units": 1000}
+    text = Path(path).read_text()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        design["units"] = int(match.group(1))
+    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not match:
+        raise SystemExit(f"check_floorplan: no DIEAREA in {path}")
+    design["die"] = tuple(int(value) for value in match.groups())
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not found:
+            raise SystemExit(f"check_floorplan: no {name} section in {path}")
+        return [entry.strip() for entry in found.group(1).split(";\n") if entry.strip()]
+
+    for entry in section("COMPONENTS"):
+        words = entry.split()
+        if words[0] != "-":
+            continue
+        component = {"master": words[2], "status": None, "location": None, "orientation": None, "halo": None}
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", entry)
+        if placed:
+            component["status"] = placed.group(1)
+            if placed.group(2):
+                component["location"] = (int(placed.group(2)), int(placed.group(3)))
+                component["orientation"] = placed.group(4)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", entry)
+        if halo:
+            component["halo"] = tuple(int(value) for value in halo.groups())
+        design["components"][words[1]] = component
+
+    for entry in section("PINS"):
+        words = entry.split()
+        if words[0] != "-":
+            continue
+        pin = {"layers": re.findall(r"\+ LAYER (\S+)", entry), "location": None, "use": "SIGNAL"}
+        use = re.search(r"\+ USE (\S+)", entry)
+        if use:
+            pin["use"] = use.group(1)
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        if placed:
+            pin["location"] = (int(placed.group(1)), int(placed.group(2)))
+        design["pins"][words[1]] = pin
+
+    found = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if found:
+        for entry in found.group(1).split(";\n"):
+            if "- PLACEMENT" in entry:
+                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                    design["blockages"].append(tuple(int(value) for value in box))
+
+    for entry in section("NETS"):
+        words = entry.split()
+        if words[0] != "-":
+            continue
+        design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", entry):
+            design["routed_layers"].add(layer)
+    return design
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def nearest_edge(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def pin_side(master):
+    # the side that the master's signal pins lie on, unrotated
+    width, height = master["size"]
+    sides = set()
+    for shapes in master["pins"].values():
+        for _, (x1, y1, x2, y2) in shapes:
+            distances = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+            sides.add(min(distances, key=distances.get))
+    return sides
+
+
+def turned_side(side, orientation):
+    mirror_x, mirror_y, turns = ORIENTATIONS[orientation]
+    x, y = NORMALS[side]
+    if mirror_x:
+        x = -x
+    if mirror_y:
+        y = -y
+    for _ in range(turns):
+        x, y = -y, x
+    return next(name for name, normal in NORMALS.items() if normal == (x, y))
+
+
+def footprint(component, master, units):
+    x, y = component["location"]
+    width, height = master["size"]
+    if ORIENTATIONS[component["orientation"]][2] % 2:
+        width, height = height, width
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def read_outline(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2:
+            figures[words[0]] = words[1:]
+    return figures
+
+
+def check_outline(design, outline, failures):
+    for key in ("utilization_pct", "die_width_um", "die_height_um", "core_width_um", "core_height_um"):
+        if key not in outline:
+            failures.add(f"outline: no {key}")
+            return
+    utilization = float(outline["utilization_pct"][0])
+    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        failures.add(f"outline: utilization {utilization:.2f}% at the floorplan, not {UTILIZATION_PCT:.0f}%")
+    aspect = float(outline["core_width_um"][0]) / float(outline["core_height_um"][0])
+    if not ASPECT[0] <= aspect <= ASPECT[1]:
+        failures.add(f"outline: aspect {aspect:.2f}, not about 4:1")
+    die = design["die"]
+    units = design["units"]
+    for key, size in (("die_width_um", die[2] - die[0]), ("die_height_um", die[3] - die[1])):
+        if abs(float(outline[key][0]) * units - size) > 1:
+            failures.add(f"outline: {key} {outline[key][0]} does not match the DEF's die")
+
+
+def check_pins(design, failures):
+    die = design["die"]
+    centre_x = (die[0] + die[2]) / 2
+    width = die[2] - die[0]
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["location"] is None:
+            failures.add(f"pin {name} is not placed")
+            continue
+        for layer in pin["layers"]:
+            number = layer_number(layer)
+            if number is None or number > TOP_SIGNAL_LAYER:
+                failures.add(f"pin {name} is on {layer}, above M{TOP_SIGNAL_LAYER}")
+        wanted = next((edge for edge, patterns in EDGES if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), None)
+        if wanted is None:
+            failures.add(f"pin {name} belongs to no edge group")
+            continue
+        edge = nearest_edge(pin["location"], die)
+        if edge != wanted:
+            failures.add(f"pin {name} is on the {edge} edge, not the {wanted}")
+        bus = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        x = pin["location"][0]
+        if bus and bus.group(1) in LANE_BITS:
+            lane = int(bus.group(2)) // LANE_BITS[bus.group(1)]
+            if (lane == 0) != (x < centre_x):
+                failures.add(f"pin {name} of lane {lane} is in the wrong half")
+        if name in ("core_clk", "core_rst_n") and abs(x - centre_x) > 0.05 * width:
+            failures.add(f"pin {name} is not at the north centre")
+        if name.startswith("dec_bits") and abs(x - centre_x) > 0.15 * width:
+            failures.add(f"pin {name} is not at the south centre")
+
+
+def check_macros(design, masters, outline, failures):
+    die = design["die"]
+    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    units = design["units"]
+    turned_stores = outline.get("count_stores_turned", ["0"])[0] == "1"
+    count = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            failures.add(f"component {name}: no LEF for {component['master']}")
+            continue
+        if not master["class"].startswith("BLOCK"):
+            continue
+        count += 1
+        if component["location"] is None or component["status"] not in ("FIXED", "FIRM", "COVER"):
+            failures.add(f"macro {name} is not fixed in place")
+            continue
+        halo = component["halo"]
+        if halo is None or min(halo) <= 0:
+            failures.add(f"macro {name} has no halo")
+        sides = pin_side(master)
+        if len(sides) != 1:
+            failures.add(f"macro {name}: pins on several sides {sorted(sides)}")
+            continue
+        side = turned_side(sides.pop(), component["orientation"])
+        box = footprint(component, master, units)
+        if component["master"] == "fakeram7_2048x39":
+            if side != "south" or ORIENTATIONS[component["orientation"]][2] % 2 == 0:
+                failures.add(f"delay line {name} is not turned with its pins south ({component['orientation']})")
+        else:
+            turned = ORIENTATIONS[component["orientation"]][2] % 2 == 1
+            if turned and not (turned_stores and component["master"] == "fakeram_256x64"):
+                failures.add(f"macro {name} is turned ({component['orientation']})")
+            macro_centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            normal = NORMALS[side]
+            towards = (centre[0] - macro_centre[0]) * normal[0] + (centre[1] - macro_centre[1]) * normal[1]
+            if towards <= 0:
+                failures.add(f"macro {name}: pins face {side}, away from the centre")
+        if side in ("east", "west"):
+            edge = box[2] if side == "east" else box[0]
+            channel = [b for b in design["blockages"] if (b[0] == edge or b[2] == edge) and b[1] < box[3] and b[3] > box[1]]
+        else:
+            edge = box[3] if side == "north" else box[1]
+            channel = [b for b in design["blockages"] if (b[1] == edge or b[3] == edge) and b[0] < box[2] and b[2] > box[0]]
+        if not channel:
+            failures.add(f"macro {name}: no keep-out channel on its {side} pin side")
+    if count != 13:
+        failures.add(f"{count} macros in the DEF, not 13")
+
+
+def check_layers(design, flow_settings, failures):
+    for layer in design["routed_layers"]:
+        number = layer_number(layer)
+        if number is not None and number > TOP_SIGNAL_LAYER:
+            failures.add(f"signal wires on {layer}")
+    for key in ("FLOW_ROUTING_LAYERS", "FLOW_CLOCK_LAYERS"):
+        value = flow_settings.get(key)
+        if value is None:
+            failures.add(f"flow settings: no {key}")
+            continue
+        top = layer_number(value.split("-")[-1])
+        if top is None or top > TOP_SIGNAL_LAYER:
+            failures.add(f"flow settings: {key} = {value} reaches above M{TOP_SIGNAL_LAYER}")
+
+
+def read_flow_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"(\w+)\s*\??=\s*(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_chains(path):
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.startswith("chain "):
+            words = line.split()
+            chains.append({"index": int(words[1]), "clock": words[3], "in": words[5], "out": words[7],
+                           "length": int(words[9]), "flops": []})
+        elif chains and line.startswith("  "):
+            chains[-1]["flops"].append(line.strip())
+        else:
+            raise SystemExit(f"check_floorplan: unread line in {path}: {line}")
+    return chains
+
+
+def net_tracer(design, masters):
+    # net to its driver, and back through buffers and inverter pairs to the net that feeds them
+    drivers = {}
+    pin_nets = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_nets[(instance, pin)] = net
+            if instance == "PIN":
+                continue
+            master = masters.get(design["components"].get(instance, {}).get("master"))
+            if master and master["directions"].get(pin) == "OUTPUT":
+                drivers[net] = instance
+
+    def source(net):
+        inversions = 0
+        while net in drivers:
+            instance = drivers[net]
+            master = design["components"][instance]["master"]
+            if re.match(r"(BUF|HB)", master):
+                net = pin_nets.get((instance, "A"))
+            elif re.match(r"INV", master):
+                net = pin_nets.get((instance, "A"))
+                inversions += 1
+            else:
+                break
+        return net, inversions % 2
+
+    return pin_nets, source
+
+
+def check_chains(design, masters, chains, failures):
+    clocks = [chain["clock"] for chain in chains]
+    if len(chains) != CORE_CHAINS + 1 or clocks.count("core_clk") != CORE_CHAINS or clocks.count("apb_pclk") != 1:
+        failures.add(f"chains: {clocks.count('core_clk')} on core_clk and {clocks.count('apb_pclk')} on apb_pclk, not 7 and 1")
+    pin_nets, source = net_tracer(design, masters)
+    scan_enable = pin_nets.get(("PIN", "scan_en"))
+    seen = set()
+    core_lengths = []
+    for chain in chains:
+        index = chain["index"]
+        flops = chain["flops"]
+        if chain["in"] != f"scan_in[{index}]" or chain["out"] != f"scan_out[{index}]":
+            failures.add(f"chain {index} runs from {chain['in']} to {chain['out']}")
+        if len(flops) != chain["length"] or not flops:
+            failures.add(f"chain {index}: {len(flops)} flops listed, header says {chain['length']}")
+            continue
+        if chain["clock"] == "core_clk":
+            core_lengths.append(len(flops))
+        if fnmatch.fnmatchcase(flops[-1], SYNC_FIRST_STAGE):
+            failures.add(f"chain {index} ends on the synchronizer first stage {flops[-1]}")
+        previous = pin_nets.get(("PIN", chain["in"]))
+        for flop in flops:
+            if flop in seen:
+                failures.add(f"{flop} is on two chains")
+            seen.add(flop)
+            if previous is None or source(pin_nets.get((flop, "SI"))) != (previous, 0):
+                failures.add(f"chain {index}: {flop}/SI is not joined to the element before it")
+            if scan_enable is None or source(pin_nets.get((flop, "SE"))) != (scan_enable, 0):
+                failures.add(f"{flop}/SE is not on scan_en")
+            previous = pin_nets.get((flop, "QN"))
+        if previous is None or source(pin_nets.get(("PIN", chain["out"])))[0] != previous:
+            failures.add(f"chain {index}: {chain['out']} is not driven from its last flop")
+    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+        failures.add(f"core_clk chains are unbalanced: {min(core_lengths)} to {max(core_lengths)} flops")
+    for name, component in design["components"].items():
+        master = component["master"]
+        if re.match(r"(SDF|DFF)", master) and name not in seen:
+            failures.add(f"flop {name} ({master}) is on no chain")
+        if master.startswith("DFF"):
+            failures.add(f"flop {name} is not a scan flop ({master})")
+
+
+def check(def_path, outline_path, chains_path, flow_path, lef_paths):
+    failures = Failures()
+    design = read_def(def_path)
+    masters = read_lef(lef_paths)
+    outline = read_outline(outline_path)
+    check_outline(design, outline, failures)
+    check_pins(design, failures)
+    check_macros(design, masters, outline, failures)
+    check_layers(design, read_flow_settings(flow_path), failures)
+    check_chains(design, masters, read_chains(chains_path), failures)
+    return design, failures
+
+
+def apply_case(case_path, def_path, outline_path, chains_path, work):
+    # a case names one change to the real inputs and a text that the failure must contain
+    changes = []
+    expect = None
+    for line in Path(case_path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(maxsplit=1)
+        if words[0] == "expect":
+            expect = words[1]
+        else:
+            changes.append(words)
+    if expect is None or not changes:
+        raise SystemExit(f"check_floorplan: {case_path} needs a change and an expect line")
+    paths = {"def": Path(def_path), "outline": Path(outline_path), "chains": Path(chains_path)}
+    texts = {key: path.read_text() for key, path in paths.items()}
+    for kind, argument in changes:
+        if kind != "change":
+            raise SystemExit(f"check_floorplan: {case_path}: unknown step {kind}")
+        target, pattern, replacement = argument.split(" ||| ")
+        if target not in texts:
+            raise SystemExit(f"check_floorplan: {case_path}: unknown input {target}")
+        texts[target], count = re.subn(pattern, replacement, texts[target], count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"check_floorplan: {case_path}: '{pattern}' matches nothing in the {target}")
+    work.mkdir(parents=True, exist_ok=True)
+    for key, text in texts.items():
+        paths[key] = work / (Path(case_path).stem + "." + key)
+        paths[key].write_text(text)
+    return paths, expect
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--flow", required=True, help="make fragment with the flow's layer settings")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cases", help="folder of bad inputs, each of which must be caught")
+    arguments = parser.parse_args()
+
+    design, failures = check(arguments.def_path, arguments.outline, arguments.chains, arguments.flow, arguments.lef)
+    for failure in failures[:SHOWN_FAULTS]:
+        print(f"FAIL {failure}")
+    if len(failures) > SHOWN_FAULTS:
+        print(f"FAIL ... and {len(failures) - SHOWN_FAULTS} more")
+    print(f"floorplan: {len(design['pins'])} pins, {len(design['components'])} components, {len(failures)} faults")
+
+    missed = 0
+    if arguments.cases:
+        work = Path(arguments.def_path).parent / "floorplan_cases"
+        cases = sorted(Path(arguments.cases).glob("*.case"))
+        if not cases:
+            raise SystemExit(f"check_floorplan: no cases in {arguments.cases}")
+        for case in cases:
+            paths, expect = apply_case(case, arguments.def_path, arguments.outline, arguments.chains, work)
+            _, case_failures = check(paths["def"], paths["outline"], paths["chains"], arguments.flow, arguments.lef)
+            caught = [failure for failure in case_failures if expect in failure]
+            if caught:
+                print(f"case {case.stem}: caught ({caught[0]})")
+            else:
+                print(f"case {case.stem}: MISSED, expected a fault with '{expect}'")
+                missed += 1
+    return 1 if failures or missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
