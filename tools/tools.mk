@@ -71,3 +71,13 @@ equivalence: $(EQ_DIR)/job.yaml
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQ_DIR)/eqcheck.log"; exit 1; fi
 	@echo "eqcheck: PASS $(EQ_LAYOUT) against the RTL"
+
+# the four tools must be on the path; their versions go into the log
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@gatesyn --version | head -1
+	@laypnr -version | head -1
+	@poppy --version | head -1
+	@eqcheck --version | head -1
+
+.PHONY: tools-check
