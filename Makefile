@@ -26,6 +26,7 @@ CHECK_WITHDRAWN = $(PYTHON) scripts/check_withdrawn.py
 include model/model.mk
 -include flow/flow.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -36,3 +37,17 @@ clean:
 	rm -rf build/synth build/kit
 
 FORCE:
+
+# sign-off of the sources: lock, design description, bench and mutants
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff-function:
+	signoff run signoff/sdm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# the checks that CI runs on every landing; see the README
+CI_STEPS = tools-check cases-check model-test signoff-function place equivalence early checks checks-faults
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+.PHONY: signoff-function ci
