@@ -21,8 +21,10 @@ foreach lib $env(KIT_MACRO_LIBS_SS) {
 }
 
 # the platform's weak cells stay out; every flop is an LVT DFFHQN, which has an SDFH twin and no asynchronous control
+# the full adder has one weak size that repair cannot grow, and it missed setup on the wire into the lane sum and in
+# the scale's carry chains, so adders are built from gates that repair can size
 set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* SDF* ICG*
   DFFHQx4* DFFL* DFFASR* DHL* DLL* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 }
 
