@@ -130,6 +130,12 @@ if {$scan_share > 5.0} {
   set replaced 1
 }
 
+# slew, load and setup repair, once the chains load the flops
+estimate_parasitics -placement
+puts [format "setup before repair: worst %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_design
+repair_timing -setup
+
 # timing at SS
 estimate_parasitics -placement
 set report $out/placed_timing.rpt
