@@ -352,7 +352,8 @@ Global placement runs timing-driven and routability-driven at a target density o
 (``FLOW_PLACE_DENSITY``) with the flow SDC (5% OCV, 28 ps setup uncertainty) at SS. On the same netlist, targets
 of 0.45 and 0.75 gave a total negative slack of -643 ps and -1,245 ps, against -379 ps at 0.60. The platform's weak cells are not used, and flops and clock gates stay
 LVT. After stitching a second, incremental pass runs only if the chains add more than 5% to the wire length,
-because a chain ordered by location adds little.
+because a chain ordered by location adds little. Then ``repair_design`` and ``repair_timing -setup`` size and
+buffer the placed netlist at SS.
 
 The placement stage then reports setup slack and its total at SS, the five worst paths, the utilization, the
 threshold-voltage mix and a global route of the whole design with the use of each corridor. It stops with an
@@ -371,10 +372,10 @@ of each macro, the eight chains and their connections, and the top signal layer.
 Results
 -------
 
-The last run took the netlist of the first full synthesis (17,689 cells, 4,281 flops) through global
-placement, with the flow SDC. ``check_setup`` lists the reset pins and the first stages of their
-synchronizers, which only a ``set_max_delay`` bounds, and the placement stage accepts them because each has a
-timed path.
+The figures below come from run place-4 (runs/placement.rst): the netlist after the full adder was barred in
+synthesis (18,988 cells with the 13 macros, 4,285 flops), placed with repair after stitching and timed with the flow SDC.
+``check_setup`` lists the reset pins and the first stages of their synchronizers, which only a
+``set_max_delay`` bounds, and the placement stage accepts them because each has a timed path.
 
 .. list-table::
    :header-rows: 1
@@ -383,40 +384,33 @@ timed path.
    * - Figure
      - Value
    * - standard-cell area of the scanned netlist
-     - 2,897.8 um²
+     - 3,049.5 um²
    * - core (width x height)
-     - 303.750 x 75.870 um, 23,045.5 um²
+     - 305.424 x 76.410 um, 23,337.4 um²
    * - die
-     - 305.910 x 78.030 um
+     - 307.584 x 78.570 um
    * - utilization at the floorplan
      - 52.0%
-   * - utilization after global placement, taps included
-     - 53%
    * - corridor under each end of the delay line
-     - 13.49 um
-   * - worst setup slack at SS, before any repair
-     - -97 ps
+     - 14.02 um
+   * - worst setup slack at SS after repair
+     - +40.6 ps (a ``test_mode`` path; register to register +51.5 ps)
    * - total negative slack at SS
-     - -379 ps
-   * - global route overflow (first routes, final)
-     - 3,263 gcell edges, none
-   * - busiest layer across the west corridor
-     - M4, 92 wires on 281 tracks (33%)
-   * - busiest layer across the east corridor
-     - M4, 86 wires on 281 tracks (31%)
-   * - cells by threshold voltage (SLVT, RVT, LVT)
-     - 15.1%, 37.9%, 47.1% of 19,613
+     - 0
+   * - global route overflow (final)
+     - none
+   * - share of SLVT cells
+     - 17.0%
    * - chains
      - seven of 502 or 503 flops on ``core_clk``, one of 766 on ``apb_pclk``
    * - bumps and feed points
      - 12 bumps, 54 feed points on each rail
 
 The corridor routes with room to spare, so the count stores stay upright. The turned arrangement was placed
-once for comparison on the same netlist. It gave -25 ps of worst slack and -510 ps in total, and its first
-routes fell short on 244 gcell edges, against 3,263 upright, whose tightest spot is at the south edge by the inner
-west count store. Both end with no overflow.
+once for comparison on the first netlist. It gave -25 ps of worst slack and -510 ps in total before repair,
+against -97 ps and -379 ps upright, and both ended with no overflow.
 
-Four of the five worst paths run from the S6 registers of the Y tables to the lane sum (S7), where a full adder drives the wire across the strip
-with a slow transition. The fifth runs from the core copy of the Y scale through the scale multipliers (S3).
-The timing repair after placement is expected to remove both kinds. No repair, clock tree or routing has been
-run on this layout, and the static drop above has not yet been checked by the sign-off drop analysis.
+Before the full adder was barred, four of the five worst paths ran from the S6 registers of the Y tables to the
+lane sum (S7), where the adder's sum output drove the wire across the strip with a 560 ps transition, and the
+fifth ran through a ripple of full adders in the Y scale product. The placement record gives the runs. Clock
+tree, routing and the sign-off drop analysis follow in later stages.
