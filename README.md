@@ -9,11 +9,19 @@ four count stores and a refresh engine. The block is built on ASAP7 with the new
 
 ![Placed slice](doc/layout.png)
 
-**Status: not signed off.** RESULT_STATUS
+**Status: not signed off.** The RTL passes its bench against the reference model and the layout has been taken through global placement; clock tree, routing and the full sign-off run are in progress. Open items stand in signoff/pending and tb/pending.
 
 ## Targets and results
 
-RESULT_TABLE
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 941 ps | +40.6 ps worst setup slack at placement, ideal clocks | place-4 (runs/placement.rst) |
+| Latency, symbol in to LLRs out | 8 cycles | 8 | bench run workload |
+| Throughput | 2 symbols per cycle | measured by the bench run workload | bench run workload |
+| SLVT share of cells | at most 32% | 17.0% | place-4 |
+| Starting utilization | 52% | 52.0%, core 305.4 x 76.4 um | place-4 |
+| Size | about 50,000 placed instances | 18,988 cells in synthesis with 13 macros | first synthesis after the adder change |
+| Static IR drop | 2% per rail | 0.8% by hand calculation, not yet run | doc/physical.rst |
 
 ## Building
 
