@@ -51,3 +51,5 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 .PHONY: signoff-function ci
+
+-include flow/backend.mk

@@ -4,3 +4,10 @@ place-1,placement,16.6,0.0,0.6,0,,23078.3,full adder used; repair_design and rep
 place-2,placement,-37.7,-927.9,-1.6,0,,23337.4,full adder barred in synthesis; no repair; worst test_mode to S6 reset; register paths -1.5
 place-3,placement,-29.1,-34.0,-1.4,0,,23337.4,as place-2 at density 0.70; S3 to count select 28 ps worse; tightest gcell 131%; density kept at 0.60
 place-4,placement,40.6,0.0,-1.6,0,,23337.4,full adder barred and repair after stitching; worst test_mode to count store reset; register paths 51.5; SLVT 17.0%
+back-0,clock tree,1.0,0.0,6.8,,,23078.3,from place-0; repair on the flow SDC whose test_mode paths read -144.2; func figures by placement estimate
+back-0,routed,6.5,0.0,4.7,5,190,23078.3,func by the layout tool's extraction; every router marker at the turned delay line
+back-0,signoff,15.1,0.0,2.5,,268,23078.3,FAIL: structure; port buffers; routing; ir 2.43%; mutants pending rows; record
+back-1,clock tree,29.6,0.0,9.8,,,23337.4,from place-4; func and shift modes in the repair; 158 input port buffers; three delay buffers ahead of the register tree
+back-1,global route,3.6,0.0,-8.7,16,,23337.4,first routes short on 6861 gcell edges; repaired on the global routes to 24.5 and 10.0
+back-1,routed,26.8,0.0,9.5,16,190,23337.4,slew and capacitance margin 20%; hold margin 10 ps
+back-1,signoff,37.7,0.0,9.0,,268,23337.4,OPEN: routing at the turned delay line; ir 2.40%; record

@@ -1,0 +1,85 @@
+# physical flow after placement: clock tree, routing, GDS, clock report and sign-off
+
+FLOW_LIBS_FF = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))) \
+               $(KIT_MACRO_LIBS_FF)
+
+# from the clock tree on, the layout is timed and repaired in both sign-off modes at once
+FLOW_FUNC_SDC ?= constraints/sdm_slice.func.sdc
+FLOW_SHIFT_SDC ?= constraints/sdm_slice.shift.sdc
+FLOW_BACKEND_SDC_FILES = $(wildcard constraints/*.tcl) $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
+
+# clock tree
+FLOW_CLOCK_SKEW ?= 25
+FLOW_MACRO_OFFSET_FAST ?= 50
+FLOW_SETUP_MARGIN ?= 10
+FLOW_HOLD_MARGIN ?= 10
+
+# routing
+FLOW_ROUTE_ADJUSTMENT ?= 0.25
+
+# clock report limits
+CLOCK_REPORT_SKEW_PS ?= 30
+CLOCK_REPORT_OFFSET_FF_PS ?= 45
+
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_TIMEOUT ?= 3600
+
+export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
+
+.PHONY: cts route gds clock-report route-picture signoff
+
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+clock-report: $(FLOW_OUT)/clock_report.txt
+
+# clock tree, early macro branch and repair at both corners
+$(FLOW_OUT)/cts.inputs: flow/cts.tcl flow/scenes.tcl flow/macro_branch.tcl flow/clock_measure.tcl flow/stage_report.tcl \
+                        $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/placed.odb FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_CLOCK_SKEW) $(FLOW_MACRO_OFFSET_FAST) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
+	@rm -f $@ $(@:.odb=.def)
+	$(call layout_run,flow/cts.tcl,$(FLOW_OUT)/cts.log)
+	@cat $(FLOW_OUT)/cts_timing.txt
+	$(CHECK_WITHDRAWN) $(@:.odb=.def)
+
+# global and detailed routing, fill; final.def is written beside the database
+$(FLOW_OUT)/final.inputs: flow/route.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/cts.odb FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_ROUTING_LAYERS) $(FLOW_CLOCK_LAYERS) $(FLOW_ROUTE_ADJUSTMENT) \
+	  $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
+	@rm -f $@ $(@:.odb=.def) $(@:.odb=.spef)
+	$(call layout_run,flow/route.tcl,$(FLOW_OUT)/route.log)
+	@cat $(FLOW_OUT)/routed_timing.txt $(FLOW_OUT)/route_summary.txt
+	$(CHECK_WITHDRAWN) $(@:.odb=.def)
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb
+
+# the fakeram macros have no layout in the kit, so they stay empty cells, taken as their LEF pins
+$(FLOW_OUT)/final.gds: flow/stream_gds.py $(FLOW_OUT)/final.def
+	$(GDS_PYTHON) flow/stream_gds.py --def $(FLOW_OUT)/final.def --tech $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  --gds $(foreach vt,L R SL,$(KIT_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box 'fakeram*' --out $@.new
+	mv $@.new $@
+	$(CHECK_WITHDRAWN) $@
+
+# skew, insertion delay and macro offset at SS and FF on the extracted layout
+$(FLOW_OUT)/clock_report.txt: scripts/clock_report.tcl flow/clock_measure.tcl flow/scenes.tcl $(FLOW_BACKEND_SDC_FILES) \
+                              $(FLOW_OUT)/final.odb
+	CLOCK_REPORT_DB=$(FLOW_OUT)/final.odb CLOCK_REPORT_SPEF=$(FLOW_OUT)/final.spef CLOCK_REPORT_OUT=$@.new \
+	  CLOCK_REPORT_SKEW_PS=$(CLOCK_REPORT_SKEW_PS) CLOCK_REPORT_OFFSET_FF_PS=$(CLOCK_REPORT_OFFSET_FF_PS) \
+	  $(call layout_run,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log) || { tail -5 $(FLOW_OUT)/clock_report.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+
+route-picture: $(FLOW_OUT)/final.png
+
+$(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.def
+	FLOW_PICTURE_DEF=$(FLOW_OUT)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/final_picture.log
+
+signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/clock_report.txt
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice.toml -j $(SIGNOFF_JOBS)

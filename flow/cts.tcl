@@ -1,0 +1,98 @@
+set out $::env(FLOW_OUT)
+source [file join [file dirname [info script]] scenes.tcl]
+read_db $out/placed.odb
+read_mode_constraints
+source $::env(KIT_PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*_R SDF*_SL SDFL* ICG*_R ICG*_SL DFF* DHL* DLL*}
+set_routing_layers -signal $::env(FLOW_ROUTING_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+
+# the channels' partial blockages served global placement. Their tap cells would fail the placement check, so
+# the blockages go before the first legalization.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# every input that reaches logic gets a buffer of its own at the pin
+set clock_ports [lmap source [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $source}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+  # the later repairs take out buffers that were put in by hand unless they are held
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "input ports buffered: $port_buffers"
+
+# slew, load and fanout
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+check_placement
+
+# macro clock pins wait off the tree and join their own early branch afterwards
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend macro_clock_pins $pin
+  $pin disconnect
+}
+
+# register tree, LVT buffers, clock wires priced on M5
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $::env(FLOW_CLOCK_SKEW) \
+  -apply_ndr none
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] macro_branch.tcl]
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_report tree $out/tree_timing.txt
+
+# repair in both modes at both corners
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_clock_skew
+report_design_area
+stage_report cts $out/cts_timing.txt
+report_macro_branch $out/macro_branch.txt
+
+write_db $out/cts.odb
+write_def $out/cts.def
