@@ -369,6 +369,26 @@ at the floorplan, the aspect, the halos and pin-side channels, the edge and half
 of each macro, the eight chains and their connections, and the top signal layer. The cases in
 ``tests/cases/floorplan/`` each break one of these on a copy of the real inputs, and each must be caught.
 
+Clock tree and routing
+----------------------
+
+The register tree of ``core_clk`` is built from the north centre with LVT buffers under a skew limit of 25 ps,
+and ``apb_pclk`` gets its own tree. The 13 macro clock pins are taken off the clock before the tree is built and
+then hung on a branch of their own, a buffer at the clock pin, a repeater towards each end of the strip and a
+buffer beside each group of macros. Because that branch is mostly wire and the register tree mostly cells, the
+branch's lead shrinks less at FF than the cells' delay does, so buffers are added ahead of the register tree's
+root until every macro leads its feeding registers by 50 ps at FF. This lead covers the macros' 55 ps hold
+without hold buffers at the macro inputs (design review R13). ``scan_en`` gets its own buffer tree. After the
+tree the constraints of both modes are read again with the clock tree built, and setup and hold are repaired at
+SS and FF together, with 10 ps of margin and 20% of the slew and capacitance limits held in reserve.
+
+Global and detailed routing keep signals on M2 to M7 (M1 is left to the cells), with the tree's root nets on a
+doubled spacing rule. Fill cells close the rows, the database and DEF are written before any extraction, and
+the GDS is streamed by KLayout with the platform's layer map. The kit has no GDS for the three fakeram
+masters, so they stay empty cells in the GDS and the sign-off treats them as black boxes by their LEF pins.
+``scripts/clock_report.tcl`` measures insertion, skew and the macro lead at SS and FF on the extracted layout.
+The first pass to GDS is recorded in ``runs/first_pass.rst``.
+
 Results
 -------
 
