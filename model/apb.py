@@ -143,8 +143,10 @@ def core_reset_seen(state):
     state["status"] = UPDATE_PENDING
 
 
+# a load or clear that the core has taken stays pending until the core finishes it
 def apb_reset(state):
     fresh = reset_state(state["lanes"])
+    fresh["status"] = state["status"] & (LOAD_PENDING | CLEAR_BUSY)
     state.clear()
     state.update(fresh)
 
@@ -247,6 +249,35 @@ class ApbSide:
                 cases.append((result, state))
         memo[key] = cases
         return cases
+
+    # events that every outcome of a read at this time with the awaited value has seen
+    def required(self, phase, time, address, value, mask):
+        done = [event for event in self.events if event.hi(phase) <= time + EPSILON]
+        maybe = [event for event in self.events
+                 if event not in done and event.lo(phase) <= time + EPSILON]
+        base = copy_state(self.state)
+        for event in sorted(done, key=lambda event: (event.lo(phase), event.serial)):
+            event.effect(base)
+        needed = None
+        for count in range(len(maybe) + 1):
+            for chosen in itertools.combinations(maybe, count):
+                state = copy_state(base)
+                for event in chosen:
+                    event.effect(state)
+                error, data, _ = access(state, False, address, 0)
+                if error or (data ^ value) & mask:
+                    continue
+                serials = {event.serial for event in chosen}
+                needed = serials if needed is None else needed & serials
+        return {event.serial for event in done} | (needed or set())
+
+    # a poll that has ended proves the events that its last read needed
+    def apply(self, serials):
+        chosen = sorted((event for event in self.events if event.serial in serials),
+                        key=lambda event: (event.lo(0), event.serial))
+        for event in chosen:
+            event.effect(self.state)
+        self.events = [event for event in self.events if event.serial not in serials]
 
     def read_at(self, phase, time, address, memo):
         cases = self._cases(phase, time, False, address, 0, memo)

@@ -8,13 +8,15 @@ from pathlib import Path
 
 import arith
 from apb import (CENTRE, CLEAR, CLEAR_BUSY, COMMIT, CONTROL, DELAY, ID, LOAD, LOAD_DATA0, LOAD_DATA1,
-                 LOAD_INDEX, LOAD_PENDING, NEIGHBOR, READY, SCALE, STATUS, UPDATE_PENDING, Uncertain,
+                 LOAD_INDEX, LOAD_PENDING, MAPPED, NEIGHBOR, READY, SCALE, STATUS, UPDATE_PENDING, Uncertain,
                  centre_words, pack_bytes)
-from core import RESET_CONFIG, ModelError
-from scenario import NOMINAL_PHASE, P, Run, edge_after
+from core import BOUNDARY, RESET_CONFIG, SWEEP_ENTRIES, ModelError
+from scenario import APPLY_GAP, NOMINAL_PHASE, P, Run, edge_after
 from traffic import Fixed, Traffic, Uniform
 
 MINIMUM_RESET = 43
+# addresses whose write has its own error rule
+WRITE_CHECKED = (ID, STATUS, DELAY, COMMIT, CLEAR, LOAD, LOAD_INDEX, LOAD_DATA0, LOAD_DATA1)
 ROWS = 128
 
 
@@ -66,6 +68,29 @@ def random_row(rng, low=-16, high=15):
 
 def rows_written(run):
     return sum(1 for kind, _, _ in run.log if kind == "refresh")
+
+
+# the table row that the last data slots have read most often
+def busiest_row(run, slots=1024):
+    core = run.core
+    counts = [0] * ROWS
+    for slot in sorted(core.addresses)[-slots:]:
+        for pair in core.addresses[slot].values():
+            for address in pair:
+                counts[address >> 1] += 1
+    return max(range(ROWS), key=lambda row: counts[row])
+
+
+# data slots that read a row after it was written at bench cycle written, until refresh rewrites it
+def row_reads(run, row, written):
+    core = run.core
+    rewritten = min([bench for kind, bench, index, _ in run.table_writes()
+                     if kind == "refresh" and index == row and bench > written], default=run.now)
+    reads = 0
+    for slot, addresses in core.addresses.items():
+        if written < core.bench_of(slot) + 4 < rewritten:
+            reads += sum(1 for pair in addresses.values() for address in pair if address >> 1 == row)
+    return reads
 
 
 # bring-up
@@ -148,6 +173,15 @@ def workload(lanes):
     return run
 
 
+# back-to-back reads of one staging register over every APB edge at which the core reset can first be seen,
+# since that edge forces freeze and counting enable in the same register bank
+def reads_over_core_reset(run, start, address):
+    run.marker("staging_reads_over_core_reset", start)
+    run.read(address, at=start)
+    for _ in range(4):
+        run.read(address)
+
+
 def startup(lanes):
     run = Run("startup", lanes)
     bring_up(run, fill=False)
@@ -167,9 +201,12 @@ def startup(lanes):
     run.marker("unfrozen", live)
     run.advance(live + 2500)
 
-    ready = core_reset(run, run.free_cycle(24), 64)
+    start = run.free_cycle(24)
+    ready = core_reset(run, start, 64)
+    reads_over_core_reset(run, start, NEIGHBOR[1])
     run.advance(ready)
     wait_ready(run)
+    run.read(NEIGHBOR[1])
     early = replace(config, delay=2040, count_enable=True, freeze=True)
     counting = commit(run, early)
     live = commit(run, replace(early, freeze=False))
@@ -227,6 +264,19 @@ def apb_release_for(run, earliest, length):
     raise ModelError("no release cycle found")
 
 
+# an APB reset from the start of a core reset that ends at least extra cycles later, with A3 far enough from
+# a boundary that the first update lands on one boundary for every phase
+def apb_length_after_core(run, start, core_length, extra):
+    base = start + core_length + 2
+    for length in range(core_length + extra, core_length + extra + 64):
+        third = [edge_after(start + length + 0.5, phase) + 2 * P for phase in run.phases]
+        first = math.ceil((min(third) - base) / BOUNDARY - 1e-6)
+        last = math.ceil((max(third) + APPLY_GAP - base) / BOUNDARY - 1e-6)
+        if first == last and first * BOUNDARY >= SWEEP_ENTRIES:
+            return length
+    raise ModelError("no APB reset length found")
+
+
 def reset_apb(lanes):
     run = Run("reset_apb", lanes, phase_window_ns=2.5)
     run.note("the setup phases at A1 and A2 assume rising edges of apb_pclk within 2.5 ns of 5 ns + j * 10 ns")
@@ -264,19 +314,33 @@ def reset_apb(lanes):
     live = commit(run, config)
     run.advance(live + 600)
 
+    # no idle slot for the load until the APB side is out of its third reset
+    row = busiest_row(run)
+    quiet(run, run.free_cycle(4), run.free_cycle(4) + 420)
     cleared = run.timed(CLEAR, 1)
-    load_row(run, 2, 0xF, random_row(run.rng))
-    run.advance(max(cleared, run.log_last("update")) + 4)
-    taken = run.boundary_of_last("load")
-    start = max(cleared, taken, run.idle_apb_until()) + 2
+    loaded = load_row(run, row, 0xF, random_row(run.rng))
+    start = run.idle_apb_until() + 2
     release = apb_release_for(run, start + length, length)
     plan = run.reset(apb=(release - length, length))
     run.marker("apb_reset_while_commands_run", release - length)
-    run.advance(release + 40)
+    status, known = run.read(STATUS, at=release + 23)
+    taken = LOAD_PENDING | CLEAR_BUSY
+    if status & known & taken != taken:
+        raise ModelError("status does not show the load and clear that the core took")
+    run.write(LOAD, 1, expect=1)
+    run.write(CLEAR, 2, expect=1)
+    run.write(LOAD_INDEX, 0, expect=1)
+    run.read(STATUS)
+    run.poll(STATUS, READY, READY | LOAD_PENDING)
+    written = [bench for kind, bench, _, _ in run.table_writes() if kind == "load"][-1]
+    if written < release or written < loaded:
+        raise ModelError("the load was written before the APB side left reset")
     run.poll(STATUS, READY, READY | LOAD_PENDING | CLEAR_BUSY)
-    run.advance(plan["boundary"] + 64)
+    run.advance(max(plan["boundary"], cleared + config.delay + 264) + 64)
     live = commit(run, config)
     run.advance(live + 1500)
+    if row_reads(run, row, written) == 0:
+        raise ModelError(f"no data slot reads row {row} after its load")
     return run
 
 
@@ -289,10 +353,13 @@ def reset_both(lanes):
     live = commit(run, config)
     run.advance(live + 600)
 
-    run.marker("core_reset_alone")
-    ready = core_reset(run, run.free_cycle(24), MINIMUM_RESET)
+    start = run.free_cycle(24)
+    run.marker("core_reset_alone", start)
+    ready = core_reset(run, start, MINIMUM_RESET)
+    reads_over_core_reset(run, start, SCALE[0])
     run.advance(ready)
     wait_ready(run)
+    run.read(SCALE[0])
     live = commit(run, config)
     run.advance(live + 300)
 
@@ -308,6 +375,17 @@ def reset_both(lanes):
     quiet(run, start - 8, start + 8)
     run.reset(core=(start, MINIMUM_RESET), apb=(start, MINIMUM_RESET))
     run.advance(start + MINIMUM_RESET + 2 + 256)
+    wait_ready(run)
+    live = commit(run, config)
+    run.advance(live + 300)
+
+    # the core waits past cycle 256 for the APB side's first update
+    start = run.free_cycle(24)
+    run.marker("apb_reset_outlasts_core_reset", start)
+    quiet(run, start - 8, start + 8)
+    length = apb_length_after_core(run, start, MINIMUM_RESET, 400)
+    run.reset(core=(start, MINIMUM_RESET), apb=(start, length))
+    run.advance(start + length + 40)
     wait_ready(run)
     live = commit(run, config)
     run.advance(live + 300)
@@ -337,6 +415,12 @@ def delay(lanes):
     for value, hold in ((16, 1500), (17, 1200), (2040, 2600), (2039, 2600), (301, 900)):
         live = commit(run, replace(config, delay=value))
         run.marker(f"delay_{value}", live)
+        if value == 2040:
+            cleared = run.timed(CLEAR, 1)
+            run.marker("clear_longest_drain", cleared)
+            late_in_sweep(run, cleared, value)
+            run.advance(cleared + value + 264)
+            run.poll(STATUS, READY, READY | CLEAR_BUSY)
         run.advance(live + hold)
     return run
 
@@ -380,8 +464,9 @@ def saturation(lanes):
     bring_up(run)
     config = replace(RESET_CONFIG, delay=20, count_enable=True, freeze=True)
     steer = {(0, lane): Fixed(-100, -90, 0b000111) for lane in range(2)}
-    steer.update({(1, lane): Fixed(-70, -60, 0) for lane in range(2)})
-    neighbors = {0: Fixed(-100, -90, 0), 1: Fixed(-70, -60, 0)}
+    steer.update({(1, lane): Fixed(-70, -60, 0, random_bits=0b111111) for lane in range(2)})
+    # the east neighbor moves lane 1 of X to the odd entry of the same row
+    neighbors = {0: Fixed(-100, -90, 0), (0, 1): Fixed(-40, -90, 0), 1: Fixed(-70, -60, 0)}
     steady = Traffic(lane_symbols=steer, neighbor_symbols=neighbors)
     run.source(steady)
     counting = commit(run, config)
@@ -405,6 +490,18 @@ def saturation(lanes):
     run.marker("loaded_extremes", last)
     run.advance(last + 600)
     return run
+
+
+# every address one bit away from a mapped one and unmapped itself: writes, and reads near the write decode
+def aliases(run):
+    for address in sorted(MAPPED):
+        for bit in range(2, 12):
+            alias = address ^ (1 << bit)
+            if alias in MAPPED:
+                continue
+            run.write(alias, 0xFFFFFFFF, expect=1)
+            if address in WRITE_CHECKED:
+                run.read(alias, expect=1)
 
 
 def load_refresh(lanes):
@@ -449,6 +546,24 @@ def load_refresh(lanes):
     run.read(COMMIT)
     run.read(LOAD)
     run.read(CLEAR)
+    aliases(run)
+    run.poll(STATUS, READY, 0xF)
+
+    # a load again in the access after status shows the previous one done, while its acknowledge may still be
+    # up, and a clear again as soon as the model is sure of it, then each once more while the new one is pending
+    loads = run.count("load")
+    run.timed(LOAD, 1)
+    run.advance_until(lambda: run.count("load") > loads)
+    quiet(run, run.generated, run.generated + 200)
+    run.poll(STATUS, 0, LOAD_PENDING)
+    run.write(LOAD, 1)
+    run.write(LOAD, 1, expect=1)
+    run.read(STATUS)
+    run.poll(STATUS, READY, 0xF)
+    run.timed(CLEAR, 2)
+    run.timed(CLEAR, 2)
+    run.timed(CLEAR, 1, expect=1)
+    run.read(STATUS)
     run.poll(STATUS, READY, 0xF)
 
     run.timed(LOAD_INDEX, 17)
@@ -499,6 +614,14 @@ def neighbor(lanes):
     return run
 
 
+# status in the second half of a clear's sweep, and a clear that it refuses
+def late_in_sweep(run, boundary, delay):
+    status, known = run.read(STATUS, at=boundary + delay + 8 + 192)
+    if not status & known & CLEAR_BUSY:
+        raise ModelError("clear busy is not certain in the second half of the sweep")
+    run.write(CLEAR, 3, expect=1)
+
+
 def retune(lanes):
     run = Run("retune", lanes)
     bring_up(run)
@@ -516,6 +639,7 @@ def retune(lanes):
     frozen = commit(run, replace(second, scale=(second.scale[0] + 9, second.scale[1]), freeze=True))
     cleared = run.timed(CLEAR, 1)
     run.marker("clear_x", cleared)
+    late_in_sweep(run, cleared, second.delay)
     run.advance(cleared + second.delay + 264)
     run.poll(STATUS, READY, READY | CLEAR_BUSY)
     run.advance(run.now + 1200)
@@ -524,11 +648,12 @@ def retune(lanes):
 
     cleared = run.timed(CLEAR, 2)
     run.marker("clear_y_refresh_live", cleared)
+    late_in_sweep(run, cleared, second.delay)
     run.advance(cleared + second.delay + 264)
     run.poll(STATUS, READY, READY | CLEAR_BUSY)
     run.advance(run.now + 300)
 
-    third = replace(second, delay=90)
+    third = replace(second, delay=91)
     stage(run, third)
     at = run.next_boundary(run.idle_apb_until() + 8, 2)
     together = run.write(COMMIT, 1, at=at)
@@ -536,6 +661,7 @@ def retune(lanes):
     if together != again:
         raise ModelError("commit and clear did not meet at one boundary")
     run.marker("commit_and_clear", together)
+    late_in_sweep(run, together, third.delay)
     run.advance(together + third.delay + 264 + 100)
     run.poll(STATUS, READY, READY | CLEAR_BUSY | UPDATE_PENDING)
     run.advance(run.now + 600)

@@ -109,11 +109,11 @@ class Run:
     def generated(self):
         return len(self.inputs)
 
-    def log_last(self, kind):
-        return max(bench for name, bench, _ in self.log if name == kind)
+    def count(self, kind):
+        return sum(1 for name, _, _ in self.log if name == kind)
 
-    def boundary_of_last(self, kind):
-        return self.last_boundary[kind]
+    def table_writes(self):
+        return self.core.table_writes
 
     def source_at(self, bench):
         return self._source_at(bench)
@@ -223,8 +223,8 @@ class Run:
         if apb is not None:
             start, length = apb
             release = start + length
-            if core is None and max(self.last_boundary.values(), default=0) >= start:
-                raise ModelError(f"{self.name}: APB reset at {start} while a command is on its way to the core")
+            if core is None and self.last_boundary.get("update", 0) >= start:
+                raise ModelError(f"{self.name}: APB reset at {start} while an update is on its way to the core")
             self.apb_pin += [(start, 0), (release, 1)]
             self.apb.add(start + 0.5, start + 0.5 + 2 * P, registers.apb_reset, "apb reset")
             third = [edge_after(release + 0.5, phase) + 2 * P for phase in self.phases]
@@ -259,13 +259,19 @@ class Run:
     def boundary_for(self, low, high):
         return self._boundary_for(low, high)
 
-    def _boundary_for(self, low, high):
+    def _boundary_for(self, low, high, kind=None):
         base = self.core.base
         first = max(SWEEP_ENTRIES, math.ceil((low - base) / BOUNDARY - EPSILON) * BOUNDARY)
         last = max(SWEEP_ENTRIES, math.ceil((high + APPLY_GAP - base) / BOUNDARY - EPSILON) * BOUNDARY)
-        if first != last:
+        if first != last and not (kind == "load" and self._no_idle_slot(first + base - 3, last + base - 3)):
             raise Uncertain(f"command sent in {low:.1f}..{high:.1f} may apply at core cycle {first} or {last}")
-        return first + base
+        return last + base
+
+    # a load takes the first idle slot from its boundary less 3, so with none between two boundaries either
+    # boundary writes it in the same cycle
+    def _no_idle_slot(self, start, stop):
+        self._generate(stop)
+        return all(self.inputs[bench].valid and not self.inputs[bench].pilot for bench in range(start, stop))
 
     # APB requester
 
@@ -307,7 +313,7 @@ class Run:
             if command is not None:
                 low = min(min(times) for times in setups) + P
                 high = max(max(times) for times in setups) + P
-                boundary = self._boundary_for(low, high)
+                boundary = self._boundary_for(low, high, command[0])
                 return error, boundary
         except Uncertain:
             return None
@@ -333,7 +339,7 @@ class Run:
         self.last = [(min(times) + P, max(times) + P) for times in setups]
         boundary = None
         if command is not None and not (wiped and self.core.base is None):
-            boundary = self._boundary_for(low, high)
+            boundary = self._boundary_for(low, high, command[0])
             self._post(command, boundary)
         return error, value, mask, boundary, (low, high)
 
@@ -392,6 +398,7 @@ class Run:
         memo = {}
         ends = []
         reads = 0
+        implied = None
         for phase, times in enumerate(setups):
             earliest = None
             latest = None
@@ -405,6 +412,9 @@ class Run:
                         raise ModelError(f"{self.name}: poll of {address:03x} fails")
                     possible = ((data ^ value) & mask & known) == 0
                     certain = possible and (known & mask) == mask
+                    if possible:
+                        needed = self.apb.required(phase, time, address, value, mask)
+                        implied = needed if implied is None else implied & needed
                     if possible and (earliest is None or time < earliest):
                         earliest = time
                     count += 1
@@ -415,6 +425,7 @@ class Run:
                         raise ModelError(f"{self.name}: poll of {address:03x} never ends")
                 reads = max(reads, count)
             ends.append((earliest + P, latest + P))
+        self.apb.apply(implied or set())
         self.last = ends
         limit = reads + 2
         self.operations.append(("P", at, address, value, mask, limit))
@@ -455,7 +466,7 @@ class Run:
     def core_file(self, end):
         hex_data = 8 * self.lanes
         hex_dec = 3 * self.lanes
-        hex_llr = 36 * self.lanes
+        hex_llr = 18 * self.lanes
         lines = [HEADER, f"# run {self.name}, LANES = {self.lanes}"]
         lines += [f"# {text}" for text in self.notes]
         events = list(self.lines)

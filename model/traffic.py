@@ -55,13 +55,17 @@ class Uniform:
         return pack_sample(i_part, q_part), bits
 
 
+# one sample, with the decided bits in random_bits drawn at random
 class Fixed:
 
-    def __init__(self, i_part, q_part, bits):
+    def __init__(self, i_part, q_part, bits, random_bits=0):
         self.word = pack_sample(i_part, q_part)
         self.bits = bits
+        self.random_bits = random_bits
 
     def symbol(self, rng):
+        if self.random_bits:
+            return self.word, self.bits ^ (rng.getrandbits(6) & self.random_bits)
         return self.word, self.bits
 
 
@@ -109,12 +113,12 @@ class Traffic:
                 cr_data |= word << (32 * lane + 16 * p)
                 bits |= symbol_bits << (12 * lane + 6 * p)
         neighbor_words = []
-        for _ in range(2):
+        for side in range(2):
             word = 0
             for p in (0, 1):
                 source = self.neighbors
                 if self.neighbor_symbols is not None:
-                    source = self.neighbor_symbols.get(p, source)
+                    source = self.neighbor_symbols.get((p, side), self.neighbor_symbols.get(p, source))
                 sample_word, _ = source.symbol(rng)
                 word |= sample_word << (16 * p)
             neighbor_words.append(word)

@@ -67,3 +67,18 @@ def test_uncertain_status_bit_is_masked():
     assert value == apb.READY
     error, value, mask, command = side.perform([[130.0]], False, apb.STATUS, 0)
     assert (value, mask) == (apb.READY, 0xFFFFFFFF)
+
+
+def test_apb_reset_keeps_commands_that_the_core_took():
+    side = ready_side()
+    assert access(side, True, apb.LOAD, 1)[2][0] == "load"
+    assert access(side, True, apb.CLEAR, 1)[2][0] == "clear"
+    apb.apb_reset(side.state)
+    apb.apb_release(side.state)
+    side.state["status"] |= apb.READY
+    assert side.state["registers"][apb.LOAD_INDEX] == 0
+    assert access(side, False, apb.STATUS)[1] == apb.READY | apb.UPDATE_PENDING | apb.LOAD_PENDING | apb.CLEAR_BUSY
+    assert access(side, True, apb.LOAD, 1)[0] == 1
+    assert access(side, True, apb.CLEAR, 2)[0] == 1
+    apb.status_clear(apb.LOAD_PENDING)(side.state)
+    assert access(side, True, apb.LOAD, 1)[0] == 0
