@@ -76,7 +76,8 @@
       "+test=load_refresh",
       "+test=neighbor",
       "+test=retune",
-      "+test=startup"
+      "+test=startup",
+      "+test=bench_selftest"
     ]
   },
   "spec": "doc/spec.rst",
