@@ -81,5 +81,7 @@ $(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.def
 	FLOW_PICTURE_DEF=$(FLOW_OUT)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/final_picture.log
 
-signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/clock_report.txt
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice.toml -j $(SIGNOFF_JOBS)
+# the whole sign-off: the command on the routed GDS, then the project's own checks
+signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/clock_report.txt check-floorplan
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice.toml -j $(SIGNOFF_JOBS); \
+	  status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
