@@ -48,3 +48,9 @@ Power
 The slice's grid ends in a mesh on M8 and M9 and is fed from the chip's micro-bump array (50 um pitch, VDD and
 VSS alternating). The static drop inside the slice is part of the chip's budget; the chip adds its own. The
 Physical design document gives the slice's share and its bump sites.
+
+The slice's drop figure holds only for the bump phase that the Physical design document gives: seven columns
+from x = 3.8 um to 303.8 um of the slice's own origin, in two rows, so that each end cluster of macros has a
+bump of each rail over it. The outer columns stand on the slice's east and west edges and are shared with the
+neighbors. With the earlier phase of six columns from x = 28.8 um, the same grid reads 13.4 mV on VDD, above
+the 12.6 mV (2% of 0.63 V) that the power plan allows.

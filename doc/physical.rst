@@ -196,7 +196,12 @@ Power grid
      - vertical
      - 0.120
      - 5.4
-     - straps over the cells and across the upright macros' M4 supply pins
+     - straps over the cells
+   * - M5
+     - vertical
+     - 0.216
+     - 2.7
+     - straps across the M4 supply pins of the tables and count stores
    * - M6
      - horizontal
      - 0.288
@@ -205,7 +210,7 @@ Power grid
    * - M7
      - vertical
      - 0.288
-     - 5.4
+     - 2.7
      - links M6 to the mesh
    * - M8
      - horizontal
@@ -219,28 +224,47 @@ Power grid
      - mesh, fed at the bumps
 
 The pitch is that of one rail, and the VDD and VSS straps of a layer alternate. The tables and count stores have
-their supply stripes along their long side on M4, which the M5 straps cross. The turned delay line's stripes
-run north to south, so the M6 straps cross them, through a via stack. The V6 cuts between M6 and M7 and the
-V8 cuts between M8 and M9 are set further apart than the via generator would place them, to meet the cut
-spacing rules.
+their supply stripes on M4 at 0.768 um for each rail, and a grid of their own crosses them with M5 straps that
+are wider and twice as dense as those over the cells. A strap of 0.216 um takes four V5 cuts under an M6 strap,
+where one of 0.120 um takes two, and the V5 vias set most of a table's own drop (see Static drop). These straps
+replace the cells' M5 straps over the macros and their halos. The turned delay line's stripes run north to
+south, so the M6 straps cross them, through a via stack. M7 carries little signal wiring, so its straps are
+twice as dense as those of M6, which doubles the V6 and V7 vias and adds to M9 along the height of the strip.
+The V6 cuts between M6 and M7 and the V8 cuts between M8 and M9 are set further apart than the via generator
+would place them, to meet the cut spacing rules.
 
 Bumps
 ~~~~~
 
-The grid is fed only at the chip's micro-bump sites over the slice. They form an array of 50 um pitch centred
-on the slice, two rows deep, with VDD and VSS alternating along each row and from row to row. Each end cluster
-of macros therefore has a bump of each rail over it in each row. Under each bump the power grid stage takes
-every crossing of that rail's M8 and M9 straps within a 16 um pad as a feed point, and writes the list in the
-sign-off configuration's form (``power.sources``).
+The grid is fed only at the chip's micro-bump sites over the slice. They form an array of 50 um pitch, two rows
+deep, with VDD and VSS alternating along each row and from row to row. Along each axis the array takes the
+symmetric phase, a site or a gap on the die's centre line, that puts more site centres inside the die. Across
+the strip that is a gap, which gives two rows at y = 14.3 and 64.3 um. Along the strip it is a site, which gives
+seven columns from x = 3.8 to 303.8 um, so the outer columns stand over the end clusters, 3.8 um inside the
+east and west edges. Their pads reach over the edges onto the neighbouring slices, which share the array, and
+only the straps inside the die are fed. Each end cluster therefore has a VDD bump over one of its corner tables
+and a VSS bump over the other, and the next column puts a bump of each rail within 25 um of its count
+stores.
+
+Under each bump the power grid stage takes every crossing of that rail's M8 and M9 straps within a 16 um pad as
+a feed point, and writes the list in the sign-off configuration's form (``power_sources.toml`` in the build
+folder). The 14 bumps, seven of each rail, give 57 feed points on each rail.
+
+The drop depends on this phase, which the chip's bump plan must keep. With the array moved by half a pitch
+(six columns, the outer ones 28.8 um inside the edges), each corner table lies 55 um or more from the nearest
+bump of its far rail, and the same grid reads 13.4 mV on VDD.
 
 Static drop
 ~~~~~~~~~~~
 
-The drop is derived here for the west cluster, the densest load, and the east cluster is its mirror. The
-limit is 2% of 0.63 V, 12.6 mV on each rail.
+The limit is 2% of the supply on each rail. The sign-off analysis works at the typical corner, where 2% of
+0.70 V is 14.0 mV. The grid is designed to 12.6 mV, 2% of the slow corner's 0.63 V, so that it meets the
+limit at either supply.
 
-The loads are the macro powers of the specification and an estimate of 10 mW for the standard cells (about
-0.4 uW per cell for 25,000 cells), spread over the cell area:
+The loads are those of the sign-off power analysis on the routed layout (58.4 mW). Each macro is clocked in
+every cycle, and its Liberty view gives it about 3.0 mW for that. The specification's macro estimates (1.0,
+1.4 and 1.8 mW) come on top, so the 13 macros draw 54.3 mW and the standard cells 4.0 mW. Currents are taken
+at 0.70 V:
 
 .. list-table::
    :header-rows: 1
@@ -250,38 +274,56 @@ The loads are the macro powers of the specification and an estimate of 10 mW for
      - Power (mW)
      - Current per rail (mA)
    * - table (``fakeram7_128x64``)
-     - 1.0
-     - 1.59
+     - 4.0
+     - 5.7
    * - count store (``fakeram_256x64``)
-     - 1.4
-     - 2.22
+     - 4.4
+     - 6.3
    * - delay line (``fakeram7_2048x39``)
-     - 1.8
-     - 2.86
-   * - west cluster (four tables, two count stores)
-     - 6.8
-     - 10.8
-   * - standard cells (estimate)
-     - 10
-     - 15.9
+     - 4.8
+     - 6.9
+   * - end cluster (four tables, two count stores)
+     - 24.8
+     - 35.4
+   * - standard cells, whole slice
+     - 4.0
+     - 5.8
 
 The sheet resistances are the kit's: 0.463 ohm/sq on M5, 0.380 on M6 and 0.401 on M7 to M9. One cut of V4 or
 V5 has 11.8 ohm, of V6 or V7 8.2 ohm and of V8 6.3 ohm. A set of straps of width *w* at pitch *p* acts, along
-its direction, as a sheet of *R*\ :sub:`sq` *p*/*w*, so the M8 and M9 mesh is a sheet of about 1.35 ohm/sq for
-each rail.
+its direction, as a sheet of *R*\ :sub:`sq` *p*/*w* for each rail. Along the strip, M8 (1.35 ohm/sq) and M6
+(7.1) give 1.13 ohm/sq together. Across it, M9 (1.35) and M7 (3.8) give 0.99 ohm/sq.
 
-Each cluster has two VDD bumps over it, one in each row, which take about 5.4 mA of macro current each, and
-about 0.8 mA of cells around them. Current spreads from a pad of radius *a* = 8 um to a radius *r* of about
-28 um, where the neighbouring bumps of the rail take over. The strip's edge lies about 14 um from the bump
-row, so the spreading is counted twice, as in a half plane:
+The worst place of each rail is a corner with no bump of that rail over it: the north-east and north-west
+corners for VDD, the south-east and south-west corners for VSS. The derivation below takes the north-east
+corner. Its two tables (x = 269 to 306.5 um, y = 56 to 77.5 um) and the cells between them draw
+11.8 mA. They are fed from the VDD bump of the same row at x = 253.8 um and from that of the same column at
+y = 14.3 um. Each path is taken as a strip of the mesh as wide as the two tables, from the pad's edge to their
+centre:
 
-.. math::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-   \Delta V_{mesh} = 2 \cdot \frac{I R_s}{2 \pi} \ln\frac{r}{a}
-   = 2 \cdot \frac{6.2\,\mathrm{mA} \cdot 1.35\,\Omega}{2 \pi} \ln 3.5 = 3.3\,\mathrm{mV}
+   * - Path
+     - Length (um)
+     - Width (um)
+     - Resistance (ohm)
+   * - along the strip, M8 and M6
+     - 26
+     - 21.6
+     - 1.37
+   * - across the strip, M9 and M7
+     - 44
+     - 37.4
+     - 1.18
+   * - both in parallel
+     -
+     -
+     - 0.63
 
-Below the mesh the current of one table (1.59 mA, the densest macro at 4.4 uA/um²) goes down through the straps
-over it: three VDD straps on M5 and M7 and four on M6.
+The mesh then drops 0.63 ohm times 11.8 mA, 7.4 mV, to the two tables. Below the mesh the current of one table
+(5.7 mA) goes down through the straps over it: six VDD straps on M5 and M7 and four on M6.
 
 .. list-table::
    :header-rows: 1
@@ -290,36 +332,51 @@ over it: three VDD straps on M5 and M7 and four on M6.
    * - Step
      - Resistance (ohm)
      - Drop (mV)
-   * - M8 and M9 mesh, bump to the cluster
-     - 0.54
-     - 3.3
-   * - M8 to M7, 84 cuts at each of twelve crossings
-     - 0.01
+   * - M8 to M7, 84 cuts at each of 24 crossings
+     - 0.00
      - 0.0
-   * - M7 to M6, 4 cuts at each of twelve crossings
-     - 0.17
-     - 0.3
-   * - M6 along the table, fed every 5.4 um
+   * - M7 to M6, 4 cuts at each of 24 crossings
+     - 0.09
+     - 0.5
+   * - M6 from the M7 to the M5 crossings, under 1.4 um
      -
-     - 0.1
-   * - M6 to M5, 2 cuts at each of twelve crossings
-     - 0.49
-     - 0.8
+     - 0.2
+   * - M6 to M5, 4 cuts at each of 24 crossings
+     - 0.12
+     - 0.7
    * - M5 along the table, fed every 5.4 um
      -
      - 0.3
-   * - M5 to the macro's M4 pins, 2 cuts at each of 84 crossings
-     - 0.07
-     - 0.1
+   * - M5 to the macro's M4 pins, 2 cuts at each of 168 crossings
+     - 0.04
+     - 0.2
    * - Total
      -
-     - 4.9
+     - 1.9
 
-The rails under the cells add less than 0.1 mV, because a row draws about 0.3 uA/um and the M5 straps feed the
-rails every 5.4 um. The drop is about 4.9 mV, 0.8% of 0.63 V on each rail, which leaves more than half of the
-limit to the chip's own grid and bumps. The figure rests on typical-only macro powers and on an estimate of the
-cells, so it is an estimate. The sign-off drop check, with the feed points of the bump list as sources,
-replaces it.
+The drop to the corner table is about 9.3 mV, 1.3% of 0.70 V and 1.5% of 0.63 V. The strip model leaves out
+the spread of current beyond the two tables, which lowers the figure, and the other loads of the two bumps,
+which raise it.
+
+The sign-off drop check on the routed layout, with the feed points of the bump list as sources, replaces the
+estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Rail
+     - Drop
+     - Worst place
+   * - VDD
+     - 8.64 mV, 1.23%
+     - cells at the north-east corner (288.0, 77.5 um), and 8.61 mV at ``g_lane[1].u_table_x_i``
+   * - VSS
+     - 8.96 mV, 1.28%
+     - ``g_lane[0].u_table_y_i`` at the south-west corner (9.4, 11.5 um)
+
+Both rails stay 3.6 mV or more under 12.6 mV. Every figure here rests on typical-only macro views and on the
+specification's macro estimates, so it is an estimate.
 
 Scan
 ----
@@ -424,7 +481,7 @@ synthesis (18,988 cells with the 13 macros, 4,285 flops), placed with repair aft
    * - chains
      - seven of 502 or 503 flops on ``core_clk``, one of 766 on ``apb_pclk``
    * - bumps and feed points
-     - 12 bumps, 54 feed points on each rail
+     - 14 bumps, 57 feed points on each rail
 
 The corridor routes with room to spare, so the count stores stay upright. The turned arrangement was placed
 once for comparison on the first netlist. It gave -25 ps of worst slack and -510 ps in total before repair,

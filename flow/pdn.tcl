@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+# M7 carries little signal wiring, so its straps are twice as dense as M6's for more V6 cuts
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,10 +29,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro supply pins are M4 stripes along the long side: M5 crosses them upright, M6 once turned
+# macro supply pins are M4 stripes across the macro: M5 crosses them upright, M6 once turned. The upright
+# macros get M5 straps of their own, twice as dense and nearly twice as wide as the core's, because a 0.12 um
+# strap takes only two V5 cuts and those vias set most of a table's drop.
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros_upright -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros_upright -layers {M4 M5}
+add_pdn_connect -grid macros_upright -layers {M5 M6}
 define_pdn_grid -name macros_turned -voltage_domains CORE -macro -default \
   -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros_turned -layers {M4 M6}
@@ -55,14 +60,25 @@ if {$open_pins > 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# micro-bump sites: a 50 um array centred on the slice, rails alternating in both directions
+# micro-bump sites: a 50 um array, rails alternating in both directions. Each axis takes the symmetric phase,
+# a site or a gap on the die's centre line, that puts more sites inside the die. Along the strip that stands
+# the outer columns just inside the east and west edges, over the end clusters, with pads that reach over to
+# the neighbours. Only the straps inside the die are fed.
 set bump_pitch [expr {50 * $dbu}]
 set pad_half [expr {8 * $dbu}]
 set die [$block getDieArea]
-set columns [expr {([$die dx] - 2 * $pad_half) / $bump_pitch + 1}]
-set rows [expr {([$die dy] - 2 * $pad_half) / $bump_pitch + 1}]
-set first_x [expr {([$die xMin] + [$die xMax] - ($columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {([$die yMin] + [$die yMax] - ($rows - 1) * $bump_pitch) / 2}]
+
+proc bump_sites {low high pitch} {
+  set centre [expr {($low + $high) / 2.0}]
+  set reach [expr {($centre - $low) / $pitch}]
+  set on_site [expr {2 * int(floor($reach)) + 1}]
+  set on_gap [expr {2 * int(floor($reach + 0.5))}]
+  set count [expr {max($on_site, $on_gap)}]
+  return [list [expr {round($centre - ($count - 1) * $pitch / 2.0)}] $count]
+}
+
+lassign [bump_sites [$die xMin] [$die xMax] $bump_pitch] first_x columns
+lassign [bump_sites [$die yMin] [$die yMax] $bump_pitch] first_y rows
 
 # feed points: crossings of the rail's M8 and M9 straps under each pad
 proc strap_boxes {net_name layer_name} {
