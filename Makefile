@@ -38,11 +38,11 @@ clean:
 
 FORCE:
 
-# sign-off of the sources: lock, design description, bench and mutants
+# sign-off of the sources: lock, design description, bench, coverage (from RTL freeze on) and mutants
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-function:
-	signoff run signoff/sdm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/sdm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the checks that CI runs on every landing; see the README
 CI_STEPS = tools-check cases-check model-test signoff-function place equivalence early checks checks-faults

@@ -76,6 +76,14 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_target / $aspect) * $dbu}] $row_height]
 set core_width [expr {int(ceil($core_target * $dbu * $dbu / $core_height / $site_width)) * $site_width}]
 
+# the outline is frozen at RTL freeze: the core size set in the flow settings wins over the one just computed
+if {[info exists ::env(FLOW_CORE_SIZE)] && $::env(FLOW_CORE_SIZE) ne ""} {
+  lassign $::env(FLOW_CORE_SIZE) frozen_width frozen_height
+  puts "floorplan: core computed [format %.3f [um $core_width]] x [format %.3f [um $core_height]] um, frozen $frozen_width x $frozen_height um"
+  set core_width [snap [expr {round($frozen_width * $dbu)}] $site_width]
+  set core_height [snap [expr {round($frozen_height * $dbu)}] $row_height]
+}
+
 # the margin holds the pins, and keeps rows and tracks in step with the origin
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -112,3 +112,9 @@ scheme = "qualified"
 from = ["u_config.u_apb_regs.staged_clear_mask"]
 to = ["u_config.u_core_config.clear_mask"]
 reason = "staged clear mask, held while the clear request is up and taken by the core only when the synchronized request is accepted"
+
+# outline frozen at RTL freeze: die 307.584 x 78.570 um (core 305.424 x 76.410 um)
+[[goal]]
+figure = "die_area_um2"
+min = 24160
+max = 24175
