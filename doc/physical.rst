@@ -49,7 +49,9 @@ the height, rounded up to whole sites (0.054 um). A margin of 1.08 um (four rows
 the pins and keeps the rows and the M2 tracks in step with the origin.
 
 The floorplan stage prints these figures and writes them into ``outline.txt`` in the build folder. The outline
-is frozen at RTL freeze, and the figures below are those of the last run.
+was frozen at RTL freeze at the size that 52% gives for the netlist of the frozen RTL: a core of 305.424 x
+76.410 um and a die of 307.584 x 78.570 um. The setting ``FLOW_CORE_SIZE`` holds it, and the stage prints the
+computed size beside it.
 
 Macros
 ------
