@@ -29,7 +29,7 @@ The flow runs in stages, each of which reads the previous stage's database and w
      - global placement, chain stitching, reports, trial global route
 
 ``make floorplan`` and ``make place`` run the stages. A stage runs again only when the content of its scripts,
-inputs or settings changes. ``make layout-picture`` draws ``doc/layout.png`` from the placed DEF.
+inputs or settings changes. ``make layout-picture`` draws ``doc/layout.png`` from the routed DEF.
 
 Outline
 -------

@@ -82,8 +82,9 @@ early: $(FLOW_OUT)/placed.odb
 # picture of the placed design
 layout-picture: doc/layout.png
 
-doc/layout.png: flow/picture.tcl $(FLOW_OUT)/placed.odb
-	QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log
+# the README's picture is the routed layout, scaled to 1000 pixels wide
+doc/layout.png: $(FLOW_OUT)/final.png
+	convert $< -resize 1000x $@
 
 flow-clean:
 	rm -f $(FLOW_OUT)/*.inputs $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def
