@@ -53,3 +53,4 @@ ci:
 .PHONY: signoff-function ci
 
 -include flow/backend.mk
+-include flow/handoff.mk
