@@ -30,7 +30,7 @@ another run.
 | Starting utilization | 52% | 52.0% at the floorplan, 54.5% routed | back-2 |
 | Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1) | back-2 |
 | Static IR drop | at most 2% per rail | 1.28% (VSS), 1.23% (VDD) | back-2 |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 12.1 ps, 68 to 80 ps | back-2, `make clock-report` |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 12.1 ps, 70 to 86 ps | back-2, `make clock-report` |
 | Routing on M1 to M7, DRC, LVS | clean | 268 router markers at the delay line pins; DRC and LVS pass | back-2 |
 | Withdrawn 256x32 macro | build fails on any instance | fails, shown by a planted instance | back-2 faults check |
 | Size | about 50,000 placed instances | 23,828 placed standard cells, 13 macros (18,975 in synthesis) | back-2 |
