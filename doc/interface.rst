@@ -284,6 +284,9 @@ Where requests meet
      - Each invalid slot is idle; its candidate is not counted; the slot after it may be counted.
    * - Any access while the APB side is in reset
      - PSLVERR, no change.
+   * - An access in flight when ``apb_presetn`` falls
+     - Its outcome is undefined: a write whose setup phase came one edge before the reset took hold ends without
+       PSLVERR and is lost.
    * - Load or clear while the core is in reset or not ready
      - PSLVERR.
    * - Commit while the core is in reset
