@@ -55,3 +55,20 @@ as the one open item (record Pin access of the turned delay line).
 Not run here: the scan shift simulation and the four-state reset check are the project's own and run in
 ``make checks`` (both passed on this layout's netlists). DRC ran on 50 of the die's 248 windows, as the command
 samples them.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run in a fresh clone with an empty build folder. It rebuilt synthesis, the layout
+and the GDS, and the sign-off gave the same figures within the record's 2% (the record check passed 18 of 18):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN sdm_slice (not signed off): 28 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, levels
+   scan shift: PASS, 8 chains
+   reset xcheck: PASS, no output unknown in 1024 core cycles after both resets
+   check_vt: PASS build/layout/final.def: SLVT 1.1% of standard cells, at most 32%
+
+The lock check had nothing to compare there, because that clone had no locked limits beside it; it passes in
+the working checkout.
