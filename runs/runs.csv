@@ -13,3 +13,5 @@ back-1,routed,26.8,0.0,9.5,16,190,23337.4,slew and capacitance margin 20%; hold 
 back-1,signoff,37.7,0.0,9.0,,268,23337.4,OPEN: routing at the turned delay line; ir 2.40%; record
 pdn-1,route,32.9,0.0,8.0,8,190,23337.4,bump array of 7 columns from x = 3.8 um; M5 grid over the macros; M7 at 2.7 um; drop VDD 8.64 mV (1.23%) VSS 8.96 mV (1.28%) at TT; router markers all at the delay line
 back-2,signoff,44.4,0.0,7.1,8,268,23337.4,frozen RTL and outline; seven-column bumps; SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%
+synth-0,synthesis,,,,,,,first synthesis at LANES = 2: 17977 cells with 13 macros, 4285 flops, SLVT 8.3%
+synth-1,synthesis,,,,,,,full adder barred: 18975 cells, 4285 flops
