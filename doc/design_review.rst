@@ -67,7 +67,7 @@ First review
      - The plan's cell estimate reached 60 to 70% of the required 50,000 placed instances.
      - serious
      - None to the architecture. The first synthesis counts; the planned size is corrected to the measured count.
-     - first synthesis cell report (runs)
+     - run record First synthesis and the cell count
    * - R9
      - Each slice took 583 ps of the neighbor path, so two slices together needed 1,166 ps of a 913 ps cycle.
      - minor
