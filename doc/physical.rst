@@ -446,12 +446,12 @@ doubled spacing rule. Fill cells close the rows, the database and DEF are writte
 the GDS is streamed by KLayout with the platform's layer map. The kit has no GDS for the three fakeram
 masters, so they stay empty cells in the GDS and the sign-off treats them as black boxes by their LEF pins.
 ``scripts/clock_report.tcl`` measures insertion, skew and the macro lead at SS and FF on the extracted layout.
-The first pass to GDS is recorded in ``runs/first_pass.rst``.
+The first pass to GDS is recorded in the run record First pass to GDS.
 
 Results
 -------
 
-The figures below come from run place-4 (runs/placement.rst): the netlist after the full adder was barred in
+The figures below come from run place-4 (run record Timing at placement): the netlist after the full adder was barred in
 synthesis (18,988 cells with the 13 macros, 4,285 flops), placed with repair after stitching and timed with the flow SDC.
 ``check_setup`` lists the reset pins and the first stages of their synchronizers, which only a
 ``set_max_delay`` bounds, and the placement stage accepts them because each has a timed path.

@@ -9,14 +9,14 @@ refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps 
 
 ![Routed slice, 307.6 x 78.6 um](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (back-2, runs/full_signoff.rst) passes every check
+**Status: not signed off.** The last whole sign-off run (back-2, in the run record Full sign-off after RTL freeze) passes every check
 but routing, which stays open in signoff/pending: the delay line must stand turned in the 76 um strip, and its
-24 nm M4 pins then cannot be reached within the kit's rules (three attempts in runs/delay_line_pins.rst). The
+24 nm M4 pins then cannot be reached within the kit's rules (three attempts in the run record Pin access of the turned delay line). The
 rest of the hand-off goes on from that routed database.
 
 ## Targets and results
 
-Figures are from run back-2 (the whole sign-off of the frozen design, runs/signoff.csv) unless the row names
+Figures are from run back-2 (the whole sign-off of the frozen design, whose figures the sign-off command records in runs/) unless the row names
 another run.
 
 | Target | Required | Measured | Run |
@@ -72,10 +72,14 @@ again only when the content of its inputs changes.
 
 ## Documents
 
-- doc/spec.rst: the specification, with the pipeline, the adaptation rules, resets and clocking.
-- doc/interface.rst: ports, registers, errors and the outcome wherever requests meet.
-- doc/physical.rst: floorplan, pins, the power plan with its hand IR-drop calculation, scan, clock tree and routing.
-- doc/verification.rst: the reference model, the bench runs and what each covers.
-- doc/design_review.rst: the review cases, their fixes and the runs that cover them.
-- doc/integration.rst and doc/table_map.rst: notes for chip integration and the map from table entries to macros.
-- runs/: the table of runs (runs.csv), the sign-off figures (signoff.csv) and a record of each run that decided something.
+The documents are in doc/, in reStructuredText:
+
+- Rosalind-SDM slice specification: the pipeline, the adaptation rules, resets and clocking.
+- Rosalind-SDM slice interface: ports, registers, errors and the outcome wherever requests meet.
+- Physical design: floorplan, pins, the power plan with its hand IR-drop calculation, scan, clock tree and routing.
+- Verification: the reference model, the bench runs and what each covers, and the known weaknesses.
+- Design review: the review cases, their fixes and the runs that cover them.
+- Integration notes and Table map: notes for chip integration and the map from table entries to macros.
+
+runs/ holds the table of runs, the sign-off command's recorded figures and a record of each run that decided
+something.
