@@ -9,10 +9,10 @@ refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps 
 
 ![Routed slice, 307.6 x 78.6 um](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (back-2, in the run record Full sign-off after RTL freeze) passes every check
-but routing, which stays open in signoff/pending: the delay line must stand turned in the 76 um strip, and its
-24 nm M4 pins then cannot be reached within the kit's rules (three attempts in the run record Pin access of the turned delay line). The
-rest of the hand-off goes on from that routed database.
+**Status: not signed off.** The last whole sign-off run (back-2, in the run record Full sign-off after RTL
+freeze) passes every check but routing, which stays open in signoff/pending: the delay line must stand turned
+in the 76 um strip, and its 24 nm M4 pins then cannot be reached within the kit's rules (three attempts in the
+run record Pin access of the turned delay line). The rest of the hand-off goes on from that routed database.
 
 ## Targets and results
 
