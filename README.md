@@ -16,8 +16,8 @@ run record Pin access of the turned delay line). The rest of the hand-off goes o
 
 ## Targets and results
 
-Figures are from run back-2 (the whole sign-off of the frozen design, whose figures the sign-off command records in runs/) unless the row names
-another run.
+Figures are from run back-2 (the whole sign-off of the frozen design, whose figures the sign-off command
+records in runs/) unless the row names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
