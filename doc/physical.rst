@@ -111,6 +111,19 @@ ends reach the centre on M2 to M4. The placement stage measures it after the tri
 Where it does not route, the count stores are turned (R270, pins north), which lowers them to 16.72 um and
 widens the corridor. The setting ``FLOW_TURN_COUNT_STORES=1`` selects that arrangement.
 
+Pin access of the delay line
+----------------------------
+
+The plan names the pin access of the turned delay line as a hazard to prove at the first trial route, and it
+did not hold. The macro's 24 x 24 nm M4 pins lie inside its M4 obstruction, 24 nm from its own supply stripes.
+Unturned, a right-way M4 wire reaches each pin from the side. Turned, the pins lie along a horizontal edge of a
+horizontal layer: no kit via fits inside a pin, and the only shape that joins one without entering the
+obstruction, a wrong-way M4 piece as narrow as the pin, is below the deck's 44 nm minimum width. The routed
+layout therefore keeps 268 router markers at these pins, and the sign-off's routing check stays open. The
+three attempts and their figures are in the run record Pin access of the turned delay line. Standing the
+macro upright needs a core at least 170 um tall, which the 4:1 outline at 52% does not allow, so the fix is a
+change of outline or of memory.
+
 Pins
 ----
 
