@@ -96,7 +96,7 @@ Ports
      - out
      - west
      - 5 ns
-     - APB completer signals, registered
+     - APB completer signals, registered; ``apb_pslverr`` is also held high while the APB side is in reset
    * - ``apb_pready``
      - out
      - west
@@ -229,7 +229,8 @@ completes. An access ends with PSLVERR in these cases:
 
    * - Case
      - Outcome
-   * - setup phase before A3 (APB side in reset)
+   * - completes at R3 or later, with its setup phase before A3 (APB side in reset, see Resets in the
+       specification)
      - PSLVERR on every access, nothing changes
    * - address not in the map, or a write to ``ID`` or ``STATUS``
      - PSLVERR
@@ -285,8 +286,8 @@ Where requests meet
    * - Any access while the APB side is in reset
      - PSLVERR, no change.
    * - An access in flight when ``apb_presetn`` falls
-     - Its outcome is undefined: a write whose setup phase came one edge before the reset took hold ends without
-       PSLVERR and is lost.
+     - Performed as usual if it completes at R2 or earlier, and its write is then reset with the rest. If it
+       completes at R3, it ends with PSLVERR and changes nothing.
    * - Load or clear while the core is in reset or not ready
      - PSLVERR.
    * - Commit while the core is in reset

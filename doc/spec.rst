@@ -332,9 +332,14 @@ APB reset
 ``apb_pclk``, and every functional flop of the APB side takes a synchronous reset from it. It must stay low for
 at least 4 ``apb_pclk`` periods and 16 ``core_clk`` periods.
 
-Let A1 be the first rising edge of ``apb_pclk`` at which ``apb_presetn`` is sampled high, and A2, A3 the
-following ones. An access whose setup phase is sampled before A3 ends with PSLVERR and changes nothing. The
-first access that can be accepted has its setup phase at A3 and completes at A4.
+Let R1 be the first rising edge of ``apb_pclk`` at which ``apb_presetn`` is sampled low, and R2, R3 the
+following ones. Let A1 be the first rising edge at which it is sampled high, and A2, A3 the following ones. The
+APB side is in reset from R2 to A2: its flops take the reset at every edge from R3 to A2, and ``apb_pslverr``
+is held high from R2 to A2. So an access that completes at R3 or later, and whose setup phase is sampled
+before A3, ends with PSLVERR and changes nothing. An access that completes at R2 or earlier is performed as
+usual, and the reset then returns what it wrote to the reset value. The first access that can be accepted has
+its setup phase at A3 and completes at A4. Because the pin is asynchronous, R1 and A1 are each known to within
+one edge only.
 
 An APB reset alone returns every register to its reset value and drops pending commands on the APB side. At
 A3 the APB side sends the reset-value configuration to the core as one update; the core applies it like any
@@ -369,7 +374,14 @@ Clocks and modes
      - 10 ns
      - 10 ns
 
-The two clocks are asynchronous. Setup uncertainty is 28 ps and hold uncertainty 10 ps for both in both modes,
+The two clocks are asynchronous, and in mode ``func`` the period of ``apb_pclk`` must be at least eight
+periods of ``core_clk``. The core takes the held data of a handshake at most six core cycles after the request
+rises (two for the synchronizer, one to accept, and three more when the request meets the end of an earlier
+update), while the APB side keeps it for at least one ``apb_pclk`` period after the request rises, even when
+an APB reset follows at once. The ratio leaves two core cycles for the data's own crossing, which the
+constraints bound to one core cycle. The testbench asserts the ratio. Mode ``shift`` sends no commands.
+
+Setup uncertainty is 28 ps and hold uncertainty 10 ps for both in both modes,
 with 5% OCV; the macros' views are typical-only and are derated by 10%. Setup closes at SS and hold at SS and
 FF. Mode ``func`` holds ``scan_en`` and ``test_mode`` low. Mode ``shift`` runs both clocks at 100 MHz with
 ``scan_en`` and ``test_mode`` high.
