@@ -17,6 +17,10 @@ FLOW_HOLD_MARGIN ?= 10
 # routing
 FLOW_ROUTE_ADJUSTMENT ?= 0.25
 
+# ECO on the routed layout: what is below these margins is repaired
+FLOW_ECO_SETUP_MARGIN ?= 0
+FLOW_ECO_HOLD_MARGIN ?= 0
+
 # clock report limits
 CLOCK_REPORT_SKEW_PS ?= 30
 CLOCK_REPORT_OFFSET_FF_PS ?= 45
@@ -25,12 +29,14 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_TIMEOUT ?= 3600
 
 export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
+export FLOW_ECO_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN
 
-.PHONY: cts route gds clock-report route-picture signoff
+.PHONY: cts route eco gds clock-report route-picture signoff
 
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/final.odb
-gds: $(FLOW_OUT)/final.gds
+eco: $(FLOW_OUT)/eco.odb
+gds: $(FLOW_OUT)/eco.gds
 clock-report: $(FLOW_OUT)/clock_report.txt
 
 # clock tree, early macro branch and repair at both corners
@@ -57,9 +63,27 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb
 
+# ECO: timing, slew and capacitance on the extracted routed layout, repaired with the touched nets rerouted.
+# Where nothing is left to fix, the routed database passes on unchanged.
+$(FLOW_OUT)/eco.inputs: flow/eco.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/final.odb \
+                        $(FLOW_OUT)/final.spef FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ROUTING_LAYERS) \
+	  $(FLOW_CLOCK_LAYERS) $(FLOW_ROUTE_ADJUSTMENT))
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
+	@rm -f $@ $(@:.odb=.def) $(@:.odb=.spef) $(@:.odb=.txt)
+	$(call layout_run,flow/eco.tcl,$(FLOW_OUT)/eco.log)
+	@grep -qx 'changed [01]' $(@:.odb=.txt) || { echo "eco: no verdict in $(@:.odb=.txt)"; exit 1; }
+	@if grep -qx 'changed 0' $(@:.odb=.txt); then \
+	  for suffix in def spef odb; do cp $(FLOW_OUT)/final.$$suffix $(FLOW_OUT)/eco.$$suffix || exit 1; done; fi
+	@cat $(@:.odb=.txt)
+	$(CHECK_WITHDRAWN) $(@:.odb=.def)
+
+$(FLOW_OUT)/eco.def $(FLOW_OUT)/eco.spef $(FLOW_OUT)/eco.txt: $(FLOW_OUT)/eco.odb
+
 # the fakeram macros have no layout in the kit, so they stay empty cells, taken as their LEF pins
-$(FLOW_OUT)/final.gds: flow/stream_gds.py $(FLOW_OUT)/final.def
-	$(GDS_PYTHON) flow/stream_gds.py --def $(FLOW_OUT)/final.def --tech $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_OUT)/%.gds: flow/stream_gds.py $(FLOW_OUT)/%.def
+	$(GDS_PYTHON) flow/stream_gds.py --def $(FLOW_OUT)/$*.def --tech $(KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	  --gds $(foreach vt,L R SL,$(KIT_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --black-box 'fakeram*' --out $@.new
@@ -68,20 +92,20 @@ $(FLOW_OUT)/final.gds: flow/stream_gds.py $(FLOW_OUT)/final.def
 
 # skew, insertion delay and macro offset at SS and FF on the extracted layout
 $(FLOW_OUT)/clock_report.txt: scripts/clock_report.tcl flow/clock_measure.tcl flow/scenes.tcl $(FLOW_BACKEND_SDC_FILES) \
-                              $(FLOW_OUT)/final.odb
-	CLOCK_REPORT_DB=$(FLOW_OUT)/final.odb CLOCK_REPORT_SPEF=$(FLOW_OUT)/final.spef CLOCK_REPORT_OUT=$@.new \
+                              $(FLOW_OUT)/eco.odb
+	CLOCK_REPORT_DB=$(FLOW_OUT)/eco.odb CLOCK_REPORT_SPEF=$(FLOW_OUT)/eco.spef CLOCK_REPORT_OUT=$@.new \
 	  CLOCK_REPORT_SKEW_PS=$(CLOCK_REPORT_SKEW_PS) CLOCK_REPORT_OFFSET_FF_PS=$(CLOCK_REPORT_OFFSET_FF_PS) \
 	  $(call layout_run,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log) || { tail -5 $(FLOW_OUT)/clock_report.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $@
 
-route-picture: $(FLOW_OUT)/final.png
+route-picture: $(FLOW_OUT)/eco.png
 
-$(FLOW_OUT)/final.png: flow/picture.tcl $(FLOW_OUT)/final.def
-	FLOW_PICTURE_DEF=$(FLOW_OUT)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/final_picture.log
+$(FLOW_OUT)/eco.png: flow/picture.tcl $(FLOW_OUT)/eco.def
+	FLOW_PICTURE_DEF=$(FLOW_OUT)/eco.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/eco_picture.log
 
 # the whole sign-off: the command on the routed GDS, then the project's own checks
-signoff: $(FLOW_OUT)/final.gds $(FLOW_OUT)/clock_report.txt check-floorplan
+signoff: $(FLOW_OUT)/eco.gds $(FLOW_OUT)/clock_report.txt check-floorplan
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice.toml -j $(SIGNOFF_JOBS); \
 	  status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -8,6 +8,9 @@ FLOW_NETLIST ?= build/synth/sdm_slice.synth.v
 FLOW_SDC ?= constraints/sdm_slice.flow.sdc
 FLOW_SDC_FILES ?= $(wildcard constraints/*.tcl) $(FLOW_SDC)
 FLOW_TURN_COUNT_STORES ?= 0
+# turned: delay line along the north edge (R90). upright: delay line standing (R0), which needs a trial core
+# height in FLOW_CORE_SIZE
+FLOW_DELAY_LINE ?= turned
 
 # outline frozen at RTL freeze (core width and height in um, 52.0% of the netlist of that commit)
 FLOW_CORE_SIZE ?= 305.424 76.410
@@ -20,7 +23,7 @@ FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT
                $(KIT_MACRO_LIBS_SS)
 FLOW_KIT_STAMP = build/kit/stamp.json
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_CORE_SIZE FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
 export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
 
 $(FLOW_KIT_STAMP): build/kit/kit.mk ;
@@ -41,7 +44,7 @@ place: $(FLOW_OUT)/placed.odb check-floorplan
 
 # floorplan, macros, rows and pins
 $(FLOW_OUT)/floorplan.inputs: flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(FLOW_NETLIST) $(FLOW_KIT_STAMP) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_CORE_SIZE))
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_DELAY_LINE) $(FLOW_CORE_SIZE))
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs
 	@rm -f $@ $(@:.odb=.def)
@@ -83,7 +86,7 @@ early: $(FLOW_OUT)/placed.odb
 layout-picture: doc/layout.png
 
 # the README's picture is the routed layout, scaled to 1000 pixels wide
-doc/layout.png: $(FLOW_OUT)/final.png
+doc/layout.png: $(FLOW_OUT)/eco.png
 	convert $< -resize 1000x $@
 
 flow-clean:

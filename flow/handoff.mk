@@ -10,7 +10,7 @@ HANDOFF_LIBS_ss = $(FLOW_LIBS_SS)
 HANDOFF_LIBS_ff = $(FLOW_LIBS_FF)
 
 # the layout's own parasitics when the router left them, else an extraction of the routed database
-HANDOFF_FLOW_SPEF = $(wildcard $(FLOW_OUT)/final.spef)
+HANDOFF_FLOW_SPEF = $(wildcard $(FLOW_OUT)/eco.spef)
 
 .PHONY: handoff handoff-check handoff-check-faults
 .NOTINTERMEDIATE: $(HANDOFF_INPUTS)/%.lib.inputs $(HANDOFF_INPUTS)/%.sdc.inputs
@@ -21,26 +21,26 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_run,VIEW,LOG,SETTINGS)
-handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(FLOW_OUT)/final.odb $(3) \
+handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(FLOW_OUT)/eco.odb $(3) \
   $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(2)) || { tail -5 $(HANDOFF_DIR)/$(2); exit 1; }; \
   test -s $@.new || { echo "handoff: $(@F) was not written, see $(HANDOFF_DIR)/$(2)"; exit 1; }; mv $@.new $@
 
 # layout
-$(HANDOFF_INPUTS)/gds.inputs: $(FLOW_OUT)/final.gds FORCE
+$(HANDOFF_INPUTS)/gds.inputs: $(FLOW_OUT)/eco.gds FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.gds: $(HANDOFF_INPUTS)/gds.inputs
-	cp $(FLOW_OUT)/final.gds $@.new
+	cp $(FLOW_OUT)/eco.gds $@.new
 	mv $@.new $@
 
-$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(FLOW_OUT)/final.odb FORCE
+$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.lef: $(HANDOFF_INPUTS)/lef.inputs
 	$(call handoff_run,lef,lef.log)
 
 # netlist and parasitics
-$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(FLOW_OUT)/final.odb FORCE
+$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.v: $(HANDOFF_INPUTS)/netlist.inputs
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
 	cp $(HANDOFF_FLOW_SPEF) $@.new
 	mv $@.new $@
 else
-$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(FLOW_OUT)/final.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules FORCE
+$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),extract)
 
 $(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(FLOW_FUNC_SDC) $(HANDOFF_CONSTRAINTS)
 	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_FUNC_SDC) > $@
 	grep -n set_driving_cell $(@D)/*; test $$? -eq 1
 
-$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(FLOW_OUT)/final.odb $(HANDOFF_DIR)/sdm_slice.spef \
+$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
                                 $(HANDOFF_DIR)/model/sdm_slice.func.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
@@ -79,7 +79,7 @@ $(HANDOFF_DIR)/sdm_slice_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/sdm_slice.spef HANDOFF_SDC=$(HANDOFF_DIR)/model/sdm_slice.func.sdc)
 
 # constraints of each mode, resolved against the routed tree
-$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(FLOW_OUT)/final.odb $(HANDOFF_DIR)/sdm_slice.spef \
+$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
                                 constraints/sdm_slice.%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 

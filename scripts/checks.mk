@@ -4,7 +4,7 @@ include tools/sim.mk
 
 CHECKS_DIR ?= build/checks
 CHECKS_LAYOUT_DIR = $(or $(FLOW_OUT),build/layout)
-CHECKS_LAYOUT ?= $(firstword $(wildcard $(CHECKS_LAYOUT_DIR)/final.def) $(CHECKS_LAYOUT_DIR)/placed.def)
+CHECKS_LAYOUT ?= $(firstword $(wildcard $(CHECKS_LAYOUT_DIR)/eco.def) $(CHECKS_LAYOUT_DIR)/placed.def)
 CHECKS_CHAINS ?= $(CHECKS_LAYOUT_DIR)/chains.txt
 CHECKS_CELLS = $(CHECKS_DIR)/cells
 CHECKS_MACRO_MODELS = $(sort $(wildcard tb/macros/*.sv))
