@@ -34,10 +34,11 @@ A plain ring connection would give two wrong windows in every 128 symbols of eac
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the north edge, centre, and ``apb_pclk`` at the west edge. The two are asynchronous, and
-in functional mode the period of ``apb_pclk`` must be at least eight periods of ``core_clk`` (at 941 ps, the
-APB clock may run at up to 132 MHz), because the core takes a handshake's held data within six core cycles and
-the APB side holds it for one ``apb_pclk`` period only when an APB reset follows. Both resets are asynchronous
+``core_clk`` enters at the north edge, centre, and ``apb_pclk`` at the west edge. The two are asynchronous. The
+slice is timed with ``apb_pclk`` at 100 MHz, which is its upper limit. In functional mode the period of
+``apb_pclk`` must also be at least eight periods of ``core_clk``, so with the APB clock at 100 MHz the core
+clock must run at 800 MHz or faster, bring-up included. The core takes a handshake's held data within six core
+cycles, and after an APB reset the APB side holds that data for one ``apb_pclk`` period only. Both resets are asynchronous
 at the pins and may be released in any order. Their minimum lengths are given in the
 specification (Resets). After releasing them, software waits until status shows the core ready and then follows
 the start-up sequence.

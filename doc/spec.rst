@@ -316,9 +316,12 @@ applies no update or command before cycle 256, so the first slot that it can tak
 
 A core reset alone clears the pipeline, the delay line's fill state, the count stores (by the sweep), the
 refresh engine (*r* = 0) and the core's copy of the configuration. The tables keep their contents. The APB side
-sees the reset through a synchronized flag. It then drops a pending table load or clear (the command is lost),
-sets freeze and clears counting enable in both its staging and committed values, and sends the committed
-configuration again when the core leaves reset. The core is ready from the boundary at which that update is
+sees the reset through a synchronized flag, at an edge C of ``apb_pclk`` two to three ``apb_pclk`` periods
+after the core's reset takes hold. For the APB side the core is in reset from C on. An access decided before C
+is accepted as usual. At C the APB side drops a pending table load or clear (the command is lost, including
+one accepted just before C), sets freeze and clears counting enable in both its staging and committed values,
+which wins over a commit or ``CONTROL`` write that completes at C, and sends the committed configuration again
+when the core leaves reset. The core is ready from the boundary at which that update is
 applied, and never before cycle 256. Software then repeats the start-up sequence from step 3. Setting freeze
 keeps the tables as they were, because a refresh from empty stores would write zero LLRs.
 
@@ -334,12 +337,20 @@ at least 4 ``apb_pclk`` periods and 16 ``core_clk`` periods.
 
 Let R1 be the first rising edge of ``apb_pclk`` at which ``apb_presetn`` is sampled low, and R2, R3 the
 following ones. Let A1 be the first rising edge at which it is sampled high, and A2, A3 the following ones. The
-APB side is in reset from R2 to A2: its flops take the reset at every edge from R3 to A2, and ``apb_pslverr``
-is held high from R2 to A2. So an access that completes at R3 or later, and whose setup phase is sampled
-before A3, ends with PSLVERR and changes nothing. An access that completes at R2 or earlier is performed as
-usual, and the reset then returns what it wrote to the reset value. The first access that can be accepted has
-its setup phase at A3 and completes at A4. Because the pin is asynchronous, R1 and A1 are each known to within
-one edge only.
+APB side is in reset from R2 to A2, and its flops take the reset at every edge from R3 to A2. Every access that
+completes at an edge from R3 to A3 ends with PSLVERR and changes nothing: ``apb_pslverr`` is held high in the
+periods after R2 up to A2, and its register resets to 1, so an access whose setup phase is at A2 still ends
+with PSLVERR at A3. An access that completes at R2 or earlier is performed as usual, and the reset then returns
+what it wrote to the reset value. The first access that can be accepted has its setup phase at A3 and
+completes at A4. Because the pin is asynchronous, R1 and A1 are each known to within one edge only.
+
+A commit, load or clear that completes at R2 or earlier raises its request at that edge, and the request stays
+up for at least one ``apb_pclk`` period, so at the ratio of Clocks and modes the core always takes it. The
+core completes a load or clear that it took, and applies an update at its boundary unless the resend replaces
+it first. Only the acknowledge is lost. The synchronizers of the
+core's status bits (ready, load busy, clear busy and the core reset flag) keep running through an APB reset,
+so status reads correctly from A3. The resend is pending from A3, so a commit whose setup phase is at A3 ends
+with PSLVERR, and update pending reads 1 until the resend's acknowledge has crossed back.
 
 An APB reset alone returns every register to its reset value and drops pending commands on the APB side. At
 A3 the APB side sends the reset-value configuration to the core as one update; the core applies it like any
@@ -376,10 +387,14 @@ Clocks and modes
 
 The two clocks are asynchronous, and in mode ``func`` the period of ``apb_pclk`` must be at least eight
 periods of ``core_clk``. The core takes the held data of a handshake at most six core cycles after the request
-rises (two for the synchronizer, one to accept, and three more when the request meets the end of an earlier
-update), while the APB side keeps it for at least one ``apb_pclk`` period after the request rises, even when
-an APB reset follows at once. The ratio leaves two core cycles for the data's own crossing, which the
-constraints bound to one core cycle. The testbench asserts the ratio. Mode ``shift`` sends no commands.
+rises: up to one cycle until the first synchronizer stage samples it, one more for the second stage, one to
+accept, and up to three more when the request meets the three cycles in which an earlier update is applied.
+That happens only after an APB reset, when the resend arrives while an update taken before the reset waits for
+its boundary. The core keeps one update that waits for its boundary, and a later one that it takes before
+that boundary replaces it. The APB side keeps the held data for at least one ``apb_pclk`` period after the
+request rises, even when an APB reset follows at once. The two spare core cycles of the ratio cover the skew
+between the request's path into its synchronizer and the held data's shortest path, which have no hold
+relation across the clocks. The testbench asserts the ratio. Mode ``shift`` sends no commands.
 
 Setup uncertainty is 28 ps and hold uncertainty 10 ps for both in both modes,
 with 5% OCV; the macros' views are typical-only and are derated by 10%. Setup closes at SS and hold at SS and
