@@ -364,7 +364,7 @@ reset is abandoned and started afresh. When both resets end, the core becomes re
 the APB side's first update is applied, and never before cycle 256.
 
 In test mode (``test_mode`` high) each reset synchronizer is bypassed, so that scan controls the reset from
-the pin.
+the pin, and ``apb_pslverr`` follows only its register.
 
 Clocks and modes
 ----------------

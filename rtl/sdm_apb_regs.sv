@@ -3,6 +3,7 @@ module sdm_apb_regs #(
 ) (
   input  logic             pclk,
   input  logic             preset,
+  input  logic             in_reset,
   input  logic             test_enable,
   input  logic             psel,
   input  logic             penable,
@@ -83,6 +84,7 @@ module sdm_apb_regs #(
   logic       access;
   logic       mapped;
   logic       access_error;
+  logic       completer_error;
   logic [31:0] read_value;
   logic       write_accepted;
   logic       write_enable;
@@ -217,16 +219,20 @@ module sdm_apb_regs #(
   always_ff @(posedge pclk) begin
     if (preset) begin
       prdata <= '0;
-      pslverr <= 1'b1;
+      completer_error <= 1'b1;
       write_accepted <= 1'b0;
     end else begin
       write_accepted <= setup && pwrite && !access_error;
       if (setup) begin
-        pslverr <= access_error;
+        completer_error <= access_error;
         prdata <= (pwrite || access_error) ? '0 : read_value;
       end
     end
   end
+
+  // the synchronized reset, ahead of the test-mode bypass, refuses an access that completes at the first
+  // edge at which the flops take the reset. That access was accepted in its setup phase one edge earlier.
+  assign pslverr = completer_error || in_reset;
 
   assign write_enable = access && write_accepted;
   assign commit_write = write_enable && word == WORD_COMMIT;

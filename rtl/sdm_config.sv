@@ -39,6 +39,7 @@ module sdm_config #(
 );
 
   logic             preset;
+  logic             apb_in_reset;
   logic             core_reset_flag;
   logic             apb_reset_flag;
   logic             update_request;
@@ -64,17 +65,19 @@ module sdm_config #(
   logic [1:0]       staged_clear_mask;
 
   sdm_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .reset_n_in(core_rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk               (core_clk),
+    .reset_n_in        (core_rst_n),
+    .test_mode         (test_mode),
+    .reset             (reset),
+    .synchronized_reset()
   );
 
   sdm_reset_sync u_apb_reset (
-    .clk       (apb_pclk),
-    .reset_n_in(apb_presetn),
-    .test_mode (test_mode),
-    .reset     (preset)
+    .clk               (apb_pclk),
+    .reset_n_in        (apb_presetn),
+    .test_mode         (test_mode),
+    .reset             (preset),
+    .synchronized_reset(apb_in_reset)
   );
 
   sdm_apb_regs #(
@@ -82,6 +85,7 @@ module sdm_config #(
   ) u_apb_regs (
     .pclk                       (apb_pclk),
     .preset                     (preset),
+    .in_reset                   (apb_in_reset),
     .test_enable                (scan_en),
     .psel                       (apb_psel),
     .penable                    (apb_penable),
