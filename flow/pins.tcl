@@ -81,8 +81,9 @@ foreach inst [$block getInsts] {
 set apb_in [ports_matching {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out [ports_matching {apb_prdata* apb_pready apb_pslverr}]
 set test [ports_matching {scan_en test_mode scan_in* scan_out*}]
+# the east edge lists transmit before receive, so that abutted slices face each bit with its own link
 set west_neighbor [ports_matching {nbw_rx* nbw_tx*}]
-set east_neighbor [ports_matching {nbe_rx* nbe_tx*}]
+set east_neighbor [ports_matching {nbe_tx* nbe_rx*}]
 
 spread [lreverse $apb_in] west M4 $free_top $core_ury
 spread $west_neighbor west M4 $free_bottom $free_top
