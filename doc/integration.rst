@@ -3,22 +3,177 @@ Integration notes
 
 These notes are for the chip team that places 64 slices (``LANES = 2``) between carrier recovery and the FEC
 decoder. The slice's function is in the Rosalind-SDM slice specification and its ports and registers in the
-Interface specification.
+Rosalind-SDM slice interface. The Table map gives each table entry's macro instance, row and half, and
+``make check-table-map`` holds it to the RTL.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``: GDS, LEF, Liberty at SS and FF (each written in a
-session with one corner loaded), the routed netlist, SPEF, and the SDC of each mode. The table map gives each
-table entry's macro, row and half.
+``make handoff`` writes the views into ``build/handoff/``. Each is made from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 36 28
+
+   * - View
+     - File
+     - Made from
+     - Leaves out
+   * - GDS
+     - ``sdm_slice.gds``
+     - the routed layout, streamed with the kit's cell layouts
+     - the three fakeram masters, which stay empty cells (black boxes) until the SRAM layouts are merged
+   * - LEF
+     - ``sdm_slice.lef``
+     - an abstract of the routed database, with M1 to M9 blocked over the whole outline
+     - the interior, so nothing of the chip routes over the slice
+   * - Liberty
+     - ``sdm_slice_ss.lib``, ``sdm_slice_ff.lib``
+     - a timing model of the routed database with its SPEF and the functional constraints, one corner loaded in
+       each session
+     - mode ``shift``, and the drivers of the inputs
+   * - Netlist
+     - ``sdm_slice.v``
+     - the routed database
+     - tap, fill and decap cells
+   * - SPEF
+     - ``sdm_slice.spef``
+     - the layout flow's own parasitics, or else an extraction of the routed database with the kit's RC rules
+     -
+   * - SDC
+     - ``sdm_slice.func.sdc``, ``sdm_slice.shift.sdc``
+     - the constraints of each mode, read on the routed database at SS and FF with propagated clocks
+     -
+
+Each Liberty view is written in a session of its own because, with both corners loaded, every view took the
+slow clock-to-output. Its constraints have the ``set_driving_cell`` lines removed, since the model would
+otherwise count the driver into every arc from the clock port. ``make handoff-check`` confirms that every view
+is present, names the slice and carries the ports of synthesis.
+
+The SRAMs have typical-only timing views, which the constraints derate by 10% on delays and checks at every
+corner, so every path through a macro is an estimate, in the Liberty views and in the chip's own timing of the
+netlist. The GDS and LEF are not DRC-clean at the delay line's pins (see Open routing item).
+
+Pins
+----
+
+Signal pins are on M5 on the north and south edges and on M4 on the west and east edges, spread evenly within
+each group. Groups on the north and south edges run west to east, and those on the west and east edges south to
+north. Spans are in the slice's own coordinates, and the LEF gives the exact positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Span (um)
+     - Ports, in order
+   * - north
+     - x 43.6 to 111.0
+     - ``cr_data[0]`` to ``cr_data[31]``
+   * - north
+     - x 153.2 to 154.4
+     - ``cr_valid``, ``cr_pilot``, ``core_clk``, ``core_rst_n``
+   * - north
+     - x 196.6 to 267.9
+     - ``cr_data[32]`` to ``cr_data[63]``
+   * - south
+     - x 84.4 to 142.8
+     - ``llr_data[0]`` to ``llr_data[71]``
+   * - south
+     - x 143.6 to 164.0
+     - ``llr_valid``, ``dec_bits[0]`` to ``dec_bits[23]``
+   * - south
+     - x 164.8 to 227.2
+     - ``llr_data[72]`` to ``llr_data[143]``
+   * - west
+     - y 1.3 to 23.6
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``apb_prdata[0]`` to
+       ``[31]``, ``apb_pready``, ``apb_pslverr``
+   * - west
+     - y 24.0 to 54.5
+     - ``nbw_rx[0]`` to ``[31]``, ``nbw_tx[0]`` to ``[31]``
+   * - west
+     - y 55.0 to 77.2
+     - ``apb_pwdata[31]`` to ``[0]``, ``apb_paddr[11]`` to ``[0]``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``, ``apb_presetn``, ``apb_pclk``
+   * - east
+     - y 24.0 to 54.5
+     - ``nbe_tx[0]`` to ``[31]``, ``nbe_rx[0]`` to ``[31]``
+
+The east edge lists transmit before receive, so a slice's ``nbe_tx[k]`` lies on the same M4 track as its east
+neighbor's ``nbw_rx[k]``, and its ``nbe_rx[k]`` on the track of the neighbor's ``nbw_tx[k]``. Abutted slices
+therefore join each neighbor link straight across the shared edge.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the slice's registers. Every minimum delay is 0. The outside of
+every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. The inside figure is the
+period less the external delay and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - Ports
+     - Clock
+     - External delay
+     - Inside the slice
+   * - ``cr_valid``, ``cr_pilot``, ``cr_data``
+     - ``core_clk``
+     - 425 ps (input)
+     - 488 ps
+   * - ``dec_bits``
+     - ``core_clk``
+     - 375 ps (input)
+     - 538 ps
+   * - ``llr_valid``, ``llr_data``
+     - ``core_clk``
+     - 470 ps (output)
+     - 443 ps
+   * - ``nbw_rx``, ``nbe_rx``
+     - ``core_clk``
+     - 330 ps (input)
+     - 583 ps
+   * - ``nbw_tx``, ``nbe_tx``
+     - ``core_clk``
+     - 611 ps (output)
+     - 302 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``apb_pclk``
+     - 5 ns (input)
+     - 4,972 ps
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk``
+     - 5 ns (output)
+     - 4,972 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (shift)
+     - ``core_clk``
+     - 5 ns
+     - 4,972 ps
+   * - ``scan_in[7]``, ``scan_out[7]`` (shift)
+     - ``apb_pclk``
+     - 5 ns
+     - 4,972 ps
+   * - ``core_rst_n``, ``apb_presetn``
+     -
+     - asynchronous
+     -
+   * - ``scan_en``, ``test_mode``
+     -
+     - static, low in mode ``func``
+     -
+
+Ports that carry nothing in a mode (the scan ports in ``func``, the functional ports in ``shift``) are only
+bounded, to 941 ps.
 
 Slice chain
 -----------
 
 Slices are placed west to east in symbol order. A slice's ``nbe_tx`` drives the east neighbor's ``nbw_rx``, and
 its ``nbw_tx`` drives the west neighbor's ``nbe_rx``. Each link is a register-to-register path that must fit
-one core cycle: the slice's constraints give the transmit side 302 ps inside the slice (output delay 611 ps)
-and the receive side 583 ps (input delay 330 ps), so the wire between two slices has what is left after the
+one core cycle. The two budgets above leave 281 ps (611 ps less 330 ps) for the wire between two slices and the
 chip's clock skew between them.
 
 The two ends of the chain are not a ring. In one chip cycle *n* the last slice (63) needs, as the next neighbor
@@ -31,30 +186,93 @@ its lane 0, the lane 1 sample of slice 63 from cycle *n* - 1. So:
 
 A plain ring connection would give two wrong windows in every 128 symbols of each polarization.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``core_clk`` enters at the north edge, centre, and ``apb_pclk`` at the west edge. The two are asynchronous. The
 slice is timed with ``apb_pclk`` at 100 MHz, which is its upper limit. In functional mode the period of
 ``apb_pclk`` must also be at least eight periods of ``core_clk``, so with the APB clock at 100 MHz the core
 clock must run at 800 MHz or faster, bring-up included. The core takes a handshake's held data within six core
-cycles, and after an APB reset the APB side holds that data for one ``apb_pclk`` period only. Both resets are asynchronous
-at the pins and may be released in any order. Their minimum lengths are given in the
-specification (Resets). After releasing them, software waits until status shows the core ready and then follows
-the start-up sequence.
+cycles, and after an APB reset the APB side holds that data for one ``apb_pclk`` period only. In mode
+``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
-The slice's port budgets count from the mean clock arrival at its registers. The chip's clock tree must
-deliver ``core_clk`` to neighbouring slices with a skew that fits the neighbor links above.
+The insertion delay of ``core_clk`` inside the slice is 310 ps at SS, and the port registers lie within 5.4 ps
+of the mean arrival (run back-2). The chip's clock tree must deliver ``core_clk`` to neighboring slices with a
+skew that fits the neighbor links above.
+
+Resets and start-up
+-------------------
+
+Both resets are active low and asynchronous at the pins, pass through a two-flop synchronizer in their own
+domain, and may be released in any order. In test mode the synchronizers are bypassed, so scan controls the
+resets from the pins. The minimum lengths below hold with both clocks running (Rosalind-SDM slice
+specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` and 4 ``apb_pclk`` periods
+     - the pipeline, the delay line's fill state, the count stores, refresh and the core's configuration, but
+       not the tables
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` and 16 ``core_clk`` periods
+     - every register and the pending commands of the APB side
+
+The core becomes ready no earlier than cycle 256 after its reset is released. Software then follows the
+start-up sequence (Rosalind-SDM slice specification, Start-up), which loads every row of the four tables,
+commits the configuration with freeze set and counting enabled, waits *D* + 16 + 32,768 core cycles, and then
+clears freeze. After a core reset alone the tables are kept, and the sequence resumes at the commit.
 
 Power
 -----
 
-The slice's grid ends in a mesh on M8 and M9 and is fed from the chip's micro-bump array (50 um pitch, VDD and
-VSS alternating). The static drop inside the slice is part of the chip's budget; the chip adds its own. The
-Physical design document gives the slice's share and its bump sites.
+The slice's grid ends in a mesh on M8 and M9, which is fed only at the chip's micro-bumps over the slice, and
+the LEF gives its M9 straps as the supply pins. The drop figures hold for these 14 sites of the 50 um array,
+in the slice's own coordinates (Physical design, Bumps):
 
-The slice's drop figure holds only for the bump phase that the Physical design document gives: seven columns
-from x = 3.8 um to 303.8 um of the slice's own origin, in two rows, so that each end cluster of macros has a
-bump of each rail over it. The outer columns stand on the slice's east and west edges and are shared with the
-neighbors. With the earlier phase of six columns from x = 28.8 um, the same grid reads 13.4 mV on VDD, above
-the 12.6 mV (2% of 0.63 V) that the power plan allows.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - 14.3
+     - 3.8, 103.8, 203.8, 303.8
+     - 53.8, 153.8, 253.8
+   * - 64.3
+     - 53.8, 153.8, 253.8
+     - 3.8, 103.8, 203.8, 303.8
+
+The pads of the outer columns reach over the east and west edges. A 50 um array meets every slice at this
+phase only if the slices are placed at a whole number of bump pitches (a pitch of 350 um leaves a channel of
+42.4 um). Any other phase needs a new drop analysis, because with the array moved by half a pitch the same grid
+reads 13.4 mV on VDD, above the 12.6 mV (2% of 0.63 V) that the power plan allows.
+
+The sign-off drop analysis of run back-2, at the typical corner, gives 8.97 mV (1.28% of 0.70 V) on VSS and
+1.23% on VDD. The slice thus uses 64% of the 2% limit on its worse rail and leaves 0.72% of the supply
+(5.0 mV) to the chip's grid and bumps. This is an estimate, because the macros draw 54.3 of the 58.4 mW and
+their power rests on the SRAMs' abstract views, typical-only Liberty with the specification's estimates added.
+
+Open routing item
+-----------------
+
+The sign-off's routing check finds 268 markers on M4 (178 shorts, 78 metal spacing, 11 corner spacing and one
+end-of-line keep-out), all along the south edge of the turned delay line (``u_delay.u_ram.u_macro``,
+``fakeram7_2048x39``) at y = 57.1 um. They are the one open row of the sign-off's pending list
+(``sdm_slice:routing:rules/*``). The macro's 24 nm M4 pins
+lie inside its own M4 obstruction, and turned by R90 they can be joined only by a wrong-way M4 piece narrower
+than the kit's 44 nm minimum (M4.W.5). The strip has no room to stand the 166.6 um macro upright. The attempts
+are in the run record Pin access of the turned delay line.
+
+For the chip this means:
+
+- The slice's GDS and LEF are not DRC-clean at those pins, and a DRC of the merged chip will report them.
+- The slice is not signed off (SIGNOFF OPEN), although every other check passes.
+- The item closes only when the SRAM release provides a view of the 2048x39 with its pins on its long edge,
+  after which the slice is laid out again and every view above is replaced.

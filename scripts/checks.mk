@@ -12,10 +12,12 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_FAULT = tests/faults/reset_output_gate.patch
 VT_FAULT = tests/cases/vt/slvt_over_limit.def
+TABLE_MAP = doc/table_map.rst
+TABLE_MAP_FAULTS = $(CHECKS_DIR)/faults/table_map
 
-.PHONY: checks scan-shift reset-xcheck check-vt checks-faults
+.PHONY: checks scan-shift reset-xcheck check-vt check-table-map checks-faults check-table-map-faults
 
-checks: scan-shift reset-xcheck check-vt
+checks: scan-shift reset-xcheck check-vt check-table-map
 
 # cell models
 # the kit gives RVT models only, so the LVT and SLVT ones are made by renaming the cells
@@ -73,8 +75,25 @@ check-vt:
 	$(call checks_need,$(SYNTH_NETLIST))
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST) $(wildcard $(CHECKS_LAYOUT))
 
+# table map against the table instances, load mask and entry halves of the RTL
+check-table-map: $(TABLE_MAP) $(RTL_FILES)
+	$(PYTHON) scripts/check_table_map.py --map $(TABLE_MAP) $(RTL_FILES)
+
+# one wrong example entry and one wrong load mask bit, each in a copy of the map
+check-table-map-faults: $(TABLE_MAP) $(RTL_FILES)
+	@mkdir -p $(TABLE_MAP_FAULTS)
+	sed '/^   \* - 0x5B (91)$$/{n;s/- 45$$/- 44/}' $(TABLE_MAP) > $(TABLE_MAP_FAULTS)/entry_row.rst
+	sed '/^   \* - Y, 1, q$$/{n;n;s/- 3$$/- 2/}' $(TABLE_MAP) > $(TABLE_MAP_FAULTS)/mask_bit.rst
+	for fault in entry_row mask_bit; do \
+	  $(PYTHON) scripts/check_table_map.py --map $(TABLE_MAP_FAULTS)/$$fault.rst $(RTL_FILES) > $(TABLE_MAP_FAULTS)/$$fault.txt; \
+	  status=$$?; cat $(TABLE_MAP_FAULTS)/$$fault.txt; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^table map: FAIL entry 0x5B (91): row 44' $(TABLE_MAP_FAULTS)/entry_row.txt
+	grep -q '^table map: FAIL table (Y, 1, q): load mask bit 2' $(TABLE_MAP_FAULTS)/mask_bit.txt
+	@echo "check-table-map-faults: the check failed on each wrong entry"
+
 # each check on a bad input, where it must fail for the expected reason
-checks-faults: $(SCAN_DIR)/layout.v $(CHECKS_CELLS)/stamp
+checks-faults: check-table-map-faults $(SCAN_DIR)/layout.v $(CHECKS_CELLS)/stamp
 	@mkdir -p $(CHECKS_DIR)/faults
 	$(PYTHON) scripts/scan_shift.py swap --chains $(CHECKS_CHAINS) --netlist $(SCAN_DIR)/layout.v \
 	  --first 0:100 --second 0:300 --out $(CHECKS_DIR)/faults/broken_chain.v
