@@ -201,14 +201,35 @@ if {$turn_stores} {
   set east_south_start $x
 }
 
-# delay line turned with its pins south, centred, pins on M5 tracks
 set delay_master [$delay_line getMaster]
 set delay_length [$delay_master getHeight]
 set delay_depth [$delay_master getWidth]
-set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
-set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
-set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
-place_at $delay_line $delay_x $delay_y R90
+set delay_arrangement turned
+if {[info exists ::env(FLOW_DELAY_LINE)] && $::env(FLOW_DELAY_LINE) ne ""} {
+  set delay_arrangement $::env(FLOW_DELAY_LINE)
+}
+switch $delay_arrangement {
+  turned {
+    # delay line turned with its pins south, centred, pins on M5 tracks
+    set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
+    set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
+    set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
+    place_at $delay_line $delay_x $delay_y R90
+  }
+  upright {
+    # delay line standing in a trial core, centred at the north edge, pins west on M4 tracks. The core must be
+    # tall enough to leave a channel under the halo for the south pins at the centre.
+    set delay_x [snap [expr {$core_centre - $delay_depth / 2}] $site_width]
+    set delay_y [snap_down [expr {$core_ury - $delay_length}] $m4_pitch 0]
+    if {$delay_y - $halo - $core_lly < $channel} {
+      error "core height [um $core_height] um leaves no channel under the upright delay line"
+    }
+    place_at $delay_line $delay_x $delay_y R0
+  }
+  default {
+    error "FLOW_DELAY_LINE is $delay_arrangement, not turned or upright"
+  }
+}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

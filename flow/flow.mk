@@ -8,8 +8,8 @@ FLOW_NETLIST ?= build/synth/sdm_slice.synth.v
 FLOW_SDC ?= constraints/sdm_slice.flow.sdc
 FLOW_SDC_FILES ?= $(wildcard constraints/*.tcl) $(FLOW_SDC)
 FLOW_TURN_COUNT_STORES ?= 0
-# turned: delay line along the north edge (R90). upright: delay line standing (R0), which needs a trial core
-# height in FLOW_CORE_SIZE
+# the delay line lies turned (R90) along the north edge, or stands upright (R0) in a trial core whose height
+# FLOW_CORE_SIZE sets
 FLOW_DELAY_LINE ?= turned
 
 # outline frozen at RTL freeze (core width and height in um, 52.0% of the netlist of that commit)

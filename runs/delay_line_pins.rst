@@ -9,10 +9,11 @@ RIGHTWAYONGRIDONLY and RECTONLY, and the M4 shape of VIA45 is 46 x 24 nm. A via 
 11 nm into the obstruction on either side, and the router adds a patch for the M4 minimum area, which lies in
 the obstruction too.
 
-Every run below starts from the same netlist and scripts as the committed flow (back-1). Runs pins-1 to
-pins-5 change only the routing stage on its clock tree database, and pins-6 moves the delay line in the
-floorplan. The router's markers are those of its own report, and the sign-off figures come from the routing
-check (and for pins-4 the drc check) on the run's DEF and GDS.
+Runs pins-1 to pins-6 start from the same netlist and scripts as the committed flow (back-1), and pins-7
+from those of back-2. Runs pins-1 to pins-5 change only the routing stage on its clock tree database, pins-6
+moves the delay line in the floorplan, and pins-7 stands it upright in a trial core. The router's markers are
+those of its own report, and the sign-off figures come from the routing check (and for pins-4 the drc check)
+on the run's DEF and GDS.
 
 Starting point
 --------------
@@ -50,7 +51,7 @@ with its via on the pin's M5 track.
   of the stub instead of using the via, which again breaks RECTONLY.
 - pins-4: As pins-3, with the delay line's nets held to M5 to M7 apart from their pin access. The router's
   only markers are the 89 stubs as RightWayOnGridOnly. The sign-off routing check passes, and the drc check
-  fails on every stub in the windows that it drew:
+  fails on every stub in the windows that it drew, with 64 M4.W.5 markers in the 50 of 248 windows:
 
 .. code-block:: text
 
@@ -84,13 +85,84 @@ Attempt 2, pin access options and grid offset
 A shift along the edge takes the pins off the M5 tracks and leaves the 11 nm overhang on either side of the
 pin, so it was not run.
 
-Attempt 3, another arrangement
-------------------------------
+Attempt 3, the delay line upright
+---------------------------------
 
-No run was made. The core is 76.4 um tall and the delay line 166.6 um long, so within the outline it can only
-stand turned. Every turned orientation (R90, R270 and their mirrors) puts its M4 pins on a horizontal edge,
-inside the same obstruction and 24 nm in front of the same stripes. A wider channel in front of the pins gives
-more room for wires and changes nothing at the pin.
+Run pins-7 stands the delay line upright in a trial core, to find out whether the turn alone causes the
+markers. The trial is a setting of the flow (``FLOW_DELAY_LINE=upright`` with a taller ``FLOW_CORE_SIZE``),
+not a second floorplan, and its figures are not the design's. The netlist of back-2 was taken through every
+stage to detailed routing, and the routed DEF through the sign-off routing check alone, on 4 threads:
+
+.. code-block:: text
+
+   make FLOW_OUT=build/trial_upright/layout FLOW_NETLIST=build/trial_upright/sdm_slice.synth.v \
+     FLOW_DELAY_LINE=upright FLOW_CORE_SIZE="305.424 172.800" LAYOUT_THREADS=4 route
+   signoff run signoff/sdm_slice.toml -D layout=build/trial_upright/layout --only routing \
+     --out build/trial_upright/signoff -j 4
+
+The delay line stands unrotated (R0) at (143.640, 7.248) um, centred along x against the north edge, with its
+pins on its west edge. The logic on its nets lies in both halves (in back-2 the median of its cells is 2.6 um
+west of the centre), so the west side was taken. The tables and count stores keep their rows. The delay
+line's 166.600 um, a halo of 1.080 um at each end and one 3.996 um channel make 172.756 um, which rounds up
+to 640 rows of 0.270 um, or 172.800 um. The channel lies under the delay line, where the LLR and decided-bit
+pins at the centre of the south edge come in. The macro's lower edge is placed on a multiple of 48 nm, so its
+top stands 32 nm under the core edge and the channel is 5.088 um. The floorplan stops with an error for a core
+under 171.720 um, where the channel would be narrower than 3.996 um.
+
+The router reaches each of the 89 connected pins with a right-way M4 wire along the pin's own track from the
+west (for example ``( 142140 7308 ) ( 143652 * )``), as it does at the tables and count stores. Detailed
+routing ended without a marker, and every item of the sign-off routing check passed (no rule violation, no
+short, none of 25,590 signal nets open):
+
+.. code-block:: text
+
+   global route overflow: 1 gcells
+   router markers: 0
+
+   FAIL  routing      6 of 7 items passed, 261 s
+           fail pending/rules/*: nothing fails under the pending row sdm_slice:routing:rules/*: remove the row
+
+The one failure is the pending row of the design's own markers, which has nothing to hold in the trial. The
+row stays, because the design's layout still has those markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - back-2 (turned)
+     - pins-7 (upright, trial)
+   * - core
+     - 305.424 x 76.410 um
+     - 305.424 x 172.800 um
+   * - aspect
+     - 4.00
+     - 1.77
+   * - utilization (cells and macros over the core)
+     - 52.00%
+     - 22.99%
+   * - global route overflow
+     - 8 gcells
+     - 1 gcell
+   * - router markers
+     - 190
+     - 0
+   * - sign-off routing markers
+     - 268
+     - 0
+   * - worst setup at SS, routed
+     - 32.9 ps
+     - 49.6 ps
+   * - worst hold at FF, routed
+     - 8.0 ps
+     - 7.3 ps
+
+The upright arrangement does not fit the requirements' outline of about 4:1 at a starting utilization of
+52%. At 52% a core 172.8 um tall would be about 135 um wide (aspect 0.78), and the south row, about 158 um
+long with its channels, would not fit in it.
+
+No GDS was made of pins-7, and no sign-off check other than routing, nor the floorplan check, was run on it.
+It ran with the pin script of back-2, before the east edge's transmit pins were moved ahead of its receive
+pins.
 
 Results
 -------
@@ -127,7 +199,7 @@ Results
      - as pins-3, nets on M5 to M7
      - 89 (RightWayOnGridOnly)
      - 0
-     - 64 (M4.W.5)
+     - 64 (M4.W.5) in 50 of 248 windows
    * - pins-5
      - vias held inside the pins
      - 190
@@ -138,22 +210,30 @@ Results
      - route stopped, 89 pins without access
      -
      -
+   * - pins-7
+     - delay line upright (R0) in a trial core 172.8 um tall
+     - 0
+     - 0
+     - not run
 
 Conclusion
 ----------
 
-Any M4 that joins a pin of the turned delay line merges with the pin into one shape, which RECTONLY requires
-to be a rectangle, and inside the macro that rectangle may not reach beyond the pin. The only such shape is a
-wrong-way M4 rectangle 24 nm wide, and the kit's deck forbids M4 narrower than 44 nm. The turned
-``fakeram7_2048x39`` therefore cannot be connected within the rules, whatever the router's settings, the
-position on the track grid or the orientation. The stubs are not part of the flow, because they trade 268
-routing markers for about two drc markers on each of the 89 connected pins.
+The turn is the whole cause. In a FinFET process the gates and fins of a memory run one way, so a real macro
+stands only in R0, MX, MY or R180. The kit's abstract of ``fakeram7_2048x39`` declares R90 symmetry, but
+turned by R90 its 24 nm M4 pins lie on a horizontal edge under a blanket M4 obstruction, and then admit no
+access within the technology LEF and the deck. Any M4 that joins such a pin merges with it into one shape,
+which RECTONLY requires to be a rectangle and which may not reach beyond the pin inside the macro. The only
+such shape is a wrong-way M4 rectangle 24 nm wide, and the deck forbids M4 narrower than 44 nm (M4.W.5). No
+router setting, track offset or other turned orientation changes that, and upright (pins-7) the netlist of
+back-2 routes without a marker. The stubs are not part of the flow, because they trade 268 routing markers for 64
+M4.W.5 markers in the 50 of 248 windows that the drc check drew.
 
-The delay line has to stand upright, with its pins on a vertical edge as the tables and count stores have
-them, which needs a core taller than 166.6 um plus its halos and so a new outline. The other way is a memory
-whose pins suit the turned position, which changes the macro list. Both change the plan and are not decided
-here.
+Upright, the delay line needs a core at least 171.7 um tall, which the 4:1 outline at 52% cannot give. The way
+out is a view of the 2048x39 memory from the SRAM release with its long side horizontal and its pins on that
+edge, which the project cannot make. A memory of another shape would change the macro list. Either changes the
+plan and is not decided here.
 
-The drc check of pins-4 ran on 50 of the die's 248 windows, and no other sign-off check was run on
-pins-1 to pins-6. Three outputs of the delay line (``rd_out[36]`` to ``rd_out[38]``) have no load and carry
-no wire in any run.
+The drc check of pins-4 ran on 50 of the die's 248 windows. No other sign-off check was run on pins-1 to
+pins-6, and pins-7 had the routing check alone. Three outputs of the delay line (``rd_out[36]`` to
+``rd_out[38]``) have no load and carry no wire in any run.

@@ -15,3 +15,5 @@ pdn-1,route,32.9,0.0,8.0,8,190,23337.4,bump array of 7 columns from x = 3.8 um; 
 back-2,signoff,44.4,0.0,7.1,8,268,23337.4,frozen RTL and outline; seven-column bumps; SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%
 synth-0,synthesis,,,,,,,first synthesis at LANES = 2: 17977 cells with 13 macros, 4285 flops, SLVT 8.3%
 synth-1,synthesis,,,,,,,full adder barred: 18975 cells, 4285 flops
+pins-7,routed,49.6,0.0,7.3,1,0,52777.3,trial setting FLOW_DELAY_LINE=upright on the back-2 netlist; delay line R0 in a core 305.424 x 172.800 um at 22.99% and aspect 1.77; not the design's figures
+pins-7,signoff routing,,,,,0,52777.3,routing check alone on the trial DEF; every item passed; only the pending row of the design's delay line markers failed for having nothing to hold

@@ -1,10 +1,14 @@
 include = "signoff/sdm_slice.limits.toml"
 design = "design.json"
 
+# layout folder, so that a trial layout can be checked with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/sdm_slice.synth.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # feed points under the micro-bumps, as the power grid stage lists them
 [power]
