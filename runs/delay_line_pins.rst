@@ -97,8 +97,8 @@ stage to detailed routing, and the routed DEF through the sign-off routing check
 
    make FLOW_OUT=build/trial_upright/layout FLOW_NETLIST=build/trial_upright/sdm_slice.synth.v \
      FLOW_DELAY_LINE=upright FLOW_CORE_SIZE="305.424 172.800" LAYOUT_THREADS=4 route
-   signoff run signoff/sdm_slice.toml -D layout=build/trial_upright/layout --only routing \
-     --out build/trial_upright/signoff -j 4
+   signoff run signoff/sdm_slice.toml -D layout=build/trial_upright/layout -D stage=final \
+     --only routing --out build/trial_upright/signoff -j 4
 
 The delay line stands unrotated (R0) at (143.640, 7.248) um, centred along x against the north edge, with its
 pins on its west edge. The logic on its nets lies in both halves (in back-2 the median of its cells is 2.6 um
@@ -162,7 +162,8 @@ long with its channels, would not fit in it.
 
 No GDS was made of pins-7, and no sign-off check other than routing, nor the floorplan check, was run on it.
 It ran with the pin script of back-2, before the east edge's transmit pins were moved ahead of its receive
-pins.
+pins, and before the sign-off configuration read the ECO stage's output by default (hence ``stage=final``
+above, which names the routed DEF that the trial has).
 
 Results
 -------

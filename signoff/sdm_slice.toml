@@ -1,14 +1,15 @@
 include = "signoff/sdm_slice.limits.toml"
 design = "design.json"
 
-# layout folder, so that a trial layout can be checked with -D layout=FOLDER
+# the layout that sign-off reads: the ECO stage's output. A trial is checked with -D layout=FOLDER -D stage=final
 [vars]
 layout = "build/layout"
+stage = "eco"
 
 [files]
 synth = "build/synth/sdm_slice.synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 # feed points under the micro-bumps, as the power grid stage lists them
 [power]
