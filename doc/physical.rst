@@ -119,10 +119,16 @@ did not hold. The macro's 24 x 24 nm M4 pins lie inside its M4 obstruction, 24 n
 Unturned, a right-way M4 wire reaches each pin from the side. Turned, the pins lie along a horizontal edge of a
 horizontal layer: no kit via fits inside a pin, and the only shape that joins one without entering the
 obstruction, a wrong-way M4 piece as narrow as the pin, is below the deck's 44 nm minimum width. The routed
-layout therefore keeps 268 router markers at these pins, and the sign-off's routing check stays open. The
-three attempts and their figures are in the run record Pin access of the turned delay line. Standing the
-macro upright needs a core at least 170 um tall, which the 4:1 outline at 52% does not allow, so the fix is a
-change of outline or of memory.
+layout therefore keeps router markers at these pins, and the sign-off's routing check stays open. The
+attempts and their figures are in the run record Pin access of the turned delay line. Standing the macro
+upright needs a core at least 171.72 um tall (the macro, its halos and a 4 um channel, in whole rows), which
+the 4:1 outline at 52% does not allow. In a trial core of 305.424 x 172.800 um (run pins-7, a setting of the
+flow and not the design) the same netlist routed with no marker at all, so the turn alone causes them.
+
+In a FinFET kit a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180. The
+kit's abstract declares R90 symmetry, and its pins and obstruction then admit no access within the technology
+LEF and the deck. The way out is a view of the 2048x39 from the SRAM release with its long side horizontal and
+its pins on that edge, which the project cannot make.
 
 Pins
 ----
