@@ -27,6 +27,15 @@ The flow runs in stages, each of which reads the previous stage's database and w
    * - placement
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
      - global placement, chain stitching, reports, trial global route
+   * - clock tree
+     - ``flow/cts.tcl``, ``flow/macro_branch.tcl``
+     - port buffers, register tree, early macro branch, repair in both modes at SS and FF
+   * - routing
+     - ``flow/route.tcl``
+     - global route, repair, fill, detailed route, extraction
+   * - ECO
+     - ``flow/eco.tcl``
+     - timing, slew and capacitance on the extracted layout; repair with the touched nets rerouted
 
 ``make floorplan`` and ``make place`` run the stages. A stage runs again only when the content of its scripts,
 inputs or settings changes. ``make layout-picture`` draws ``doc/layout.png`` from the routed DEF.
@@ -464,8 +473,21 @@ Global and detailed routing keep signals on M2 to M7 (M1 is left to the cells), 
 doubled spacing rule. Fill cells close the rows, the database and DEF are written before any extraction, and
 the GDS is streamed by KLayout with the platform's layer map. The kit has no GDS for the three fakeram
 masters, so they stay empty cells in the GDS and the sign-off treats them as black boxes by their LEF pins.
-``scripts/clock_report.tcl`` measures insertion, skew and the macro lead at SS and FF on the extracted layout.
 The first pass to GDS is recorded in the run record First pass to GDS.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``, ``make eco``) reads the routed database and its extracted parasitics, and
+times it in both modes at SS and FF. It looks for setup or hold slack below its margins
+(``FLOW_ECO_SETUP_MARGIN`` and ``FLOW_ECO_HOLD_MARGIN``, 0 ps by default) and for slew, capacitance and fanout
+violations. Where it finds none, it passes the routed database on unchanged and says so in
+``build/layout/eco.txt``. Otherwise it removes the fill, repairs on the incremental global route, legalizes the
+new and resized cells with every other cell held in place, removes the wires of every net on a new, resized or
+moved cell, and routes only those nets again. It then writes its own database, DEF and parasitics and reports
+the slack before and after, with the count of cells and nets that it touched. The GDS, the clock report, the
+hand-off views and the sign-off all read the ECO stage's output. ``scripts/clock_report.tcl`` measures
+insertion, skew and the macro lead at SS and FF on it.
 
 Results
 -------
