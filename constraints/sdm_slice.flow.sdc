@@ -14,4 +14,8 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max $core_scan_delay $test_controls
 set_input_delay {*}$core_outside -min 0 $test_controls
 
+# test_mode keeps the reset synchronizer's hold on PSLVERR off in scan. It is static, and each sign-off mode
+# holds it by case analysis, so its path to the APB port exists only here, where no mode times it.
+set_false_path -from [get_ports test_mode] -to [get_ports apb_pslverr]
+
 source [file join $constraints crossings.tcl]
