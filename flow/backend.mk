@@ -17,9 +17,11 @@ FLOW_HOLD_MARGIN ?= 10
 # routing
 FLOW_ROUTE_ADJUSTMENT ?= 0.25
 
-# ECO on the routed layout: what is below these margins is repaired
-FLOW_ECO_SETUP_MARGIN ?= 0
-FLOW_ECO_HOLD_MARGIN ?= 0
+# ECO on the routed layout: what is below these margins (ps) is repaired. The sign-off reads setup about 10 ps
+# better and hold about 1 ps worse than the layout tool's own timing of the same routed layout, so these keep
+# the sign-off's slack at +44 ps setup and +7 ps hold or more.
+FLOW_ECO_SETUP_MARGIN ?= 36
+FLOW_ECO_HOLD_MARGIN ?= 10
 
 # clock report limits
 CLOCK_REPORT_SKEW_PS ?= 30
