@@ -15,7 +15,8 @@ VT_FAULT = tests/cases/vt/slvt_over_limit.def
 TABLE_MAP = doc/table_map.rst
 TABLE_MAP_FAULTS = $(CHECKS_DIR)/faults/table_map
 
-.PHONY: checks scan-shift reset-xcheck check-vt check-table-map checks-faults check-table-map-faults
+.PHONY: checks scan-shift reset-xcheck check-vt check-table-map checks-faults check-table-map-faults \
+  check-withdrawn-faults
 
 checks: scan-shift reset-xcheck check-vt check-table-map
 
@@ -92,8 +93,25 @@ check-table-map-faults: $(TABLE_MAP) $(RTL_FILES)
 	grep -q '^table map: FAIL table (Y, 1, q): load mask bit 2' $(TABLE_MAP_FAULTS)/mask_bit.txt
 	@echo "check-table-map-faults: the check failed on each wrong entry"
 
+# one planted instance of the withdrawn macro in a copy of the layout's DEF and of its GDS (a GDS of one top
+# cell where the layout has none yet), each of which must stop the build
+WITHDRAWN_FAULTS = $(CHECKS_DIR)/faults/withdrawn
+CHECKS_GDS = $(wildcard $(CHECKS_LAYOUT_DIR)/eco.gds)
+
+check-withdrawn-faults:
+	$(call checks_need,$(CHECKS_LAYOUT))
+	@mkdir -p $(WITHDRAWN_FAULTS)
+	$(GDS_PYTHON) scripts/plant_withdrawn.py --def $(CHECKS_LAYOUT) --out $(WITHDRAWN_FAULTS)/layout.def
+	$(GDS_PYTHON) scripts/plant_withdrawn.py $(if $(CHECKS_GDS),--gds $(CHECKS_GDS)) --out $(WITHDRAWN_FAULTS)/layout.gds
+	for file in layout.def layout.gds; do \
+	  $(CHECK_WITHDRAWN) $(WITHDRAWN_FAULTS)/$$file > $(WITHDRAWN_FAULTS)/$$file.txt; status=$$?; \
+	  cat $(WITHDRAWN_FAULTS)/$$file.txt; test $$status -ne 0 || exit 1; \
+	  grep -q '^check_withdrawn: FAIL withdrawn macro: .*fakeram7_256x32' $(WITHDRAWN_FAULTS)/$$file.txt || exit 1; \
+	done
+	@echo "check-withdrawn-faults: the build stops on the planted instance in the DEF and in the GDS"
+
 # each check on a bad input, where it must fail for the expected reason
-checks-faults: check-table-map-faults $(SCAN_DIR)/layout.v $(CHECKS_CELLS)/stamp
+checks-faults: check-table-map-faults check-withdrawn-faults $(SCAN_DIR)/layout.v $(CHECKS_CELLS)/stamp
 	@mkdir -p $(CHECKS_DIR)/faults
 	$(PYTHON) scripts/scan_shift.py swap --chains $(CHECKS_CHAINS) --netlist $(SCAN_DIR)/layout.v \
 	  --first 0:100 --second 0:300 --out $(CHECKS_DIR)/faults/broken_chain.v
