@@ -17,3 +17,12 @@ synth-0,synthesis,,,,,,,first synthesis at LANES = 2: 17977 cells with 13 macros
 synth-1,synthesis,,,,,,,full adder barred: 18975 cells, 4285 flops
 pins-7,routed,49.6,0.0,7.3,1,0,52777.3,trial setting FLOW_DELAY_LINE=upright on the back-2 netlist; delay line R0 in a core 305.424 x 172.800 um at 22.99% and aspect 1.77; not the design's figures
 pins-7,signoff routing,,,,,0,52777.3,routing check alone on the trial DEF; every item passed; only the pending row of the design's delay line markers failed for having nothing to hold
+eco-0,eco,32.9,0.0,14.0,,190,23337.4,ECO stage on the back-2 routed database with its hold margin raised to 12 ps as a test of the repair path: 63 endpoints; 1033 hold buffers; 2399 nets rerouted in 21 s
+back-3a,routed,54.4,0.0,9.4,22,190,23337.4,changed reset RTL and east-edge pin order; ECO found nothing at 0 ps margins
+back-3a,signoff,63.6,0.0,8.5,22,268,23337.4,FAIL crossings: synthesis relaxed the test_mode cones for a false test_mode to PSLVERR path of the flow constraints; routing open at the delay line pins
+back-4,synthesis,,,,,,,test_mode to PSLVERR declared false in the flow constraints: 18987 cells
+back-4,placement,23.6,0.0,,2,,23337.4,flow constraints at SS
+back-4,clock tree,30.7,0.0,10.0,,,23337.4,
+back-4,routed,31.0,0.0,3.2,26,190,23337.4,below back-2's margins by the layout tool's timing
+back-4,eco,36.4,0.0,12.5,,190,23337.4,ECO margins 36 ps setup and 10 ps hold: 904 hold buffers; 236 cells resized; 2250 nets rerouted
+back-4,signoff,48.0,0.0,12.3,,268,23337.4,SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%; closure run of the reset change

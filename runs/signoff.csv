@@ -2,16 +2,16 @@ name,figure,value
 sdm_slice,bench_cycles,24768
 sdm_slice,bench_latency_cycles,8
 sdm_slice,bench_symbols_per_cycle,2
-sdm_slice,cell_area_um2,3540.02
+sdm_slice,cell_area_um2,3573.94
 sdm_slice,core_area_um2,23337.4
 sdm_slice,die_area_um2,24166.9
 sdm_slice,excepted_endpoints,10698
 sdm_slice,exceptions,14
-sdm_slice,hold_slack_ns,0.007129
+sdm_slice,hold_slack_ns,0.012347
 sdm_slice,max_delays_ns,0.941
 sdm_slice,period_ns,0.941
-sdm_slice,power_mw,58.4272
-sdm_slice,setup_slack_ns,0.044393
-sdm_slice,synth_cells,18975
+sdm_slice,power_mw,58.3749
+sdm_slice,setup_slack_ns,0.048
+sdm_slice,synth_cells,18974
 sdm_slice,timed_endpoints,19526
-sdm_slice,wire_length_um,276297
+sdm_slice,wire_length_um,275141
