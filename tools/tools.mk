@@ -4,6 +4,8 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sdm_slice.synth.v
 SYNTH_SDC := constraints/sdm_slice.flow.sdc
 SYNTH_TIMEOUT ?= 3600
+# pinned, so that the netlist does not follow the thread count of the make call
+SYNTH_THREADS ?= 8
 
 export SYNTH_DIR SYNTH_SDC KIT_PLATFORM_DIR KIT_MACRO_LIBS_SS
 
@@ -14,7 +16,7 @@ $(SYNTH_DIR)/sources.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/sources.f $(RTL_FILES) $(wildcard constraints/*) build/kit/kit.mk
-	SYNTH_FILES=$(SYNTH_DIR)/sources.f SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES=$(SYNTH_DIR)/sources.f SYNTH_THREADS=$(SYNTH_THREADS) \
 	  timeout $(SYNTH_TIMEOUT) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
