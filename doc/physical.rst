@@ -291,7 +291,7 @@ The limit is 2% of the supply on each rail. The sign-off analysis works at the t
 0.70 V is 14.0 mV. The grid is designed to 12.6 mV, 2% of the slow corner's 0.63 V, so that it meets the
 limit at either supply.
 
-The loads are those of the sign-off power analysis on the routed layout (58.4 mW). Each macro is clocked in
+The loads are those of the sign-off power analysis on the routed layout of run back-2 (58.4 mW, an estimate). Each macro is clocked in
 every cycle, and its Liberty view gives it about 3.0 mW for that. The specification's macro estimates (1.0,
 1.4 and 1.8 mW) come on top, so the 13 macros draw 54.3 mW and the standard cells 4.0 mW. Currents are taken
 at 0.70 V:
@@ -388,8 +388,8 @@ The drop to the corner table is about 9.3 mV, 1.3% of 0.70 V and 1.5% of 0.63 V.
 the spread of current beyond the two tables, which lowers the figure, and the other loads of the two bumps,
 which raise it.
 
-The sign-off drop check on the routed layout, with the feed points of the bump list as sources, replaces the
-estimate:
+The sign-off drop check on the routed layout of run back-2, with the feed points of the bump list as sources,
+replaces the hand calculation (run back-4 gave the same figures to 0.01 mV):
 
 .. list-table::
    :header-rows: 1
