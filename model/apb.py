@@ -84,6 +84,8 @@ def reset_state(lanes):
         "registers": registers,
         "committed": dict(registers),
         "status": 0,
+        "update": None,
+        "issued": 0,
     }
 
 
@@ -112,7 +114,9 @@ def access(state, write, address, data):
             return 1, 0, None
         state["committed"] = dict(registers)
         state["status"] |= UPDATE_PENDING
-        return 0, 0, ("update", config_from(registers))
+        state["issued"] += 1
+        state["update"] = ("commit", state["issued"])
+        return 0, 0, ("update", config_from(registers), state["update"])
     if address == CLEAR:
         mask = data & 3
         if status & CLEAR_BUSY or not status & READY or mask == 0:
@@ -135,25 +139,37 @@ def access(state, write, address, data):
     return 0, 0, None
 
 
-# effects of events that reach the APB side from the resets and the core
+# effects of events that reach the APB side from the resets and the core. update pending follows the update
+# last sent, whose tag the resend after a reset takes over, so an acknowledge of an abandoned one clears nothing.
 
-def core_reset_seen(state):
+def core_reset_seen(state, tag=None):
     for registers in (state["registers"], state["committed"]):
         registers[CONTROL] = (registers[CONTROL] & ~1) | 2
     state["status"] = UPDATE_PENDING
+    state["update"] = tag
 
 
-# a load or clear that the core has taken stays pending until the core finishes it
+# the synchronizers of the core's status bits keep running, so ready stays and a load or clear that the core
+# has taken stays pending until the core finishes it
 def apb_reset(state):
     fresh = reset_state(state["lanes"])
-    fresh["status"] = state["status"] & (LOAD_PENDING | CLEAR_BUSY)
+    fresh["status"] = state["status"] & (READY | LOAD_PENDING | CLEAR_BUSY)
+    fresh["issued"] = state["issued"]
     state.clear()
     state.update(fresh)
 
 
-def apb_release(state):
+def apb_release(state, tag=None):
     state["in_reset"] = 0
     state["status"] |= UPDATE_PENDING
+    state["update"] = tag
+
+
+def update_acknowledged(tag):
+    def effect(state):
+        if state["update"] == tag:
+            state["status"] &= ~UPDATE_PENDING
+    return effect
 
 
 def status_set(bits):

@@ -59,6 +59,18 @@ class Outputs:
     nbw_tx: int = 0
     nbe_tx: int = 0
     checked: bool = True
+    alternative: tuple = None
+
+
+# a table entry written while a core reset takes hold: the write happened whole or not at all
+@dataclass(frozen=True)
+class Either:
+    group: int
+    old: tuple
+    new: tuple
+
+    def pick(self, choice):
+        return self.new if choice else self.old
 
 
 @dataclass
@@ -83,6 +95,8 @@ class Command:
     mask: int = 0
     row: int = 0
     data: int = 0
+    order: float = 0.0
+    tag: tuple = None
 
 
 @dataclass
@@ -114,6 +128,9 @@ class Core:
         self.records = []
         self.refresh_reads = []
         self.table_writes = []
+        self.group = 0
+        self.group_writes = 0
+        self.group_reads = defaultdict(int)
         self._clear_state()
 
     # reset and bench stepping
@@ -163,6 +180,8 @@ class Core:
             self.mode = "ghost"
             self.ghost_end = bench + 3
             self.uncertain_writes = True
+            self.group += 1
+            self.group_writes = 0
         if self.mode == "ghost":
             if not low:
                 raise ModelError("core reset shorter than its synchronizer")
@@ -250,9 +269,10 @@ class Core:
         self._stores(c, held)
         self.held_before = held
 
-        valid, data = self.llr_out.pop(c, (0, 0))
+        valid, data, alternative = self.llr_out.pop(c, (0, 0, None))
         output.llr_valid = valid
         output.llr_data = data
+        output.alternative = alternative
         return output
 
     def _lane_word(self, cr_data, lane):
@@ -260,7 +280,8 @@ class Core:
 
     def _boundary(self, c):
         commands = self.pending.pop(c, [])
-        for command in [x for x in commands if x.kind == "update"]:
+        # the update sent last wins a shared boundary, as the resend does after an APB reset
+        for command in sorted((x for x in commands if x.kind == "update"), key=lambda x: x.order):
             if command.config.delay != self.config.delay:
                 for records in self.waiting.values():
                     for record in records:
@@ -270,7 +291,7 @@ class Core:
             if self.ready_from is None:
                 self.ready_from = c
                 self.on_event("ready", self.bench_of(c), None)
-            self.on_event("update", self.bench_of(c), command.config)
+            self.on_event("update", self.bench_of(c), command)
         for command in [x for x in commands if x.kind == "clear"]:
             delay = self.config.delay
             for p in (0, 1):
@@ -325,9 +346,9 @@ class Core:
     def _macro(self, m, c):
         kind = self.kinds[m]
         if kind == DATA:
-            self.llr_out[m + 8] = (1, self._lookup(m))
+            self.llr_out[m + 8] = (1, *self._lookup(m))
             return
-        self.llr_out[m + 8] = (0, 0)
+        self.llr_out[m + 8] = (0, 0, None)
         if self.load is not None and self.load[0] <= c - 1:
             command = self.load[1]
             self.load = None
@@ -335,6 +356,7 @@ class Core:
             if (not self.held_before and refresh.last_read is not None
                     and c >= refresh.last_read + REFRESH_WRITE_GAP):
                 self.on_event("deferred", self.bench_of(c), refresh.row)
+            self._count_uncertain_write()
             even, odd = arith.unpack_row(command.data)
             for p in (0, 1):
                 for s in (0, 1):
@@ -347,6 +369,7 @@ class Core:
         if self.held_before or refresh.last_read is None or c < refresh.last_read + REFRESH_WRITE_GAP:
             return
         row = refresh.row
+        self._count_uncertain_write()
         for (p, s), values in refresh.reads.items():
             even, odd = (arith.refresh_entry(value) for value in values)
             self._write_table(p, s, row, even, odd, c)
@@ -357,28 +380,53 @@ class Core:
         refresh.reads = {}
         refresh.last_read = None
 
+    # two writes in one such span would give three outcomes
+    def _count_uncertain_write(self):
+        if not self.uncertain_writes:
+            return
+        self.group_writes += 1
+        if self.group_writes > 1:
+            raise ModelError(f"bench {self.bench}: a second table write while the core reset takes hold")
+
     def _write_table(self, p, s, row, even, odd, c):
         for lane in range(self.lanes):
             table = self.tables[(p, lane, s)]
             for entry, value in ((2 * row, even), (2 * row + 1, odd)):
-                if self.uncertain_writes and table[entry] != value:
-                    table[entry] = None
+                old = table[entry]
+                if self.uncertain_writes and old != value:
+                    if old is None or isinstance(old, Either):
+                        table[entry] = None
+                    else:
+                        table[entry] = Either(self.group, old, value)
                 else:
                     table[entry] = value
 
+    # returns the LLR word and, for a slot that reads an uncertain write, the group and the word if it happened
     def _lookup(self, m):
-        word = 0
+        words = [0, 0]
+        group = None
         for (p, lane), (ai, aq) in self.addresses[m].items():
-            entry_i = self.tables[(p, lane, 0)][ai]
-            entry_q = self.tables[(p, lane, 1)][aq]
-            if entry_i is None or entry_q is None:
+            entries = (self.tables[(p, lane, 0)][ai], self.tables[(p, lane, 1)][aq])
+            if None in entries:
                 if self.mode == "ghost":
-                    return None
+                    return None, None
                 raise UnknownEntry(f"slot {m} (bench {self.bench_of(m)}) reads an unknown entry of table "
                                    f"({p}, {lane}): addresses {ai}, {aq}")
-            for n, llr in enumerate(arith.lane_sum(entry_i, entry_q)):
-                word |= arith.unsigned(llr, 6) << (72 * lane + 36 * p + 6 * n)
-        return word
+            for entry in entries:
+                if isinstance(entry, Either):
+                    if group not in (None, entry.group):
+                        raise ModelError(f"slot {m} reads two uncertain table writes")
+                    group = entry.group
+            for choice in (0, 1):
+                entry_i, entry_q = (entry.pick(choice) if isinstance(entry, Either) else entry
+                                    for entry in entries)
+                for n, llr in enumerate(arith.lane_sum(entry_i, entry_q)):
+                    words[choice] |= arith.unsigned(llr, 6) << (72 * lane + 36 * p + 6 * n)
+        if group is None or words[0] == words[1]:
+            return words[0], None
+        if self.mode != "ghost":
+            self.group_reads[group] += 1
+        return words[0], (group, words[1])
 
     # count stores and refresh reads in cycle c
 

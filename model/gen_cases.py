@@ -10,8 +10,8 @@ import arith
 from apb import (CENTRE, CLEAR, CLEAR_BUSY, COMMIT, CONTROL, DELAY, ID, LOAD, LOAD_DATA0, LOAD_DATA1,
                  LOAD_INDEX, LOAD_PENDING, MAPPED, NEIGHBOR, READY, SCALE, STATUS, UPDATE_PENDING, Uncertain,
                  centre_words, pack_bytes)
-from core import BOUNDARY, RESET_CONFIG, SWEEP_ENTRIES, ModelError
-from scenario import APPLY_GAP, NOMINAL_PHASE, P, Run, edge_after
+from core import BOUNDARY, CLEAR_LENGTH, RESET_CONFIG, SWEEP_ENTRIES, ModelError
+from scenario import APPLY_GAP, CORE_SYNC, NOMINAL_PHASE, P, STATUS_LAG, Run, edge_after
 from traffic import Fixed, Traffic, Uniform
 
 MINIMUM_RESET = 43
@@ -243,6 +243,8 @@ def reset_core(lanes):
     run.advance(counting + config.delay + 16 + 512)
     live = commit(run, config)
     run.advance(live + 1500)
+    core_sweeps(run, both=False)
+    run.advance(run.now + 64)
     return run
 
 
@@ -341,11 +343,14 @@ def reset_apb(lanes):
     run.advance(live + 1500)
     if row_reads(run, row, written) == 0:
         raise ModelError(f"no data slot reads row {row} after its load")
+    apb_sweeps(run)
+    run.advance(run.now + 64)
     return run
 
 
 def reset_both(lanes):
-    run = Run("reset_both", lanes)
+    run = Run("reset_both", lanes, phase_window_ns=0.5)
+    run.note("the setup phases at A3 assume rising edges of apb_pclk within 0.5 ns of 5 ns + j * 10 ns")
     bring_up(run)
     traffic = Traffic(valid=0.85, pilot_chance=0.05, errors=0.02)
     config = random_config(run.rng, delay=40, count_enable=True, freeze=False)
@@ -390,19 +395,12 @@ def reset_both(lanes):
     live = commit(run, config)
     run.advance(live + 300)
 
-    # both resets at each offset of a commit's transfer
-    for offset in range(0, 105, 5):
-        update = random_config(run.rng, delay=run.rng.randrange(16, 200), count_enable=True, freeze=True)
-        stage(run, update)
-        at = run.next_boundary(run.free_cycle(8), 8)
-        start = at + offset
-        quiet(run, start - 8, start + 8)
-        run.reset(core=(start, MINIMUM_RESET), apb=(start, MINIMUM_RESET))
-        run.marker(f"commit_then_resets_after_{offset}", at)
-        run.write(COMMIT, 1, at=at, wiped=True)
-        ready = start + MINIMUM_RESET + 2 + 256
-        run.advance(ready + 32)
-        wait_ready(run)
+    # a commit completing at R2 that the resend replaces in the core before their shared boundary. the narrow
+    # phase range of this run leaves room for both on one boundary.
+    apb_point(run, "update", -2, config, config_pair(config), None, 0, shared=True)
+    run.advance(run.now + 300)
+
+    core_sweeps(run, both=True)
     run.advance(run.now + 64)
     return run
 
@@ -666,6 +664,270 @@ def retune(lanes):
     run.poll(STATUS, READY, READY | CLEAR_BUSY | UPDATE_PENDING)
     run.advance(run.now + 600)
     return run
+
+
+# reset sweeps over the handshakes
+
+SWEPT = ("update", "load", "clear")
+ALL_STATUS = 0xF
+
+
+def with_centre(config, p, register, delta):
+    centre = list(config.centre[p])
+    for j in range(4 * register, min(4 * register + 4, 15)):
+        centre[j] = max(-128, min(127, centre[j] + delta))
+    centres = list(config.centre)
+    centres[p] = tuple(centre)
+    return replace(config, centre=tuple(centres))
+
+
+# two configurations apart in both scales and one centre register of each polarization, so that a mixed
+# configuration shows in the LLRs
+def config_pair(config):
+    other = replace(config, scale=(config.scale[0] + 9, max(config.scale[1] - 7, 1)))
+    other = with_centre(with_centre(other, 0, 1, 9), 1, 2, -9)
+    return config, other
+
+
+COMMAND = {"update": (COMMIT, 1), "load": (LOAD, 1), "clear": (CLEAR, 3)}
+
+
+# staging for the next command of a sweep
+def prepare(run, kind, point, configs, row):
+    if kind == "update":
+        stage(run, configs[point % 2])
+    elif kind == "load":
+        data = random_row(run.rng)
+        current = run.registers()
+        for address, value in ((LOAD_INDEX, row | (0xF << 8)), (LOAD_DATA0, data & 0xFFFFFFFF),
+                               (LOAD_DATA1, data >> 32)):
+            if current[address] != value:
+                run.write(address, value)
+
+
+# command write with a certain boundary close to it
+def place(run, earliest, fits=None, span=12, boundaries=8):
+    for at in range(earliest, earliest + boundaries * BOUNDARY):
+        placed = run.placement(at)
+        if placed is None:
+            continue
+        _, completions, boundary = placed
+        if boundary - max(max(times) for times in completions) > APPLY_GAP + span:
+            continue
+        if fits is not None and not fits(*placed):
+            continue
+        return placed
+    raise ModelError(f"{run.name}: no bench cycle found for a swept command")
+
+
+# latest fall of the acknowledge
+def acknowledge_fall(kind, boundary, delay, load_wait):
+    done = boundary
+    if kind == "load":
+        done += load_wait
+    elif kind == "clear":
+        done += delay + CLEAR_LENGTH
+    return done + STATUS_LAG + CORE_SYNC + 1
+
+
+# setup phase at A3 for every sampled phase where A1 is certain, else at A3 or A4. a commit there fails,
+# because the resend is pending from A3.
+def first_access_after_apb_reset(run, plan, address, value):
+    third = plan["third"]
+    at = math.floor(min(third))
+    if at <= max(third) - P + 1e-6:
+        at = math.floor(max(third) - P) + 1
+    run.write(address, value, at=at, expect=int(address == COMMIT))
+    if address != COMMIT:
+        run.read(address)
+    run.read(STATUS)
+
+
+def row_read_after_reset(run, row):
+    return any(address >> 1 == row for addresses in run.core.addresses.values()
+               for pair in addresses.values() for address in pair)
+
+
+# data slots must read a loaded row after the reset, and an uncertain write must be told apart
+def await_row_reads(run, row, group):
+    limit = run.now + 4000
+    while not row_read_after_reset(run, row) or (group is not None and not run.core.group_reads[group]):
+        if run.now > limit:
+            raise ModelError(f"{run.name}: row {row} is not read after the reset")
+        run.advance(run.now + 16)
+
+
+# the clear goes first and status reads fill the APB side until the load and the commit, so one reset meets
+# each transfer at its own offset. six APB periods are a quarter cycle short of a boundary period, so all three
+# wait about as long for their boundaries. an access is made only if it completes before the reset starts.
+CHAIN = (("read", 2), ("read", 4), ("load", 6), ("read", 8), ("read", 10), ("update", 12))
+FOLLOWERS = tuple(item for item in CHAIN if item[0] != "read")
+
+
+# with write_at given, the reset instead starts that many cycles before the load's table write, which the pilot
+# every load_wait slots fixes
+def core_point(run, offset, both, configs, row, delay, load_wait, write_at=None):
+    landings = {}
+
+    def fits(at, completions, boundary):
+        landings["clear"] = boundary
+        for kind, periods in FOLLOWERS:
+            later = [[time + periods * P for time in times] for times in completions]
+            try:
+                landings[kind] = run.boundary_for(min(min(times) for times in later),
+                                                  max(max(times) for times in later))
+            except Uncertain:
+                return False
+        return True
+
+    at, completions, boundary = place(run, run.free_cycle(8), fits)
+    request = completions[0][0]
+    if write_at is not None:
+        traffic = run.source_at(landings["load"])
+        idle = landings["load"] - 3
+        while idle % load_wait != traffic.pilot_phase:
+            idle += 1
+        offset = idle + 4 - write_at - math.ceil(request)
+    start = math.ceil(request) + offset
+    release = start + MINIMUM_RESET
+    plan = run.reset(core=(start, MINIMUM_RESET), apb=(start, MINIMUM_RESET) if both else None)
+    name = "both_resets" if both else "core_reset"
+    run.marker(f"{name}_before_load_write_{write_at}" if write_at is not None else f"{name}_after_{offset}", start)
+    run.write(CLEAR, 3, at=at)
+    ends = [math.ceil(acknowledge_fall("clear", boundary, delay, load_wait) - math.ceil(request))]
+    sent = set()
+    for kind, periods in CHAIN:
+        shift = math.ceil(request + periods * P) - math.ceil(request)
+        if offset < shift:
+            break
+        if kind == "read":
+            run.read(STATUS)
+            continue
+        run.write(*COMMAND[kind])
+        fall = acknowledge_fall(kind, landings[kind], delay, load_wait)
+        ends.append(shift + math.ceil(fall - request - periods * P))
+        sent.add(kind)
+
+    ready = release + 2 + SWEEP_ENTRIES
+    quiet(run, ready - 2, ready + 3)
+    if both:
+        first_access_after_apb_reset(run, plan, SCALE[1], configs[1].scale[1])
+    else:
+        run.write(COMMIT, 1, at=release + 1, expect=1)
+        run.read(STATUS)
+        run.write(LOAD, 1, expect=1)
+    group = run.core.group if run.core.group_writes else None
+    prepare(run, "update", offset + 1, configs, row)
+    prepare(run, "load", offset + 1, configs, row)
+    run.advance(ready)
+    run.poll(STATUS, READY, ALL_STATUS)
+    if "load" in sent:
+        await_row_reads(run, row, group)
+    if write_at is not None and group is None:
+        raise ModelError(f"{run.name}: the reset missed the load's table write")
+    return max(ends)
+
+
+# with shared, the update and the resend that replaces it in the core land on one boundary
+def apb_point(run, kind, offset, live, configs, row, load_wait, shared=False):
+    prepare(run, kind, 1, configs, row)
+    address, data = COMMAND[kind]
+    chosen = {}
+
+    # the pin falls near the middle of the APB cycle offset cycles after the request rises, and the reset
+    # update sent at A3 lands on one boundary
+    def fits(at, completions, boundary):
+        if max(max(times) for times in completions) - min(min(times) for times in completions) > 0.75 * P:
+            return False
+        start = round(completions[0][0] + offset * P + P / 2 - 0.5)
+        if start < run.generated:
+            return False
+        release = start + MINIMUM_RESET
+        third = [edge_after(release + 0.5, phase) + 2 * P for phase in run.phases]
+        try:
+            resend = run.boundary_for(min(third), max(third))
+        except Uncertain:
+            return False
+        if shared and resend != boundary:
+            return False
+        chosen["start"] = start
+        return True
+
+    # the reset update must land on one boundary too, so the transfer may take up to a boundary longer here
+    at, completions, boundary = place(run, run.free_cycle(40), fits, span=BOUNDARY, boundaries=64 if shared else 8)
+    start = chosen["start"]
+    plan = run.reset(apb=(start, MINIMUM_RESET))
+    run.marker(f"apb_reset_{kind}_after_{offset}", start)
+    run.write(address, data, at=at, expect=1 if offset <= -3 else 0)
+    if offset % 2:
+        first_access_after_apb_reset(run, plan, COMMIT, 1)
+    else:
+        first_access_after_apb_reset(run, plan, SCALE[0], live.scale[0])
+    run.advance(plan["boundary"] + 8)
+    run.poll(STATUS, READY, ALL_STATUS)
+    if kind == "load" and offset > -3:
+        written = [bench for done, bench, _, _ in run.table_writes() if done == "load"][-1]
+        while not row_reads(run, row, written):
+            run.advance(run.now + 16)
+    commit(run, live)
+    request = completions[0][0]
+    return math.ceil((acknowledge_fall(kind, boundary, live.delay, load_wait) - request) / P)
+
+
+def refresh_pass(run):
+    start = rows_written(run)
+    run.advance_until(lambda: rows_written(run) >= start + ROWS)
+
+
+# each reset of minimum length at every core cycle from the request's rise to the acknowledge's fall
+def core_sweeps(run, both):
+    load_wait = 4
+    run.source(Traffic(pilot_period=load_wait, pilot_phase=run.now % load_wait, errors=0.02))
+    base = random_config(run.rng, delay=16, count_enable=True, freeze=False)
+    live = commit(run, base)
+    run.advance(live + base.delay + 800)
+    refresh_pass(run)
+
+    after = RESET_CONFIG if both else replace(base, count_enable=False, freeze=True)
+    frozen = commit(run, after)
+    run.advance(frozen + 1100)
+    row = busiest_row(run)
+    configs = config_pair(replace(after, scale=(after.scale[0] + 4, after.scale[1])))
+    prepare(run, "update", 0, configs, row)
+    prepare(run, "load", 0, configs, row)
+    offset = 0
+    end = offset
+    while offset <= end:
+        end = max(end, core_point(run, offset, both, configs, row, after.delay, load_wait))
+        offset += 1
+
+    # resets that meet the load's table write. a certain load after each resolves the row, so that the next
+    # uncertain write starts from known entries.
+    for write_at in range(4):
+        core_point(run, None, both, configs, row, after.delay, load_wait, write_at)
+        loads = run.count("load")
+        load_row(run, row, 0xF, random_row(run.rng))
+        run.advance_until(lambda: run.count("load") > loads)
+        run.poll(STATUS, READY, ALL_STATUS)
+        prepare(run, "update", 0, configs, row)
+        prepare(run, "load", 0, configs, row)
+
+
+# the APB reset at every apb_pclk cycle from R3 at the request's rise to the acknowledge's fall
+def apb_sweeps(run):
+    load_wait = 8
+    run.source(Traffic(pilot_period=load_wait, pilot_phase=run.now % load_wait, errors=0.02))
+    live = replace(RESET_CONFIG, scale=(36, 27), delay=16, count_enable=True, freeze=False)
+    configs = config_pair(live)
+    committed = commit(run, live)
+    run.advance(committed + 1100)
+    row = busiest_row(run)
+    for kind in SWEPT:
+        offset = -3
+        end = offset
+        while offset <= end:
+            end = max(end, apb_point(run, kind, offset, live, configs, row, load_wait))
+            offset += 1
 
 
 RUNS = {

@@ -1,4 +1,5 @@
 import bisect
+import functools
 import math
 import random
 from dataclasses import replace
@@ -78,7 +79,6 @@ class Run:
         self.log = []
         self.first_update = None
         self.floor = 0
-        self.last_boundary = {}
 
     # time bases
 
@@ -191,8 +191,8 @@ class Run:
     def _core_event(self, kind, bench, info):
         self.log.append((kind, bench, info))
         if kind == "update":
-            self.delays.add(info.delay)
-            self.apb.add(bench, bench + STATUS_LAG, registers.status_clear(registers.UPDATE_PENDING), "update ack")
+            self.delays.add(info.config.delay)
+            self.apb.add(bench, bench + STATUS_LAG, registers.update_acknowledged(info.tag), "update ack")
         elif kind == "ready":
             self.apb.add(bench, bench + STATUS_LAG, registers.status_set(registers.READY), "ready")
         elif kind == "load":
@@ -216,26 +216,27 @@ class Run:
             start, length = core
             release = start + length
             self.core_pin += [(start, 0), (release, 1)]
-            self.apb.add(start, start + CORE_SYNC + STATUS_LAG, registers.core_reset_seen, "core reset seen")
+            plan["tag"] = ("resend", start)
+            self.apb.add(start, start + CORE_SYNC + STATUS_LAG,
+                         functools.partial(registers.core_reset_seen, tag=plan["tag"]), "core reset seen")
             low_times.append([release] * len(self.phases))
             high_times.append([release + CORE_SYNC + STATUS_LAG + P] * len(self.phases))
             plan["config"] = None
         if apb is not None:
             start, length = apb
             release = start + length
-            if core is None and self.last_boundary.get("update", 0) >= start:
-                raise ModelError(f"{self.name}: APB reset at {start} while an update is on its way to the core")
             self.apb_pin += [(start, 0), (release, 1)]
-            self.apb.add(start + 0.5, start + 0.5 + 2 * P, registers.apb_reset, "apb reset")
+            # an access completing at R2 is performed and then reset, one completing from R3 on fails
+            second = [edge_after(start + 0.5, phase) + P for phase in self.phases]
+            self.apb.add(second, second, registers.apb_reset, "R2")
+            plan["second"] = second
             third = [edge_after(release + 0.5, phase) + 2 * P for phase in self.phases]
-            self.apb.add(third, third, registers.apb_release, "A3")
+            plan["tag"] = ("resend", start)
+            self.apb.add(third, third, functools.partial(registers.apb_release, tag=plan["tag"]), "A3")
             low_times.append(third)
             high_times.append(third)
             plan["config"] = RESET_CONFIG
             plan["third"] = third
-            if core is None and self.core.ready_from is not None:
-                self.apb.add(release + 0.5, max(third) + STATUS_LAG, registers.status_set(registers.READY),
-                             "ready after apb reset")
         plan["sent"] = ([max(values) for values in zip(*low_times)], [max(values) for values in zip(*high_times)])
         self.first_update = plan
         if core is None:
@@ -252,7 +253,7 @@ class Run:
             committed = registers.config_from(self.apb.state["committed"])
             config = replace(committed, count_enable=False, freeze=True)
         boundary = self._boundary_for(min(low), max(high))
-        self.core.post(boundary, Command("update", config=config))
+        self.core.post(boundary, Command("update", config=config, order=max(high), tag=plan["tag"]))
         plan["boundary"] = boundary
         self.first_update = None
 
@@ -296,6 +297,20 @@ class Run:
             setups.append(sorted(candidates))
         return setups
 
+    # completing edges per phase of a write placed at bench cycle at, and the boundary of its command
+    def placement(self, at):
+        at = self._start(at)
+        setups = self._setups(at)
+        if self._late(at, setups):
+            return None
+        completions = [[time + P for time in times] for times in setups]
+        try:
+            boundary = self._boundary_for(min(min(times) for times in completions),
+                                          max(max(times) for times in completions))
+        except Uncertain:
+            return None
+        return at, completions, boundary
+
     def _late(self, at, setups):
         return at > 0 and max(max(times) for times in setups) > at + LATE - LATE_MARGIN
 
@@ -319,44 +334,36 @@ class Run:
             return None
         return error, None
 
-    def _operation(self, write, address, data, at, expect, wiped=False):
+    def _operation(self, write, address, data, at, expect):
         setups = self._setups(at)
         if self._late(at, setups):
             raise ModelError(f"{self.name}: operation at {at} would come late")
         self._step_to(math.ceil(max(max(times) for times in setups) + P) + 1)
-        try:
-            error, value, mask, command = self.apb.perform(setups, write, address, data)
-        except Uncertain:
-            if not wiped:
-                raise
-            self.last = [(min(times) + P, max(times) + P) for times in setups]
-            return "x", 0, 0, None, None
-        if expect is not None and error != expect and not wiped:
+        error, value, mask, command = self.apb.perform(setups, write, address, data)
+        if expect is not None and error != expect:
             raise ModelError(f"{self.name}: access {address:03x} at {at} gives pslverr {error}, "
                              f"the script expects {expect}")
         low = min(min(times) for times in setups) + P
         high = max(max(times) for times in setups) + P
         self.last = [(min(times) + P, max(times) + P) for times in setups]
         boundary = None
-        if command is not None and not (wiped and self.core.base is None):
+        # a core already in reset when the command would reach it drops the command
+        if command is not None and self.core.mode != "reset":
             boundary = self._boundary_for(low, high, command[0])
-            self._post(command, boundary)
+            self._post(command, boundary, high)
         return error, value, mask, boundary, (low, high)
 
-    def _post(self, command, boundary):
-        self.last_boundary[command[0]] = boundary
+    def _post(self, command, boundary, sent):
         if command[0] == "update":
-            self.core.post(boundary, Command("update", config=command[1]))
+            self.core.post(boundary, Command("update", config=command[1], order=sent, tag=command[2]))
         elif command[0] == "clear":
             self.core.post(boundary, Command("clear", mask=command[1]))
         else:
             self.core.post(boundary, Command("load", row=command[1], mask=command[2], data=command[3]))
 
-    # with wiped, the access may meet a reset that clears all it could change, and an uncertain outcome is
-    # left unchecked
-    def write(self, address, data, at=0, expect=0, wiped=False):
+    def write(self, address, data, at=0, expect=0):
         at = self._start(at)
-        error, _, _, boundary, window = self._operation(True, address, data, at, expect, wiped)
+        error, _, _, boundary, window = self._operation(True, address, data, at, expect)
         self.operations.append(("W", at, address, data, error))
         return boundary
 
@@ -496,7 +503,11 @@ class Run:
                     bench += 1
                 events.append((start, 4, f"Z {start} {bench - start}"))
                 continue
-            if output.checked:
+            if output.checked and output.alternative is not None:
+                group, other = output.alternative
+                events.append((bench, 5, f"A {bench} {group} 1 {output.llr_data:0{hex_llr}x} "
+                                          f"1 {other:0{hex_llr}x}"))
+            elif output.checked:
                 events.append((bench, 5, f"E {bench} 1 {output.llr_data:0{hex_llr}x}"))
             else:
                 unchecked.append(bench)

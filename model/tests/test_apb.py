@@ -82,3 +82,26 @@ def test_apb_reset_keeps_commands_that_the_core_took():
     assert access(side, True, apb.CLEAR, 2)[0] == 1
     apb.status_clear(apb.LOAD_PENDING)(side.state)
     assert access(side, True, apb.LOAD, 1)[0] == 0
+
+
+# R2 at time 100, apb_pclk period 10: a write completing at R2 is performed, one completing at R3 fails
+def test_access_completing_at_r2_is_performed_and_then_reset():
+    side = ready_side()
+    side.add(100.0, 100.0, apb.apb_reset, "R2")
+    error, value, mask, command = side.perform([[90.0]], True, apb.COMMIT, 1)
+    assert error == 0 and command[0] == "update"
+    assert side.perform([[100.0]], True, apb.SCALE[0], 0x11)[0] == 1
+    assert side.state["status"] == apb.READY
+    assert side.state["registers"][apb.SCALE[0]] == 0x20
+
+
+def test_acknowledge_of_an_abandoned_update_leaves_the_resend_pending():
+    side = ready_side()
+    tag = access(side, True, apb.COMMIT, 1)[2][2]
+    apb.apb_reset(side.state)
+    apb.apb_release(side.state, tag=("resend", 1))
+    apb.update_acknowledged(tag)(side.state)
+    assert access(side, False, apb.STATUS)[1] == apb.READY | apb.UPDATE_PENDING
+    assert access(side, True, apb.COMMIT, 1)[0] == 1
+    apb.update_acknowledged(("resend", 1))(side.state)
+    assert access(side, False, apb.STATUS)[1] == apb.READY

@@ -1,3 +1,4 @@
+import math
 import shutil
 import subprocess
 import sys
@@ -8,7 +9,7 @@ import pytest
 import apb
 import gen_cases
 from check_cases import compare
-from scenario import Run
+from scenario import NOMINAL_PHASE, P, Run, edge_after
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -58,3 +59,19 @@ def test_saturation_run_regenerates_identically():
     core_text, apb_text = run.finish()
     assert core_text == (CASES / "saturation.core").read_text()
     assert apb_text == (CASES / "saturation.apb").read_text()
+
+
+def test_apb_reset_takes_the_access_completing_at_r2_and_refuses_the_next():
+    run = Run("apb_reset_edges", phase_window_ns=0.5)
+    gen_cases.bring_up(run)
+    start = run.free_cycle(40)
+    while not 3 <= edge_after(start + 0.5, NOMINAL_PHASE) - (start + 0.5) <= 7:
+        start += 1
+    plan = run.reset(apb=(start, gen_cases.MINIMUM_RESET))
+    first = edge_after(start + 0.5, NOMINAL_PHASE)
+    assert plan["second"][0] == first + P
+    run.write(apb.SCALE[0], 0x11, at=math.floor(first) - 1, expect=0)
+    run.write(apb.SCALE[1], 0x12, expect=1)
+    setups = [operation for operation in run.operations if operation[0] == "W"][-2:]
+    assert [operation[-1] for operation in setups] == [0, 1]
+    assert run.registers()[apb.SCALE[0]] == 0x20

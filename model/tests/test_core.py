@@ -146,3 +146,36 @@ def test_lanes_one():
     assert result.llr_valid == 1
     assert result.llr_data == int("".join(["000110"] * 12), 2)
     assert bench.output(257).nbw_tx == word and bench.output(257).nbe_tx == word
+
+
+# a load written in the cycles after core_rst_n falls happened whole or not at all
+def test_table_write_under_core_reset_has_two_alternatives():
+    bench = Harness()
+    bench.fill_tables()
+    row = arith.pack_row((5,) * 6, (-3,) * 6)
+    bench.post(384, "load", row=81, mask=0xF, data=row)
+    bench.run_to(384)
+    for _ in range(20):
+        bench.step(Pins(core_rst_n=0))
+    bench.step(Pins(core_rst_n=1))
+    bench.post(256, "update", config=bench.config)
+    slot = 300
+    bench.run_to(slot + 10, lambda c: data() if c == slot else Pins())
+    entry = bench.core.tables[(0, 0, 0)][162]
+    assert (entry.old, entry.new) == ((0,) * 6, (5,) * 6)
+    result = bench.output(slot + 8)
+    assert result.llr_valid == 1 and result.llr_data == 0
+    group, other = result.alternative
+    assert group == bench.core.group
+    assert [arith.signed(other >> (6 * n), 6) for n in range(6)] == [10] * 6
+
+
+def test_table_write_before_core_reset_is_certain():
+    bench = Harness()
+    bench.fill_tables()
+    bench.post(384, "load", row=81, mask=0xF, data=arith.pack_row((5,) * 6, (-3,) * 6))
+    bench.run_to(390)
+    for _ in range(20):
+        bench.step(Pins(core_rst_n=0))
+    assert bench.core.tables[(0, 1, 1)][162] == (5,) * 6
+    assert bench.core.tables[(1, 0, 0)][163] == (-3,) * 6
