@@ -143,3 +143,93 @@ Second review
      - minor
      - The refresh formula saturates to -15..15; -16 is reachable only by a table load.
      - ``saturation``; model test of the LLR formula
+
+Closure review
+--------------
+
+The first four cases were found in the landed work before closure. The reset specification was then changed,
+and a reviewer with no part in it worked the changed Resets and Clocks and modes sections through, with the
+requirements alone beside them. Cases C5 to C10 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The delay line must stand turned (R90) in the 76 um strip. Its 24 nm M4 pins then lie on a horizontal
+       edge under the LEF's M4 obstruction, where no via of the kit fits and a wrong-way M4 piece narrower than
+       44 nm breaks the deck (268 routing markers). In a FinFET kit a memory's gates and fins run one way, so a
+       real macro stands only in R0, MX, MY or R180, although the kit's abstract declares R90 symmetry.
+     - serious
+     - None within the plan: the outline and the memory list are requirements. The item stays open until the
+       SRAM release gives a view of the 2048x39 with its long side horizontal and its pins on that edge.
+     - layout runs pins-0 to pins-6, and pins-7 (upright in a trial core)
+   * - C2
+     - No test put a reset in each cycle of a transfer between the clocks, as the requirements ask. An APB
+       reset while an update crosses to the core was listed as untested.
+     - serious
+     - Sweeps of the APB reset, the core reset and both, at minimum length, over every cycle of the update, load
+       and clear handshakes, each followed by an access in the first cycle after the reset.
+     - ``reset_apb``, ``reset_core``, ``reset_both``
+   * - C3
+     - The held data of a handshake stays at least one ``apb_pclk`` period after its request rises when an APB
+       reset follows at once, and the core takes it within six core cycles. With ``core_clk`` at 10 ns the core
+       would take data that the APB reset had already changed.
+     - serious
+     - The specification requires the ``apb_pclk`` period to be at least eight ``core_clk`` periods in mode
+       ``func``, and the integration notes give the limits (APB clock at most 100 MHz, core clock at least
+       800 MHz). The testbench asserts the ratio.
+     - every bench run (the assertion, seen failing with the core clock at 2 ns)
+   * - C4
+     - An APB write whose setup phase came one edge before the APB reset took hold completed without PSLVERR,
+       and the reset then lost it, so the port accepted a transfer while the logic behind it was in reset.
+     - serious
+     - The specification defines R1 to R3 and holds ``apb_pslverr`` high from R2, driven by the reset
+       synchronizer's own output. An access completing at R3 ends with PSLVERR; one completing at R2 is
+       performed and then reset.
+     - ``reset_apb`` (writes completing at R2 and at R3)
+   * - C5
+     - Read edge-exclusively, the changed text let an access whose setup phase is at A2 complete at A3 without
+       PSLVERR, because the hold-high ended at A2.
+     - moderate
+     - The text names every completing edge from R3 to A3, and says that the PSLVERR register resets to 1.
+     - ``reset_apb`` (accesses with setup at A1 and A2)
+   * - C6
+     - The APB side sees a core reset two to three ``apb_pclk`` periods late. A load accepted in that window
+       was neither refused nor specified, and a commit completing at the edge where the APB side first sees the
+       reset met the forcing of freeze and counting enable with no stated priority.
+     - serious
+     - The specification names that edge (C), says that an access decided before C is accepted and a pending
+       load or clear is dropped at C, and that the forcing wins over a commit or ``CONTROL`` write at C.
+     - ``reset_core`` and ``reset_both`` (commands taken before the reset); a write completing between the
+       pin's fall and C is not tested (Verification, Known weaknesses)
+   * - C7
+     - Whether the core takes a command whose write completes at R2 was left open, so neither the LLRs nor the
+       status after the reset could be predicted.
+     - moderate
+     - At the stated ratio the core always takes it. It completes a load or clear, and applies an update at its
+       boundary unless the resend replaces it first. Only the acknowledge is lost.
+     - ``reset_apb``
+   * - C8
+     - The outcome of a commit and of status reads at A3 and A4 was not given.
+     - moderate
+     - The core's status synchronizers run through an APB reset, so status is right from A3. The resend is
+       pending from A3, so a commit at A3 ends with PSLVERR.
+     - ``reset_apb``
+   * - C9
+     - The integration notes allowed the APB clock up to 132 MHz, which the slice is not timed at.
+     - moderate
+     - The notes give 100 MHz as the APB clock's upper limit and 800 MHz as the core clock's lower limit.
+     - the constraints of both modes (APB clock at 10 ns)
+   * - C10
+     - The six-cycle figure was stated, not derived, and rested on the core holding two updates, which the
+       specification did not say.
+     - minor
+     - The figure is derived cycle by cycle, and the specification says that a later update taken before the
+       waiting one's boundary replaces it.
+     - ``reset_both`` (the resend replaces a commit completing at R2)
