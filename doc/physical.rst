@@ -58,8 +58,8 @@ the height, rounded up to whole sites (0.054 um). A margin of 1.08 um (four rows
 the pins and keeps the rows and the M2 tracks in step with the origin.
 
 The floorplan stage prints these figures and writes them into ``outline.txt`` in the build folder. The outline
-was frozen at RTL freeze at the size that 52% gives for the netlist of the frozen RTL: a core of 305.424 x
-76.410 um and a die of 307.584 x 78.570 um. The setting ``FLOW_CORE_SIZE`` holds it, and the stage prints the
+was frozen at RTL freeze at the size that 52% gives for the netlist of the frozen RTL (run place-4): a core of
+305.424 x 76.410 um and a die of 307.584 x 78.570 um. The setting ``FLOW_CORE_SIZE`` holds it, and the stage prints the
 computed size beside it.
 
 Macros
@@ -436,8 +436,9 @@ Placement
 ---------
 
 Global placement runs timing-driven and routability-driven at a target density of 0.60
-(``FLOW_PLACE_DENSITY``) with the flow SDC (5% OCV, 28 ps setup uncertainty) at SS. On the same netlist, targets
-of 0.45 and 0.75 gave a total negative slack of -643 ps and -1,245 ps, against -379 ps at 0.60. The platform's weak cells are not used, and flops and clock gates stay
+(``FLOW_PLACE_DENSITY``) with the flow SDC (5% OCV, 28 ps setup uncertainty) at SS. In trial placements of the
+netlist of run place-0, which have no record of their own in runs/, targets of 0.45 and 0.75 gave a total
+negative slack of -643 ps and -1,245 ps, against -379 ps at 0.60 (run place-0). The platform's weak cells are not used, and flops and clock gates stay
 LVT. After stitching a second, incremental pass runs only if the chains add more than 5% to the wire length,
 because a chain ordered by location adds little. Then ``repair_design`` and ``repair_timing -setup`` size and
 buffer the placed netlist at SS.
