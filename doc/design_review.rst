@@ -206,8 +206,9 @@ requirements alone beside them. Cases C5 to C10 are that review's findings.
      - serious
      - The specification names that edge (C), says that an access decided before C is accepted and a pending
        load or clear is dropped at C, and that the forcing wins over a commit or ``CONTROL`` write at C.
-     - ``reset_core`` and ``reset_both`` (commands taken before the reset); a write completing between the
-       pin's fall and C is not tested (Verification, Known weaknesses)
+     - ``reset_core`` and ``reset_both`` (commands taken before the reset), and the window sweep of
+       ``reset_core``: a load, a clear, a commit and a ``CONTROL`` write completing at every ``apb_pclk`` edge
+       from the pin's fall to one edge after the latest C (Verification, Reset sweeps)
    * - C7
      - Whether the core takes a command whose write completes at R2 was left open, so neither the LLRs nor the
        status after the reset could be predicted.

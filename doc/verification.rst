@@ -60,11 +60,19 @@ an outcome only when it is the same over the whole range.
 * A core reset takes hold somewhere in the four bench cycles from the one in which ``core_rst_n`` falls. A
   table write in those cycles is made whole or not at all, and the model keeps both outcomes of its entries
   until they are written again (see the ``A`` lines below).
+* For the window sweep of ``reset_core`` the model takes edge C from the specification, as an ``apb_pclk``
+  edge from two APB periods after the bench cycle in which ``core_rst_n`` falls to three periods and four
+  bench cycles after it. That leaves one or two edges for each phase. The other core resets keep the wider
+  bound above.
 
 Where a status bit may still change while a read samples it, that bit is masked in the read's check. A poll
 that has ended shows that every event its last read depended on has happened, so the model takes those events
 as done for the accesses that follow. A write whose outcome would depend on such timing stops generation, and
-the script is changed to wait. Two generated runs depend on the bench's phase. ``reset_apb`` assumes rising
+the script is changed to wait. The window sweep is the one exception. A load, clear or commit there may end
+with or without PSLVERR, and a ``CONTROL`` write may leave freeze and counting enable at either value, but
+every outcome must leave the rest of the APB side the same. Such a write is marked ``x``, and the bits that it
+leaves open are masked in reads until the register is written again. Two generated runs depend on the bench's
+phase. ``reset_apb`` assumes rising
 edges of ``apb_pclk`` within 2.5 ns of the nominal ones for its accesses at R1, R2, A1, A2 and A3, and
 ``reset_both`` assumes 0.5 ns for its accesses at A3. The files of each run say so. The hand-written run
 ``bench_selftest`` assumes the bench's own phase as well.
@@ -147,8 +155,9 @@ The setup phase of an operation is sampled at the first rising edge of ``apb_pcl
 cycle *k* and after the completing edge of the previous operation (*k* = 0: the edge after that completion).
 Read data and PSLVERR are checked at the completing edge. The model guarantees that the setup phase of a line
 with *k* > 0 comes within 16 core cycles of the start of cycle *k*, and the bench fails with ``late``
-otherwise. A command written in a cycle whose core cycle is 8 modulo 64 applies 56 cycles later. No generated
-run marks a ``W`` line ``x``.
+otherwise. A command written in a cycle whose core cycle is 8 modulo 64 applies 56 cycles later. Only the
+window sweep of ``reset_core`` marks ``W`` lines ``x``, for the 21 accesses whose PSLVERR depends on where C
+falls.
 
 Bench checks
 ------------
@@ -193,14 +202,16 @@ of the symbol sent *D* cycles before, with a small error rate.
        registers.
      - R1
    * - ``reset_core``
-     - 218,051
+     - 261,340
      - Core reset alone in traffic with counting and refresh live. In the first APB cycle after it, a commit
        (PSLVERR), status (update pending, not ready), ``CONTROL`` (freeze set, counting clear), a load and a
        clear (PSLVERR). The resend is applied at cycle 256, a data slot in that first ready cycle is checked,
        and the start-up is repeated from step 3. Then the core reset sweep: 349 resets at the offsets 0 to 348
        of a clear's transfer, with a load and a commit behind it, and four resets that meet the load's table
-       write (see Reset sweeps).
-     - R6, S1
+       write. Last, the window sweep: 100 resets, each met by a load, a clear, a commit or a ``CONTROL``
+       write that completes at one of the ``apb_pclk`` edges from the fall of ``core_rst_n`` to one edge
+       after the latest C (see Reset sweeps).
+     - R6, S1, C6
    * - ``reset_apb``
      - 45,644
      - APB reset alone in traffic, three times. Accesses during reset and with setup at A1 and A2 fail and
@@ -275,7 +286,7 @@ line requires the bench to reject it. At the end it resets the APB side with ``t
 synchronizer is bypassed: an access during the reset fails, and a write with its setup phase at the first
 ``apb_pclk`` edge after ``apb_presetn`` rises is accepted.
 
-The runs take 627,564 cycles together, and all twelve took 16 to 20 s in Verilator on this machine, one after the
+The runs take 670,853 cycles together, and all twelve took 14 to 18 s in Verilator on this machine, one after the
 other. R8 has no bench run: the first synthesis's cell report covers it.
 
 Reset sweeps
@@ -307,6 +318,10 @@ R1.
      - ``reset_core``
      - 0 to 348, and four at the load's table write
      - commit with its setup phase at the first ``apb_pclk`` edge after ``core_rst_n`` rises (PSLVERR)
+   * - core alone, at C
+     - ``reset_core``
+     - -12 to 36 in steps of 2, for each of four accesses
+     - status and ``CONTROL`` read after the latest C
    * - both together
      - ``reset_both``
      - 0 to 396, and four at the load's table write
@@ -348,6 +363,44 @@ Four more points in each run start the reset 0 to 3 cycles before the load's tab
 does not know whether the write was made. Each gives a group of ``A`` lines, which data slots read until the
 row is loaded again. A row written in part, or in only some of the eight tables, matches neither alternative.
 The bench found the write made when the reset started 0, 1 or 2 cycles before it, and not made at 3.
+
+The window sweep of ``reset_core`` meets edge C, at which the APB side first sees the core reset. Its offsets
+count bench cycles from the one in which ``core_rst_n`` falls, and the write line of the access is placed at
+that offset. At -12 the access completes just after the fall for every phase, and at 36 its setup phase is at
+or after the latest C, so for the bench's phase the completing edges run from the first after the fall to one
+edge after the latest C. The four accesses are a load of row 0 or 2 with new contents in every entry, a clear
+of both polarizations, a commit whose staged configuration differs from the committed one only in freeze clear
+and counting enable set, and a write of ``CONTROL`` with freeze clear and counting enable set. Each is swept
+with 25 resets of minimum length.
+
+Where the setup phase comes before the earliest C for every phase (offsets -12 to 10), the access is accepted.
+Where it comes at or after the latest C (26 to 36), the load, the clear and the commit end with PSLVERR, and
+the ``CONTROL`` write lands in staging and reads back as written. In between, the model does not fix the
+outcome. The accesses are chosen so that every outcome gives the same LLRs and status, because a load or clear
+is lost either way, and a commit sends only the committed values with freeze and counting enable, which C
+forces. Only PSLVERR and the read-back of a ``CONTROL`` write are masked there. For the bench's phase, C is the
+second edge after the fall, or the second or third, depending on where the fall lies in the APB period. The
+commits at offsets 4 to 10 complete at the second edge, so the forcing is checked against a commit completing
+at C where C falls there. For the ``CONTROL`` writes at offsets 8 and 10 the second edge is the only one left
+for C, so the forcing over a ``CONTROL`` write completing at C is checked there.
+
+Before the sweep, a frozen configuration is committed whose thresholds send nearly every window to rows 0, 2
+and 4, and rows 0 to 7 of every table are loaded with nonzero entries. A refresh that the resend wrongly left
+unfrozen would write row 0 from the swept stores within 32 cycles of ready, and a wrongly applied load would
+change entries that nearly every data slot reads, so either shows in the LLRs at once. The script fails unless
+data slots read row 0 from 32 cycles after ready, and the load's row after ready. After each window point
+the bench checks:
+
+* status after the latest C (update pending, not ready) and ``CONTROL`` (freeze set and counting clear, or
+  the written value after a ``CONTROL`` write that follows C);
+* the LLRs after the core is ready again, which show the committed thresholds and scale, no refresh write and
+  the load's row unchanged;
+* status through a poll that reads ready with no bit pending, so that a load or clear left pending shows as
+  a poll that runs out.
+
+Vectors made from a model that leaves the resend unfrozen, or that applies a load accepted before C once the
+core is ready, fail at the first window point, and so does a ``CONTROL`` read-back that expects freeze clear at
+offset 10.
 
 An APB reset point sends one command from a run with refresh and counting live and a pilot every eight slots: a
 commit of the second configuration, a load of the busiest row, or a clear of both polarizations. At offset -3 the
@@ -463,7 +516,10 @@ that a write completing at R2 is performed and then reset while the next, comple
 APB side alone and with the R2 edge that a run derives from the pin, that the acknowledge of an update
 abandoned by an APB reset leaves the resend pending, and that a load written in the cycles after
 ``core_rst_n`` falls leaves two alternatives, which a data slot reading the row then carries, while one
-written before stays certain.
+written before stays certain. At edge C of a core reset they check that a load decided before C is accepted
+and then dropped, that a write that may meet C leaves its PSLVERR open and masks the bits that it leaves
+unknown until they are written again, that the forcing wins over a ``CONTROL`` write completing at C, and that
+a commit of unknown staging stops generation.
 
 ``make cases`` rewrites ``tests/cases/``. ``make cases-check`` generates the vectors again into
 ``build/cases`` and fails on any difference from the committed files, a missing or extra generated file, or
@@ -488,6 +544,9 @@ whose outcome depends on it.
    * - Outputs in the cycles after ``core_rst_n`` falls
      - not checked for four cycles. A table write in that span is made whole or not at all, and the runs
        that place one there check both outcomes.
+   * - Access between the fall of ``core_rst_n`` and C
+     - decided at its setup phase, so one whose setup phase comes before C is accepted even where it completes
+       at C. A command written after the pin falls is lost with the reset.
    * - Acknowledge of an update that a core reset abandoned
      - clears nothing, as after an APB reset. Update pending follows the resend.
    * - Status bits while their event crosses the clocks
@@ -525,9 +584,11 @@ These were found by reasoning or by the unit benches written beside the RTL, or 
   taken clear is applied whole is shown under the APB reset alone, with refresh live.
 - Each of the four points at the load's table write produces one group. Which of them the write survives
   depends on the reset synchronizer and is read from the bench, not from the specification.
-- No run makes an APB write that completes between the fall of ``core_rst_n`` and the edge at which the APB
-  side sees the core reset (C in the specification). That a load or clear accepted there is dropped, and that
-  the forcing of freeze and counting enable wins over a commit or ``CONTROL`` write at that edge, rests on
-  reading the RTL.
+- C is known only to within an edge, so the window sweep leaves PSLVERR unchecked for a load, clear or
+  commit whose setup phase may fall at C (offsets 12 to 24), and the read-back of a ``CONTROL`` write there.
+  The forcing over a commit that completes at C is checked only where the bench's C is the earlier of its
+  two possible edges. The window of C is the specification's, narrower than the bound that the other runs use.
+- The counting enable of the resent configuration is not seen, because with freeze set counting changes no
+  output and ``CONTROL`` reads the staged value.
 - The synchronizers of the core's reset flag, ready and busy bits on the APB side have no reset of their own,
   so that the APB side cannot miss a core reset that overlaps its own.

@@ -86,6 +86,7 @@ def reset_state(lanes):
         "status": 0,
         "update": None,
         "issued": 0,
+        "unknown": {},
     }
 
 
@@ -112,6 +113,8 @@ def access(state, write, address, data):
     if address == COMMIT:
         if status & UPDATE_PENDING:
             return 1, 0, None
+        if state["unknown"]:
+            raise Uncertain("commit of staging registers whose value is not known")
         state["committed"] = dict(registers)
         state["status"] |= UPDATE_PENDING
         state["issued"] += 1
@@ -136,6 +139,7 @@ def access(state, write, address, data):
     if address == DELAY and not DELAY_MIN <= (data & mask) <= DELAY_MAX:
         return 1, 0, None
     registers[address] = data & mask
+    state["unknown"].pop(address, None)
     return 0, 0, None
 
 
@@ -213,6 +217,7 @@ def copy_state(state):
     fresh = dict(state)
     fresh["registers"] = dict(state["registers"])
     fresh["committed"] = dict(state["committed"])
+    fresh["unknown"] = dict(state["unknown"])
     return fresh
 
 
@@ -308,10 +313,12 @@ class ApbSide:
         value = cases[0][0][1]
         mask = 0xFFFFFFFF
         for result, state in cases:
-            mask &= ~(result[1] ^ value)
+            mask &= ~(result[1] ^ value) & ~state["unknown"].get(address, 0)
         return 0, value & mask, mask
 
-    def perform(self, setups, write, address, data):
+    # with loose, a write may end with or without PSLVERR (error None) and leave staging bits unknown, as long
+    # as every outcome leaves the same state otherwise once the pending events have taken effect
+    def perform(self, setups, write, address, data, loose=False):
         self.settle(setups)
         memo = {}
         cases = []
@@ -322,9 +329,25 @@ class ApbSide:
             error, value, mask = self._merge_read(cases, address)
             return error, value, mask, None
         first_result, first_state = cases[0]
+        if not loose:
+            for result, state in cases:
+                if result != first_result or state != first_state:
+                    pending = [event for event in self.events]
+                    raise Uncertain(f"write of {address:03x} depends on the timing of {pending}")
+            error, value, command = access(self.state, write, address, data)
+            return error, 0, 0, command
+        differ = {}
         for result, state in cases:
-            if result != first_result or state != first_state:
-                pending = [event for event in self.events]
-                raise Uncertain(f"write of {address:03x} depends on the timing of {pending}")
+            rest = {key: value for key, value in state.items() if key not in ("registers", "issued")}
+            first_rest = {key: value for key, value in first_state.items() if key not in ("registers", "issued")}
+            if rest != first_rest:
+                raise Uncertain(f"write of {address:03x} leaves a state that depends on the timing of {self.events}")
+            for register, value in state["registers"].items():
+                bits = value ^ first_state["registers"][register]
+                if bits:
+                    differ[register] = differ.get(register, 0) | bits
+        errors = {result[0] for result, state in cases}
         error, value, command = access(self.state, write, address, data)
-        return error, 0, 0, command
+        for register, bits in differ.items():
+            self.state["unknown"][register] = self.state["unknown"].get(register, 0) | bits
+        return (error if len(errors) == 1 else None), 0, 0, command

@@ -244,6 +244,7 @@ def reset_core(lanes):
     live = commit(run, config)
     run.advance(live + 1500)
     core_sweeps(run, both=False)
+    core_window_sweep(run)
     run.advance(run.now + 64)
     return run
 
@@ -928,6 +929,89 @@ def apb_sweeps(run):
         while offset <= end:
             end = max(end, apb_point(run, kind, offset, live, configs, row, load_wait))
             offset += 1
+
+
+# accesses that complete at every apb_pclk edge from the fall of core_rst_n to one edge after the latest C
+WINDOW_OFFSETS = range(-12, 37, 2)
+WINDOW_ACCESS = {"load": (LOAD, 1), "clear": (CLEAR, 3), "update": (COMMIT, 1), "control": (CONTROL, 1)}
+REFRESH_FIRST_ROW = 32
+
+
+def nonzero_row(rng):
+    return arith.pack_row(tuple(rng.choice((-1, 1)) * rng.randint(1, 15) for _ in range(6)),
+                          tuple(rng.choice((-1, 1)) * rng.randint(1, 15) for _ in range(6)))
+
+
+# new contents that differ from the old in every entry of the row, so that a wrong load shows in any read
+def changed_row(run, row):
+    while True:
+        data = nonzero_row(run.rng)
+        even, odd = arith.unpack_row(data)
+        old = [run.core.tables[key][entry] for key in run.core.tables for entry in (2 * row, 2 * row + 1)]
+        if all(value not in (even, odd) for value in old):
+            return data
+
+
+def reads_of_row(run, row, since):
+    core = run.core
+    return sum(1 for slot, addresses in core.addresses.items() if core.bench_of(slot) + 4 >= since
+               for pair in addresses.values() for address in pair if address >> 1 == row)
+
+
+def window_point(run, kind, offset, row):
+    if kind == "load":
+        data = changed_row(run, row)
+        current = run.registers()
+        for address, value in ((LOAD_INDEX, row | (0xF << 8)), (LOAD_DATA0, data & 0xFFFFFFFF),
+                               (LOAD_DATA1, data >> 32)):
+            if current[address] != value:
+                run.write(address, value)
+    elif kind == "update":
+        run.write(CONTROL, 1)
+
+    start = run.free_cycle(26)
+    quiet(run, start - 8, start + 8)
+    seen = run.core_reset_edges(start)
+    run.reset(core=(start, MINIMUM_RESET), seen=seen)
+    run.marker(f"core_window_{kind}_{offset}", start)
+    address, data = WINDOW_ACCESS[kind]
+    run.write(address, data, at=start + offset, expect=None, loose=True)
+
+    after = max(math.ceil(max(seen[1])) + 1, run.idle_apb_until() + 1)
+    run.read(STATUS, at=after)
+    control, known = run.read(CONTROL)
+    if kind == "control":
+        run.write(CONTROL, 2)
+    elif (control ^ 2) & known & 3 or known & 3 != 3:
+        raise ModelError(f"{run.name}: CONTROL after the window point is not certain")
+
+    release = start + MINIMUM_RESET
+    ready = release + 2 + SWEEP_ENTRIES
+    quiet(run, ready - 2, ready + 3)
+    run.advance(ready)
+    run.poll(STATUS, READY, ALL_STATUS)
+
+    # a refresh that the resend wrongly unfroze would rewrite row 0 within REFRESH_FIRST_ROW cycles of ready
+    limit = run.now + 4000
+    while not reads_of_row(run, 0, ready + REFRESH_FIRST_ROW) or not reads_of_row(run, row, ready):
+        if run.now > limit:
+            raise ModelError(f"{run.name}: rows 0 and {row} are not read after the window point")
+        run.advance(run.now + 16)
+
+
+# the frozen configuration maps nearly every window to rows 0, 2 and 4, which are loaded with nonzero entries,
+# so that a refresh from the swept stores or a wrong load changes the LLRs at once
+def core_window_sweep(run):
+    window = replace(RESET_CONFIG, centre=((-30, 30) + (127,) * 13, (-20, 40) + (127,) * 13),
+                     neighbor=((127,) * 3, (127,) * 3), scale=(36, 28), delay=16)
+    commit(run, window)
+    for row in range(8):
+        load_row(run, row, 0xF, nonzero_row(run.rng))
+    run.poll(STATUS, READY, ALL_STATUS)
+    run.advance(run.now + 64)
+    for kind in WINDOW_ACCESS:
+        for index, offset in enumerate(WINDOW_OFFSETS):
+            window_point(run, kind, offset, 2 * (index % 2))
 
 
 RUNS = {

@@ -204,8 +204,9 @@ class Run:
 
     # resets
 
-    # each reset is (start, length) in bench cycles
-    def reset(self, core=None, apb=None):
+    # each reset is (start, length) in bench cycles. seen, if given, is the range of the APB edge at which the
+    # APB side sees the core reset, per sampled phase.
+    def reset(self, core=None, apb=None, seen=None):
         for pulse in (core, apb):
             if pulse is not None and pulse[0] < len(self.inputs):
                 raise ModelError(f"reset at {pulse[0]}, but inputs exist up to {len(self.inputs)}")
@@ -217,8 +218,8 @@ class Run:
             release = start + length
             self.core_pin += [(start, 0), (release, 1)]
             plan["tag"] = ("resend", start)
-            self.apb.add(start, start + CORE_SYNC + STATUS_LAG,
-                         functools.partial(registers.core_reset_seen, tag=plan["tag"]), "core reset seen")
+            low, high = seen if seen is not None else (start, start + CORE_SYNC + STATUS_LAG)
+            self.apb.add(low, high, functools.partial(registers.core_reset_seen, tag=plan["tag"]), "core reset seen")
             low_times.append([release] * len(self.phases))
             high_times.append([release + CORE_SYNC + STATUS_LAG + P] * len(self.phases))
             plan["config"] = None
@@ -334,12 +335,19 @@ class Run:
             return None
         return error, None
 
-    def _operation(self, write, address, data, at, expect):
+    # the specification's edge C: two to three APB periods after the core reset takes hold, which is in the
+    # four bench cycles from the fall of core_rst_n
+    def core_reset_edges(self, start):
+        low = [edge_at_or_after(start + 2 * P, phase) for phase in self.phases]
+        high = [edge_after(start + CORE_SYNC + 1 + 3 * P, phase) - P for phase in self.phases]
+        return low, high
+
+    def _operation(self, write, address, data, at, expect, loose=False):
         setups = self._setups(at)
         if self._late(at, setups):
             raise ModelError(f"{self.name}: operation at {at} would come late")
         self._step_to(math.ceil(max(max(times) for times in setups) + P) + 1)
-        error, value, mask, command = self.apb.perform(setups, write, address, data)
+        error, value, mask, command = self.apb.perform(setups, write, address, data, loose)
         if expect is not None and error != expect:
             raise ModelError(f"{self.name}: access {address:03x} at {at} gives pslverr {error}, "
                              f"the script expects {expect}")
@@ -347,8 +355,17 @@ class Run:
         high = max(max(times) for times in setups) + P
         self.last = [(min(times) + P, max(times) + P) for times in setups]
         boundary = None
-        # a core already in reset when the command would reach it drops the command
-        if command is not None and self.core.mode != "reset":
+        # a core already in reset drops the command, and so does one whose reset pin fell before the write
+        # completed. such a load is checked to find no idle slot, so no table write, before the reset takes hold.
+        late = self._pin(self.core_pin, math.floor(low)) == 0
+        lost = self.core.mode == "reset" or late
+        early_write = late and self.core.mode == "ghost" and not self._no_idle_slot(math.floor(low) - 4,
+                                                                                 self.core.ghost_end + 1)
+        if command is not None and command[0] == "load" and early_write:
+            raise ModelError(f"{self.name}: command at {at} may be written while the core reset takes hold")
+        if command is not None and error is None and not lost:
+            raise ModelError(f"{self.name}: command at {at} sent or refused depending on the timing")
+        if command is not None and not lost:
             boundary = self._boundary_for(low, high, command[0])
             self._post(command, boundary, high)
         return error, value, mask, boundary, (low, high)
@@ -361,9 +378,9 @@ class Run:
         else:
             self.core.post(boundary, Command("load", row=command[1], mask=command[2], data=command[3]))
 
-    def write(self, address, data, at=0, expect=0):
+    def write(self, address, data, at=0, expect=0, loose=False):
         at = self._start(at)
-        error, _, _, boundary, window = self._operation(True, address, data, at, expect)
+        error, _, _, boundary, window = self._operation(True, address, data, at, expect, loose)
         self.operations.append(("W", at, address, data, error))
         return boundary
 
@@ -543,7 +560,7 @@ class Run:
             kind = operation[0]
             if kind == "W":
                 _, at, address, data, error = operation
-                lines.append(f"W {at} {address:03x} {data:08x} {error}")
+                lines.append(f"W {at} {address:03x} {data:08x} {'x' if error is None else error}")
             elif kind == "R":
                 _, at, address, value, mask, error = operation
                 lines.append(f"R {at} {address:03x} {value:08x} {mask:08x} {error}")

@@ -105,3 +105,52 @@ def test_acknowledge_of_an_abandoned_update_leaves_the_resend_pending():
     assert access(side, True, apb.COMMIT, 1)[0] == 1
     apb.update_acknowledged(("resend", 1))(side.state)
     assert access(side, False, apb.STATUS)[1] == apb.READY
+
+
+# edge C of a core reset at 100 or 110, apb_pclk period 10
+def side_with_edge_c():
+    side = ready_side()
+    side.add(100.0, 110.0, apb.core_reset_seen, "core reset seen")
+    return side
+
+
+def test_load_decided_before_edge_c_is_accepted_and_dropped():
+    side = side_with_edge_c()
+    error, value, mask, command = side.perform([[90.0]], True, apb.LOAD, 1)
+    assert error == 0 and command[0] == "load"
+    assert side.perform([[120.0]], False, apb.STATUS, 0)[1:3] == (apb.UPDATE_PENDING, 0xFFFFFFFF)
+
+
+def test_load_that_may_meet_edge_c_leaves_its_error_open():
+    side = side_with_edge_c()
+    try:
+        side.perform([[100.0]], True, apb.LOAD, 1)
+        raise AssertionError("the write was taken as certain")
+    except apb.Uncertain:
+        pass
+    error, value, mask, command = side.perform([[100.0]], True, apb.LOAD, 1, loose=True)
+    assert error is None
+    assert side.perform([[120.0]], False, apb.STATUS, 0)[1:3] == (apb.UPDATE_PENDING, 0xFFFFFFFF)
+
+
+def test_forcing_at_edge_c_wins_over_a_control_write_completing_there():
+    side = side_with_edge_c()
+    side.events[0].high = 100.0
+    assert side.perform([[90.0]], True, apb.CONTROL, 1)[0] == 0
+    assert side.perform([[120.0]], False, apb.CONTROL, 0)[1:3] == (2, 0xFFFFFFFF)
+    assert side.perform([[140.0]], True, apb.CONTROL, 1)[0] == 0
+    assert side.perform([[160.0]], False, apb.CONTROL, 0)[1:3] == (1, 0xFFFFFFFF)
+
+
+def test_control_write_that_may_meet_edge_c_masks_its_read_back_until_written_again():
+    side = side_with_edge_c()
+    assert side.perform([[100.0]], True, apb.CONTROL, 1, loose=True)[0] == 0
+    assert side.perform([[120.0]], False, apb.CONTROL, 0)[2] == 0xFFFFFFFC
+    side.state["status"] = apb.READY
+    try:
+        side.perform([[140.0]], True, apb.COMMIT, 1)
+        raise AssertionError("a commit of unknown staging was accepted")
+    except apb.Uncertain:
+        pass
+    side.perform([[140.0]], True, apb.CONTROL, 2)
+    assert side.perform([[160.0]], False, apb.CONTROL, 0)[1:3] == (2, 0xFFFFFFFF)
