@@ -1,0 +1,118 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+**Not signed off.** Release 1.0 of ``sdm_slice`` is the commit that its release run names. That run gives
+SIGNOFF OPEN: every check of the sign-off command passes except routing, which is open at the pins of the
+turned delay line. The release bars of the sign-off command (``--release``) are not claimed, because an item is
+open. The project's own checks pass.
+
+The release holds the RTL and testbench, the reference model and its vectors, the constraints of modes
+``func`` and ``shift``, the synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO
+scripts, the sign-off configuration, the documents in ``doc/`` and the run records in ``runs/``. ``make
+signoff`` rebuilds the layout from the RTL and signs it off, and ``make handoff`` writes the hand-off views.
+
+Results of the release run
+--------------------------
+
+The release run starts from a clean checkout of the release commit with an empty build folder, and runs
+``make signoff THREADS=8`` and then ``make handoff handoff-check THREADS=8``. Until its record is added, the
+figures are those of the closure run back-4 (run record Closure after the reset change):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Required
+     - back-4
+   * - setup slack, func SS (est. through the macros)
+     - >= 0
+     - +48.0 ps
+   * - hold slack, func SS and FF (est. through the macros)
+     - >= 0
+     - +35.8 ps, +12.3 ps
+   * - setup slack, shift SS
+     - >= 0
+     - +242.9 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 20.0 ps, 69 to 87 ps
+   * - static drop, worst rail (est.)
+     - 2%
+     - 1.28% (VSS)
+   * - power at TT, workload (est.)
+     -
+     - 58.4 mW
+   * - placed standard cells, utilization
+     -
+     - 24,288, 54.7%
+   * - SLVT share of placed cells
+     - 32%
+     - 0.8%
+   * - router markers
+     - 0
+     - 268, all at the delay line's pins (open)
+   * - DRC (50 of 248 windows), LVS
+     - pass
+     - pass, pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+   * - coverage, mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 29/30, 19/20
+
+Figures marked (est.) rest on the SRAMs' typical-only timing views, derated by 10%, or on their abstract power
+views with the specification's macro estimates added.
+
+The two measured results of the requirements:
+
+- The build fails on any instance of the withdrawn ``fakeram7_256x32``. The sign-off's faults check plants it
+  in the RTL of a copy of the project, and synthesis then stops with ``check_withdrawn: FAIL withdrawn macro``
+  naming each of the eight instances. ``make checks-faults`` plants one instance in a copy of the routed DEF
+  and of the GDS, and the same check stops on each (run record Withdrawn 256x32 macro).
+- The testbench shows the slice cycle-exact against the reference model at the original latency of eight
+  cycles. Each of the twelve bench runs compares ``llr_valid`` and ``llr_data`` with the model in every
+  checked cycle, together with ``nbw_tx``, ``nbe_tx`` and every APB read and PSLVERR. The run ``workload``
+  prints ``latency_cycles 8`` and ``symbols_per_cycle 2``, which the sign-off reports as
+  ``bench_latency_cycles`` and ``bench_symbols_per_cycle``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes GDS, LEF, Liberty at SS and FF, the routed netlist, SPEF and the SDC of each mode into
+``build/handoff/``, and ``make handoff-check`` confirms them. The Integration notes give, for each view, what
+it was made from and what it leaves out. In short: the GDS holds the three fakeram masters as empty cells, the
+Liberty views are written one corner a session from constraints without ``set_driving_cell``, every timing
+arc through a macro is an estimate, and the GDS and LEF are not DRC-clean at the delay line's pins.
+
+Open items
+----------
+
+The sign-off's pending list (``signoff/pending``) has one row:
+
+``sdm_slice:routing:rules/*``: 268 router markers on M4 (178 shorts, 78 metal spacing, 11 corner spacing, 1 end-of-line keep-out), all on the south edge of the turned delay line (fakeram7_2048x39). In a FinFET kit a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180. The kit's abstract declares R90 symmetry, but turned by R90 its 24 nm M4 pins, under the LEF's blanket M4 obstruction, admit no access within the technology LEF and the deck: no kit via fits inside a pin, and a wrong-way M4 piece narrower than 44 nm breaks M4.W.5. The outline (about 4:1 at 52%) and the memory list are requirements, so the macro must stand turned in the 76 um strip. Upright in a trial core 172.8 um tall (run pins-7, not the design) the same netlist routes with no marker. The best turned attempt, escape stubs, passes routing, and the drc check then counted 64 M4.W.5 markers in the 50 of the die's 248 windows that it drew. The way out is a view of the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge, which the project cannot make. This is not a fault of the sign-off command, which reads the kit correctly. Record: "Pin access of the turned delay line".
+
+
+Other open points:
+
+- Size: the design has 24,288 placed standard cells and 13 macros, against the requirements' figure of about
+  50,000 placed instances. ``LANES`` is at its upper limit of 2, and the planned size was corrected to the
+  measured count (design review R8).
+- The known weaknesses of the verification, as the Verification document lists them:
+
+- ``LANES`` = 1 is not in the sign-off bench, because a bench may not override the top's parameters; the data
+  path and adaptation units ran at ``LANES`` = 1 in their own unit benches only.
+- A command that completes at R2 is taken only because of the required clock ratio; the runs show it at the
+  bench's ratio of 10.6, not at the limit of eight.
+- The acknowledge's fall, where each reset sweep ends, is not seen at the ports, so the sweeps run to the
+  latest fall that the model's bounds allow.
+- A clear under a core reset shows only in status.
+- Which of the four reset points at a table write the write survives is read from the bench, not from the
+  specification.
+- Where the APB side's first sight of a core reset (C) decides an access's outcome, PSLVERR is not checked,
+  and the counting enable of the resent configuration is not seen.
+- The APB side's synchronizers of the core's status bits have no reset of their own, by design.
