@@ -53,7 +53,8 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
 	$(CHECK_WITHDRAWN) $(@:.odb=.def)
 
 # global and detailed routing, fill; final.def is written beside the database
-$(FLOW_OUT)/final.inputs: flow/route.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/cts.odb FORCE
+$(FLOW_OUT)/final.inputs: flow/route.tcl flow/detail_route.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) \
+                          $(FLOW_OUT)/cts.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_ROUTING_LAYERS) $(FLOW_CLOCK_LAYERS) $(FLOW_ROUTE_ADJUSTMENT) \
 	  $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
 
@@ -67,7 +68,7 @@ $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb
 
 # ECO: timing, slew and capacitance on the extracted routed layout, repaired with the touched nets rerouted.
 # Where nothing is left to fix, the routed database passes on unchanged.
-$(FLOW_OUT)/eco.inputs: flow/eco.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/final.odb \
+$(FLOW_OUT)/eco.inputs: flow/eco.tcl flow/detail_route.tcl flow/scenes.tcl flow/stage_report.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/final.odb \
                         $(FLOW_OUT)/final.spef FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN) $(FLOW_ROUTING_LAYERS) \
 	  $(FLOW_CLOCK_LAYERS) $(FLOW_ROUTE_ADJUSTMENT))

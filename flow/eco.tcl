@@ -1,6 +1,7 @@
 set out $::env(FLOW_OUT)
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_mode_constraints
@@ -105,24 +106,8 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental
 
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom_layer top_layer
-detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set markers 0
-if {[file exists $out/eco_drc.rpt]} {
-  set stream [open $out/eco_drc.rpt]
-  set markers [llength [regexp -all -inline {violation type} [read $stream]]]
-  close $stream
-}
+fill_rows
+set markers [route_details $out/eco_drc.rpt]
 
 write_db $out/eco.odb.new
 write_def $out/eco.def.new

@@ -1,6 +1,7 @@
 set out $::env(FLOW_OUT)
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_mode_constraints
@@ -33,29 +34,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 stage_report repaired_route $out/repaired_route_timing.txt
 
-# fill every row ahead of the detailed route, so that the router sees the decaps' metal. The widest cells go
-# first, which keeps the instance count low, and each threshold voltage has its own to match its neighbours.
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# detailed route
-lassign [split $::env(FLOW_ROUTING_LAYERS) -] bottom_layer top_layer
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -verbose 1
+# fill, then detailed route
+fill_rows
+set markers [route_details $out/route_drc.rpt]
 check_antennas -report_file $out/antenna.rpt
-set markers 0
-if {[file exists $out/route_drc.rpt]} {
-  set stream [open $out/route_drc.rpt]
-  set markers [llength [regexp -all -inline {violation type} [read $stream]]]
-  close $stream
-}
 set stream [open $out/route_summary.txt w]
 puts $stream "global route overflow: $overflow gcells\nrouter markers: $markers"
 close $stream
