@@ -59,7 +59,8 @@ Pins
 
 Signal pins are on M5 on the north and south edges and on M4 on the west and east edges, spread evenly within
 each group. Groups on the north and south edges run west to east, and those on the west and east edges south to
-north. Spans are in the slice's own coordinates, and the LEF gives the exact positions.
+north. Spans are in the slice's own coordinates, read from the routed DEF of the release run rel-1, and the LEF
+gives the exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +197,8 @@ clock must run at 800 MHz or faster, bring-up included. The core takes a handsha
 cycles, and after an APB reset the APB side holds that data for one ``apb_pclk`` period only. In mode
 ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
-The insertion delay of ``core_clk`` inside the slice is 310 ps at SS, and the port registers lie within 5.4 ps
-of the mean arrival (run back-2). The chip's clock tree must deliver ``core_clk`` to neighboring slices with a
+The insertion delay of ``core_clk`` inside the slice is 295 ps at SS, and the port registers lie within 9.0 ps
+of the mean arrival (release run rel-1). The chip's clock tree must deliver ``core_clk`` to neighboring slices with a
 skew that fits the neighbor links above.
 
 Resets and start-up
@@ -254,7 +255,7 @@ phase only if the slices are placed at a whole number of bump pitches (a pitch o
 42.4 um). Any other phase needs a new drop analysis, because with the array moved by half a pitch the same grid
 reads 13.4 mV on VDD, above the 12.6 mV (2% of 0.63 V) that the power plan allows.
 
-The sign-off drop analysis of run back-2, at the typical corner, gives 8.97 mV (1.28% of 0.70 V) on VSS and
+The sign-off drop analysis of the release run rel-1, at the typical corner, gives 8.97 mV (1.28% of 0.70 V) on VSS and
 1.23% on VDD. The slice thus uses 64% of the 2% limit on its worse rail and leaves 0.72% of the supply
 (5.0 mV) to the chip's grid and bumps. This is an estimate, because the macros draw 54.3 of the 58.4 mW and
 their power rests on the SRAMs' abstract views, typical-only Liberty with the specification's estimates added.

@@ -531,6 +531,11 @@ The corridor routes with room to spare, so the count stores stay upright. The tu
 once for comparison on the first netlist. It gave -25 ps of worst slack and -510 ps in total before repair,
 against -97 ps and -379 ps upright, and both ended with no overflow.
 
+The routed layout of the release run rel-1 (run record Release 1.0 run), after the ECO stage, gives setup
++48.0 ps at SS and hold +12.3 ps at FF (estimates through the macros), 24,288 placed standard cells at 54.7%,
+a core_clk skew of 20.0 ps, a macro lead of 69 to 87 ps at FF, a static drop of 1.28% (estimate) and 268
+router markers at the delay line's pins.
+
 Before the full adder was barred, four of the five worst paths ran from the S6 registers of the Y tables to the
 lane sum (S7), where the adder's sum output drove the wire across the strip with a 560 ps transition, and the
 fifth ran through a ripple of full adders in the Y scale product. The placement record gives the runs. Clock

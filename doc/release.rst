@@ -4,10 +4,10 @@ Release notes
 Release 1.0
 -----------
 
-**Not signed off.** Release 1.0 of ``sdm_slice`` is the commit that its release run names. That run gives
-SIGNOFF OPEN: every check of the sign-off command passes except routing, which is open at the pins of the
-turned delay line. The release bars of the sign-off command (``--release``) are not claimed, because an item is
-open. The project's own checks pass.
+**Not signed off.** Release 1.0 of ``sdm_slice`` is commit c887d85. Its release run (rel-1, run record
+Release 1.0 run) gives SIGNOFF OPEN: every check of the sign-off command passes except routing, which is open
+at the pins of the turned delay line. The release bars of the sign-off command (``--release``) are not
+claimed, because an item is open. The project's own checks pass.
 
 The release holds the RTL and testbench, the reference model and its vectors, the constraints of modes
 ``func`` and ``shift``, the synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO
@@ -17,9 +17,9 @@ signoff`` rebuilds the layout from the RTL and signs it off, and ``make handoff`
 Results of the release run
 --------------------------
 
-The release run starts from a clean checkout of the release commit with an empty build folder, and runs
-``make signoff THREADS=8`` and then ``make handoff handoff-check THREADS=8``. Until its record is added, the
-figures are those of the closure run back-4 (run record Closure after the reset change):
+The release run rel-1 started from a clean checkout of commit c887d85 with an empty build folder, and ran
+``make signoff THREADS=8`` and then ``make handoff handoff-check THREADS=8``. Both ended with exit status 0.
+Its routed layout is byte for byte that of the closure run back-4 (run record Closure after the reset change).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ figures are those of the closure run back-4 (run record Closure after the reset 
 
    * - Figure
      - Required
-     - back-4
+     - rel-1
    * - setup slack, func SS (est. through the macros)
      - >= 0
      - +48.0 ps
@@ -58,6 +58,9 @@ figures are those of the closure run back-4 (run record Closure after the reset 
    * - DRC (50 of 248 windows), LVS
      - pass
      - pass, pass
+   * - project's own checks (scan shift, reset xcheck, SLVT, table map), hand-off check
+     - pass
+     - pass
    * - latency and throughput (bench run ``workload``)
      - 8 cycles, 2 symbols
      - 8, 2

@@ -429,9 +429,10 @@ comes from the model's ``F`` line at the end of each run.
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and draws mutants over all twelve runs, which take about 17 s of simulation
-together. The figures below were measured before the reset sweeps were added and have not been measured
-again since. The runs reach 99.7% of the RTL's lines and 99.0% of its branches. Three points are not reached.
+Sign-off measures coverage and draws mutants over all twelve runs, which took 14.8 s of simulation together
+in the release run rel-1. With the reset sweeps the runs reach 99.7% of the RTL's lines and 99.0% of its
+branches, and the default draw catches 29 of 30 and 19 of 20 (run rel-1). The other draws in the table below
+were measured before the sweeps were added and have not been measured again. Three points are not reached.
 Two are the ``default`` items of the staging and load staging write decoders, which no write strobe selects.
 The third is the hold arm of the load staging registers, which gets a clock edge only when ``scan_en`` opens
 their gate outside reset.

@@ -26,3 +26,5 @@ back-4,clock tree,30.7,0.0,10.0,,,23337.4,
 back-4,routed,31.0,0.0,3.2,26,190,23337.4,below back-2's margins by the layout tool's timing
 back-4,eco,36.4,0.0,12.5,,190,23337.4,ECO margins 36 ps setup and 10 ps hold: 904 hold buffers; 236 cells resized; 2250 nets rerouted
 back-4,signoff,48.0,0.0,12.3,,268,23337.4,SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%; closure run of the reset change
+rel-0,signoff,48.0,0.0,12.3,26,268,23337.4,release rehearsal on commit c7879d9 from a clean checkout: make signoff and make handoff; SIGNOFF OPEN with routing pending; layout identical to back-4
+rel-1,signoff,48.0,0.0,12.3,26,268,23337.4,release run of release 1.0 (commit c887d85) from a clean checkout: make signoff; make handoff; make checks-faults; --record; SIGNOFF OPEN with routing pending; own checks and hand-off check pass; layout identical to back-4

@@ -9,40 +9,42 @@ refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps 
 
 ![Routed slice, 307.6 x 78.6 um](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off of run back-4 (commit 614086b) gives SIGNOFF OPEN: every
-check passes except routing, which stays open in signoff/pending. The delay line must stand turned in the
-76 um strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF and deck. In a FinFET
-kit a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180; the kit's
-abstract declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no access. Upright in a
+**Release 1.0 is commit c887d85, not signed off.** Its release run rel-1 (run record Release 1.0 run) gives
+SIGNOFF OPEN: every check passes except routing, which stays open in signoff/pending. The delay line must
+stand turned in the 76 um strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF
+and deck. In a FinFET kit a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or
+R180. The kit's abstract declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no
+access. Upright in a
 trial core (run pins-7, not the design) the same netlist routes with no marker. The item closes only with a
 view of the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge (run record
 Pin access of the turned delay line). The release bars of the sign-off command are not claimed.
 
 ## Targets and results
 
-Figures are from run back-4, the whole sign-off of commit 614086b with the project's own checks,
-unless the row names another run. Figures marked (est.) rest on the SRAMs' typical-only timing views (derated
+Figures are from run rel-1, the release run of commit c887d85 from a clean checkout (`make signoff` with the
+project's own checks, then `make handoff`), unless the row names another run. Its layout is byte for byte that
+of the closure run back-4. Figures marked (est.) rest on the SRAMs' typical-only timing views (derated
 by 10%) or on their abstract power views, to which the specification's macro estimates are added, and are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +48.0 ps worst slack (est. through the macros) | back-4 |
-| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | back-4 |
-| APB clock and scan shift | 10 ns | +242.9 ps (shift, SS) | back-4 |
-| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | bench run `workload` of back-4 |
-| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`) | bench run `workload` of back-4 |
-| SLVT share of cells | at most 32% | 0.8% placed, 2.9% in synthesis | back-4, `make check-vt` |
-| Starting utilization | 52% | 52.0% at the floorplan of the frozen RTL, 54.7% routed | back-4 |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1) | back-4 |
-| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | back-4 |
-| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | back-4 |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps | back-4, `make clock-report` |
-| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | back-4 |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,315 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | back-4 |
-| Withdrawn 256x32 macro | build fails on any instance | fails on an instance planted in the RTL (netlist), in the DEF and in the GDS | faults check and `make checks-faults` of back-4, run record Withdrawn 256x32 macro |
-| Size | about 50,000 placed instances | 24,288 placed standard cells and 13 macros (18,974 in synthesis) | back-4 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | back-4 |
+| Core clock, setup at SS | 941 ps | +48.0 ps worst slack (est. through the macros) | rel-1 |
+| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | rel-1 |
+| APB clock and scan shift | 10 ns | +242.9 ps (shift, SS) | rel-1 |
+| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | bench run `workload` of rel-1 |
+| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`) | bench run `workload` of rel-1 |
+| SLVT share of cells | at most 32% | 0.8% placed, 2.9% in synthesis | rel-1, `make check-vt` |
+| Starting utilization | 52% | 52.0% at the floorplan, 54.7% routed | rel-1 |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1) | rel-1 |
+| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | rel-1 |
+| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | rel-1 |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps | rel-1, `make clock-report` |
+| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | rel-1 |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,315 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | rel-1 |
+| Withdrawn 256x32 macro | build fails on any instance | fails on an instance planted in the RTL (netlist), in the DEF and in the GDS | faults check of rel-1; `make checks-faults` of back-4 and of CI; run record Withdrawn 256x32 macro |
+| Size | about 50,000 placed instances | 24,288 placed standard cells and 13 macros (18,974 in synthesis) | rel-1 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | rel-1 |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
