@@ -71,7 +71,7 @@ Ports
      - out
      - south
      - 470 ps
-     - slot c - 8 was a data slot
+     - slot c - 8 was a data slot (from release 1.1, one to which LLR enable 1 applied)
    * - ``llr_data[143:0]``
      - out
      - south
@@ -137,8 +137,8 @@ under Errors.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5344_0201
-     - 31:16 0x5344, 15:8 ``LANES``, 7:0 version 1
+     - 0x5344_0202
+     - 31:16 0x5344, 15:8 ``LANES``, 7:0 version (1 in release 1.0, reset 0x5344_0201; 2 from release 1.1)
    * - 0x004
      - ``STATUS``
      - RO
@@ -148,7 +148,7 @@ under Errors.
      - ``CONTROL``
      - RW
      - 0x0000_0002
-     - 0 counting enable, 1 freeze (staging)
+     - 0 counting enable, 1 freeze, 2 LLR enable from release 1.1 (staging)
    * - 0x00C
      - ``DELAY``
      - RW
@@ -292,7 +292,7 @@ Where requests meet
      - PSLVERR.
    * - Commit while the core is in reset
      - PSLVERR, because the APB side's resend is pending. The committed values are sent when the core leaves
-       reset, with freeze set and counting enable clear.
+       reset, with freeze set and counting enable clear (from release 1.1 also LLR enable clear).
    * - Core reset while a load or clear is pending
      - The command is dropped; its pending bit clears.
    * - APB reset while a load or clear is pending
@@ -302,7 +302,16 @@ Where requests meet
      - If the core had taken it, it is applied at its boundary, and the reset-value update sent at A3 follows it.
        If both fall on one boundary, only the reset values are seen.
    * - ``CONTROL`` written while the core is in reset
-     - The write lands in staging. Freeze and counting enable are forced once, when the APB side first sees the
-       core in reset.
+     - The write lands in staging. Freeze and counting enable (from release 1.1 also LLR enable) are forced
+       once, when the APB side first sees the core in reset.
+   * - Commit that changes LLR enable during traffic (from release 1.1)
+     - Slots from boundary *B* on have the new value and slot *B* - 1 the old one, so the change shows at the
+       ports between cycles *B* + 7 and *B* + 8.
+   * - Commit that sets LLR enable while a table load is pending (from release 1.1)
+     - Both go ahead independently. A slot from the update's boundary on may read a row that the load has not
+       yet written, so software waits until load pending reads 0 before it commits LLR enable.
+   * - Slot to which LLR enable 0 applies (from release 1.1)
+     - ``llr_valid`` low and ``llr_data`` zero eight cycles later. The slot is still counted and is not idle
+       for refresh or table loads.
    * - ``dec_bits`` in a cycle that carries no counted symbol's bits
      - Ignored.

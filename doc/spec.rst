@@ -11,6 +11,10 @@ sign-off level is ``sdm_slice``. Ports and registers are listed in the Interface
 document gives the function, the timing of every internal event that can be seen at the ports, the
 floorplan and the clocking.
 
+Release 1.0 is the design as frozen and routed. Release 1.1 is a functional ECO on it that adds LLR enable, a
+field of the configuration that keeps ``llr_valid`` low until software has loaded the tables. The sections that
+the change touches say what holds from release 1.1; everything else applies to both releases.
+
 Everything below is written for ``LANES = 2``. At ``LANES = 1`` there is one lane (lane 0), four tables,
 ``cr_data[31:0]``, ``dec_bits[11:0]`` and ``llr_data[71:0]``, and lane 0 takes its next neighbor from
 ``nbe_rx``.
@@ -96,7 +100,9 @@ Pipeline
      - output register at the south edge
 
 The LLRs of slot *c* are on ``llr_valid`` and ``llr_data`` in cycle *c* + 8. For an idle slot
-``llr_valid`` is low and ``llr_data`` is zero in that cycle.
+``llr_valid`` is low and ``llr_data`` is zero in that cycle. From release 1.1 the same holds for a data slot
+to which LLR enable 0 applies (see LLR enable). Such a slot is otherwise a data slot: it is counted, its
+samples go to the neighbors, and refresh and table loads cannot use it.
 
 The transmit registers drive ``nbw_tx`` (lane 0) and ``nbe_tx`` (lane 1) in cycle *c* + 1 with the samples of
 slot *c* whatever ``cr_valid`` and ``cr_pilot`` are, and with zero when slot *c* came before the core was
@@ -249,10 +255,46 @@ their contents.
 
 After either reset counting enable is clear and freeze is set.
 
+LLR enable
+~~~~~~~~~~
+
+From release 1.1 the configuration has a third control field, LLR enable (``CONTROL`` bit 2). For a data slot
+*c* to which LLR enable 0 applies, ``llr_valid`` is low and ``llr_data`` is zero in cycle *c* + 8, exactly as
+for an idle slot. LLR enable applies to slots as the thresholds do: the value of an update applied at
+boundary *B* applies to every slot from *B* on, and slot *B* - 1 still has the earlier value. Counting,
+refresh, table loads, clears, the transmit ports and the latency do not depend on it.
+
+LLR enable is 0 after either reset, on the APB side and in the core, so no LLR is marked valid after power-on
+until software has loaded the tables and committed LLR enable (see Start-up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - APB side (staging and committed)
+     - Core, and what ``llr_valid`` shows
+   * - APB reset alone
+     - 0 from the reset, like every register.
+     - The core keeps its value until the resend sent at A3 is applied at its boundary. From that boundary
+       LLR enable is 0.
+   * - Core reset alone
+     - Cleared at C in both staging and committed values, together with counting enable, and this wins over a
+       commit or ``CONTROL`` write that completes at C.
+     - 0 from the reset. The resend carries 0, so ``llr_valid`` stays low until software commits LLR enable
+       again.
+   * - Both resets
+     - 0
+     - 0, as after power-on.
+
+In release 1.0 ``CONTROL`` bit 2 is not implemented (it reads as zero and is ignored on write), and every data
+slot gives valid LLRs.
+
 Configuration and commands
 --------------------------
 
-The configuration is the thresholds and scale of each polarization, *D*, counting enable and freeze. Software
+The configuration is the thresholds and scale of each polarization, *D*, counting enable, freeze and (from
+release 1.1) LLR enable. Software
 writes it into staging registers on the APB side and sends it with the commit register, so the data path
 never runs on a mix of old and new values. A commit, a table load and a clear are posted: the write ends at
 once and the command reaches the core through a request and acknowledge handshake with held data.
@@ -269,8 +311,8 @@ testbench time a write so that no boundary begins within 6 core cycles after *T*
    * - Applied at *B*
      - Effect
    * - update
-     - Thresholds, scale, *D* and counting enable apply to every slot from *B* on; freeze applies in every
-       cycle from *B* on. A change of *D* discards records as the Delay line section says.
+     - Thresholds, scale, *D*, counting enable and LLR enable apply to every slot from *B* on; freeze applies
+       in every cycle from *B* on. A change of *D* discards records as the Delay line section says.
    * - table load
      - The staged row is written into the masked (*p*, *s*) tables, both lane copies, in the macro cycle of
        the first idle slot *m* with *m* + 3 >= *B*. That idle slot is then not available to refresh.
@@ -286,19 +328,33 @@ Start-up
 After power-on, with both resets released:
 
 1. Wait until status shows the core ready.
-2. Load every row of the four (*p*, *s*) tables.
-3. Write thresholds, scale and *D*, keep freeze set, set counting enable, and commit.
+2. Load every row of the four (*p*, *s*) tables, and wait until status shows no load pending.
+3. Write thresholds, scale and *D*, keep freeze set, set counting enable and LLR enable, and commit.
 4. Wait *D* + 16 cycles plus 32,768 cycles (about 64 visits per entry on average), so that the counts
    describe the traffic.
 5. Clear freeze and commit.
 
+From release 1.1 ``llr_valid`` is low for every slot before the boundary at which the update of step 3 is
+applied. In release 1.0 step 3 has no LLR enable, and ``llr_valid`` follows the data slots from the boundary
+at which the core becomes ready, so that LLRs read from rows not yet loaded are marked valid until step 2
+ends.
+
 Change of thresholds or scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Write the new thresholds or scale with freeze set, and commit.
-2. Clear the counts of that polarization, and wait until status shows the clear done.
-3. Wait 32,768 cycles.
-4. Clear freeze and commit.
+From release 1.1:
+
+1. Write the new thresholds or scale with freeze set and LLR enable clear, and commit. ``llr_valid`` is low
+   from the boundary at which this update is applied.
+2. Load every row of the four tables with entries for the new thresholds, and wait until status shows no
+   load pending.
+3. Set LLR enable and commit.
+4. Clear the counts of that polarization, and wait until status shows the clear done.
+5. Wait 32,768 cycles.
+6. Clear freeze and commit.
+
+Release 1.0 has steps 1 (without LLR enable), 4, 5 and 6, and its LLRs between steps 1 and 6 come from entries
+trained for the old thresholds.
 
 Resets
 ------
@@ -319,11 +375,12 @@ refresh engine (*r* = 0) and the core's copy of the configuration. The tables ke
 sees the reset through a synchronized flag, at an edge C of ``apb_pclk`` two to three ``apb_pclk`` periods
 after the core's reset takes hold. For the APB side the core is in reset from C on. An access decided before C
 is accepted as usual. At C the APB side drops a pending table load or clear (the command is lost, including
-one accepted just before C), sets freeze and clears counting enable in both its staging and committed values,
-which wins over a commit or ``CONTROL`` write that completes at C, and sends the committed configuration again
-when the core leaves reset. The core is ready from the boundary at which that update is
-applied, and never before cycle 256. Software then repeats the start-up sequence from step 3. Setting freeze
-keeps the tables as they were, because a refresh from empty stores would write zero LLRs.
+one accepted just before C), sets freeze and clears counting enable (from release 1.1 also LLR enable) in
+both its staging and committed values, which wins over a commit or ``CONTROL`` write that completes at C, and
+sends the committed configuration again when the core leaves reset. The core is ready from the boundary at
+which that update is applied, and never before cycle 256. Software then repeats the start-up sequence from
+step 3. Setting freeze keeps the tables as they were, because a refresh from empty stores would write zero
+LLRs.
 
 Until the core is ready, ``cr_*`` and ``dec_bits`` are ignored, nothing is counted or refreshed, ``llr_valid``
 is low, and a table load or clear ends with PSLVERR.
@@ -355,13 +412,17 @@ with PSLVERR, and update pending reads 1 until the resend's acknowledge has cros
 An APB reset alone returns every register to its reset value and drops pending commands on the APB side. At
 A3 the APB side sends the reset-value configuration to the core as one update; the core applies it like any
 other (with *T* = A3). A table load or clear that the core has already taken is completed in the core.
+From release 1.1 the resend carries LLR enable 0, so ``llr_valid`` is low for every slot from its boundary
+until software commits LLR enable again. Slots before that boundary keep the core's earlier configuration,
+LLR enable included.
 
 Both resets
 ~~~~~~~~~~~
 
 Each domain sees the other's reset state through a synchronized flag. A handshake whose other side is in
 reset is abandoned and started afresh. When both resets end, the core becomes ready at the boundary at which
-the APB side's first update is applied, and never before cycle 256.
+the APB side's first update is applied, and never before cycle 256. From release 1.1 LLR enable is 0 on
+both sides, as after power-on.
 
 In test mode (``test_mode`` high) each reset synchronizer is bypassed, so that scan controls the reset from
 the pin, and ``apb_pslverr`` follows only its register.
