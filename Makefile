@@ -54,3 +54,4 @@ ci:
 
 -include flow/backend.mk
 -include flow/handoff.mk
+-include eco/eco.mk
