@@ -10,6 +10,7 @@ CHECKS_CELLS = $(CHECKS_DIR)/cells
 CHECKS_MACRO_MODELS = $(sort $(wildcard tb/macros/*.sv))
 SCAN_DIR = $(CHECKS_DIR)/scan
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_DESIGN ?= design.json
 XCHECK_FAULT = tests/faults/reset_output_gate.patch
 VT_FAULT = tests/cases/vt/slvt_over_limit.def
 TABLE_MAP = doc/table_map.rst
@@ -62,13 +63,14 @@ scan-shift: $(SCAN_DIR)/layout.v $(CHECKS_CELLS)/stamp
 # $(call reset_xcheck_run,PATCH,FOLDER,PREFIX)
 define reset_xcheck_run
 	@mkdir -p $(2)
-	$(PYTHON) scripts/reset_xcheck.py files $(if $(1),--patch $(1) --work $(2)/sources) --out $(2)/files.f
+	$(PYTHON) scripts/reset_xcheck.py files --design $(XCHECK_DESIGN) $(if $(1),--patch $(1) --work $(2)/sources) \
+	  --out $(2)/files.f
 	$(3)$(call sim_rtl,$(2)/files.f,sdm_reset_xcheck_tb,$(2)/sim.log); \
 	  $(PYTHON) scripts/reset_xcheck.py judge --log $(2)/sim.log --status $$? > $(2)/verdict.txt; \
 	  status=$$?; cat $(2)/verdict.txt; exit $$status
 endef
 
-reset-xcheck: design.json $(RTL_FILES)
+reset-xcheck: $(XCHECK_DESIGN) $(RTL_FILES)
 	$(call reset_xcheck_run,,$(XCHECK_DIR))
 
 # SLVT share of the synthesized netlist and of the last layout
