@@ -264,7 +264,8 @@ for an idle slot. LLR enable applies to slots as the thresholds do: the value of
 boundary *B* applies to every slot from *B* on, and slot *B* - 1 still has the earlier value. Counting,
 refresh, table loads, clears, the transmit ports and the latency do not depend on it.
 
-LLR enable is 0 after either reset, on the APB side and in the core, so no LLR is marked valid after power-on
+Either reset leaves LLR enable 0 on the APB side at once. In the core it is 0 from a core reset, and after an
+APB reset alone from the boundary of the APB side's resend. No LLR is therefore marked valid after power-on
 until software has loaded the tables and committed LLR enable (see Start-up).
 
 .. list-table::
@@ -276,8 +277,8 @@ until software has loaded the tables and committed LLR enable (see Start-up).
      - Core, and what ``llr_valid`` shows
    * - APB reset alone
      - 0 from the reset, like every register.
-     - The core keeps its value until the resend sent at A3 is applied at its boundary. From that boundary
-       LLR enable is 0.
+     - The core keeps its value, or takes that of a commit completed at R2 or earlier at that commit's
+       boundary, until the resend sent at A3 is applied. From the resend's boundary LLR enable is 0.
    * - Core reset alone
      - Cleared at C in both staging and committed values, together with counting enable, and this wins over a
        commit or ``CONTROL`` write that completes at C.
@@ -335,26 +336,31 @@ After power-on, with both resets released:
 5. Clear freeze and commit.
 
 From release 1.1 ``llr_valid`` is low for every slot before the boundary at which the update of step 3 is
-applied. In release 1.0 step 3 has no LLR enable, and ``llr_valid`` follows the data slots from the boundary
-at which the core becomes ready, so that LLRs read from rows not yet loaded are marked valid until step 2
-ends.
+applied. After a core reset that came before the commit of step 3, or during steps 1 to 3 of a threshold
+change, software restarts from step 2, because a load that the reset dropped clears its pending bit as if its
+row had been written. After any other core reset it restarts from step 3. The slice keeps no record of a core
+reset once the core is ready again, so software learns of it from the chip's reset control. In release 1.0 step
+3 has no LLR enable, and ``llr_valid`` follows the data slots from the boundary at which the core becomes
+ready, so that LLRs read from rows not yet loaded are marked valid until step 2 ends.
 
 Change of thresholds or scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.1:
 
-1. Write the new thresholds or scale with freeze set and LLR enable clear, and commit. ``llr_valid`` is low
-   from the boundary at which this update is applied.
-2. Load every row of the four tables with entries for the new thresholds, and wait until status shows no
-   load pending.
+1. Write the new thresholds or scale with freeze set and LLR enable clear, commit, and wait until status
+   shows no update pending. ``llr_valid`` is low from the boundary at which this update is applied, and every
+   later load is written at a later boundary.
+2. Load every row of the two tables of each polarization whose thresholds or scale change, with entries for
+   the new values, and wait until status shows no load pending.
 3. Set LLR enable and commit.
-4. Clear the counts of that polarization, and wait until status shows the clear done.
+4. Clear the counts of each polarization whose thresholds or scale change, and wait until status shows the
+   clear done.
 5. Wait 32,768 cycles.
 6. Clear freeze and commit.
 
-Release 1.0 has steps 1 (without LLR enable), 4, 5 and 6, and its LLRs between steps 1 and 6 come from entries
-trained for the old thresholds.
+Release 1.0 has steps 1 (without LLR enable and the wait), 4, 5 and 6, and its LLRs between steps 1 and 6
+come from entries trained for the old thresholds.
 
 Resets
 ------
@@ -374,13 +380,13 @@ A core reset alone clears the pipeline, the delay line's fill state, the count s
 refresh engine (*r* = 0) and the core's copy of the configuration. The tables keep their contents. The APB side
 sees the reset through a synchronized flag, at an edge C of ``apb_pclk`` two to three ``apb_pclk`` periods
 after the core's reset takes hold. For the APB side the core is in reset from C on. An access decided before C
-is accepted as usual. At C the APB side drops a pending table load or clear (the command is lost, including
-one accepted just before C), sets freeze and clears counting enable (from release 1.1 also LLR enable) in
-both its staging and committed values, which wins over a commit or ``CONTROL`` write that completes at C, and
-sends the committed configuration again when the core leaves reset. The core is ready from the boundary at
-which that update is applied, and never before cycle 256. Software then repeats the start-up sequence from
-step 3. Setting freeze keeps the tables as they were, because a refresh from empty stores would write zero
-LLRs.
+is accepted as usual. At C the APB side drops a pending table load or clear (the command is lost, including one
+accepted just before C), sets freeze and clears counting enable (from release 1.1 also LLR enable) in both its
+staging and committed values, which wins over a commit or ``CONTROL`` write that completes at C, and sends the
+committed configuration again when the core leaves reset. The core is ready from the boundary at which that
+update is applied, and never before cycle 256. Software then repeats the start-up sequence from step 3 (from
+release 1.1, from the step that Start-up gives). Setting freeze keeps the tables as they were, because a
+refresh from empty stores would write zero LLRs.
 
 Until the core is ready, ``cr_*`` and ``dec_bits`` are ignored, nothing is counted or refreshed, ``llr_valid``
 is low, and a table load or clear ends with PSLVERR.
@@ -414,7 +420,10 @@ A3 the APB side sends the reset-value configuration to the core as one update; t
 other (with *T* = A3). A table load or clear that the core has already taken is completed in the core.
 From release 1.1 the resend carries LLR enable 0, so ``llr_valid`` is low for every slot from its boundary
 until software commits LLR enable again. Slots before that boundary keep the core's earlier configuration,
-LLR enable included.
+LLR enable included. The tables are unchanged meanwhile, because the resend sets freeze and clears counting
+enable. Software then commits again exactly the configuration that it last committed before the reset,
+LLR enable included, or runs the threshold-change sequence from step 1. Committing other thresholds or scale
+with LLR enable set would mark LLRs valid from tables trained for the old ones.
 
 Both resets
 ~~~~~~~~~~~
