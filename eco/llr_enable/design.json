@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases"
+      "build/eco1/src/tests/cases",
+      "build/eco1/src/tb/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -77,7 +78,7 @@
       "+test=neighbor +cases=build/eco1/src/tests/cases",
       "+test=retune +cases=build/eco1/src/tests/cases",
       "+test=startup +cases=build/eco1/src/tests/cases",
-      "+test=bench_selftest +cases=build/eco1/src/tests/cases"
+      "+test=bench_selftest +cases=build/eco1/src/tb/cases"
     ]
   },
   "spec": "doc/spec.rst",
