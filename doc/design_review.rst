@@ -234,3 +234,64 @@ requirements alone beside them. Cases C5 to C10 are that review's findings.
      - The figure is derived cycle by cycle, and the specification says that a later update taken before the
        waiting one's boundary replaces it.
      - ``reset_both`` (the resend replaces a commit completing at R2)
+
+Review of LLR enable
+--------------------
+
+The change of release 1.1 (LLR enable) was reviewed before its RTL patch by a reader who had only the
+requirements, the change request and the changed specification and interface. The last row was found later,
+by the bench of the ECO's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The threshold-change sequence let software load before the update of its first step was applied. A load
+       and that update applied at one boundary *B* could write a row at *B* + 1, which slots *B* - 2 and
+       *B* - 1, still enabled under the old thresholds, then read.
+     - serious
+     - Step 1 waits until status shows no update pending, so every load is written at a later boundary, to
+       slots with LLR enable 0.
+     - ``retune`` (release 1.1 change of scale, loads after the disabling update)
+   * - E2
+     - After a core reset, software resumed start-up at step 3 and set LLR enable over tables whose loading
+       the reset had cut short, since a dropped load clears its pending bit as if its row had been written.
+     - serious
+     - Start-up names the restart step: step 2 after a core reset before the commit of step 3 or during steps
+       1 to 3 of a threshold change, step 3 otherwise. No sticky record of the core reset was added to the
+       slice, because the chip's reset control tells software of the reset, as release 1.0 already assumes, and
+       the change stays within its request.
+     - ``startup`` (a core reset after start-up, then the restart from step 3 with LLR enable 0 until its
+       commit). The restart from step 2 is a rule for software and is not tested in the slice.
+   * - E3
+     - With a commit completed at R2, the core's LLR enable between an APB reset and the resend's boundary was
+       described three ways.
+     - moderate
+     - The reset table gives it: the R2 commit applies at its boundary, and LLR enable is 0 from the resend's
+       boundary.
+     - ``reset_apb``, ``reset_both``
+   * - E4
+     - No recovery was given after an APB reset alone. Software that committed the reset-value thresholds with
+       LLR enable set would mark LLRs from tables trained for other thresholds as valid.
+     - moderate
+     - Software commits again exactly its last configuration, or runs the threshold-change sequence.
+     - ``reset_apb`` (re-enable after the resend)
+   * - E5
+     - For a change of one polarization, step 2 reloaded all four tables while step 4 cleared the counts of one.
+     - moderate
+     - Steps 2 and 4 name the tables and counts of each polarization whose thresholds or scale change.
+     - ``retune``
+   * - E6
+     - Whether a commit whose setup phase is at edge C is accepted was not stated. The bench, reading the core
+       as in reset from C, expected PSLVERR. The RTL, in both releases, accepts it, because the resend is
+       pending only from the edge after C, while loads and clears decided at C are refused.
+     - moderate
+     - The specification states the RTL's behavior for both releases. The commit is accepted, its values, as
+       forced at C, are committed, and the resend carries them. Nothing reaches the core otherwise.
+     - window sweep of ``reset_core`` (commits at every edge around C)

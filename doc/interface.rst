@@ -291,8 +291,10 @@ Where requests meet
    * - Load or clear while the core is in reset or not ready
      - PSLVERR.
    * - Commit while the core is in reset
-     - PSLVERR, because the APB side's resend is pending. The committed values are sent when the core leaves
-       reset, with freeze set and counting enable clear (from release 1.1 also LLR enable clear).
+     - PSLVERR from the edge after C, because the APB side's resend is pending. The committed values are sent
+       when the core leaves reset, with freeze set and counting enable clear (from release 1.1 also LLR enable
+       clear). A commit decided at C is accepted and its values go with the resend (see Core reset in the
+       specification).
    * - Core reset while a load or clear is pending
      - The command is dropped; its pending bit clears.
    * - APB reset while a load or clear is pending

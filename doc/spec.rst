@@ -380,13 +380,16 @@ A core reset alone clears the pipeline, the delay line's fill state, the count s
 refresh engine (*r* = 0) and the core's copy of the configuration. The tables keep their contents. The APB side
 sees the reset through a synchronized flag, at an edge C of ``apb_pclk`` two to three ``apb_pclk`` periods
 after the core's reset takes hold. For the APB side the core is in reset from C on. An access decided before C
-is accepted as usual. At C the APB side drops a pending table load or clear (the command is lost, including one
-accepted just before C), sets freeze and clears counting enable (from release 1.1 also LLR enable) in both its
-staging and committed values, which wins over a commit or ``CONTROL`` write that completes at C, and sends the
-committed configuration again when the core leaves reset. The core is ready from the boundary at which that
-update is applied, and never before cycle 256. Software then repeats the start-up sequence from step 3 (from
-release 1.1, from the step that Start-up gives). Setting freeze keeps the tables as they were, because a
-refresh from empty stores would write zero LLRs.
+is accepted as usual. A load or clear decided at C ends with PSLVERR, because the core is not ready. A commit
+decided at C is accepted, because the resend is pending only from the edge after C. It completes at C + 1,
+takes the staged values, as forced at C, into the committed ones and sends nothing, so the resend carries them.
+At C the APB side drops a pending table load or clear (the command is lost, including one accepted just before
+C), sets freeze and clears counting enable (from release 1.1 also LLR enable) in both its staging and committed
+values, which wins over a commit or ``CONTROL`` write that completes at C, and sends the committed
+configuration again when the core leaves reset. The core is ready from the boundary at which that update is
+applied, and never before cycle 256. Software then repeats the start-up sequence from step 3 (from release 1.1,
+from the step that Start-up gives). Setting freeze keeps the tables as they were, because a refresh from empty
+stores would write zero LLRs.
 
 Until the core is ready, ``cr_*`` and ``dec_bits`` are ignored, nothing is counted or refreshed, ``llr_valid``
 is low, and a table load or clear ends with PSLVERR.
