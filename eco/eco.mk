@@ -91,7 +91,7 @@ $(ECO1_LAYOUT)/patch_layout.txt: $(ECO1_LAYOUT)/patch.inputs
 eco1-layout: $(ECO1_LAYOUT)/patch_layout.txt
 	$(MAKE) --no-print-directory FLOW_OUT=$(ECO1_LAYOUT) -o $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/eco.gds \
 	  $(ECO1_LAYOUT)/clock_report.txt
-	$(MAKE) --no-print-directory $(ECO1_LAYOUT)/patch.txt
+	$(MAKE) --no-print-directory FLOW_OUT=$(ECO1_LAYOUT) -o $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/patch.txt
 
 $(ECO1_LAYOUT)/patch.txt: flow/eco1_cones.py $(ECO1_DIR)/plan.txt $(ECO1_LAYOUT)/patch_layout.txt $(ECO1_LAYOUT)/eco.txt \
                           $(ECO1_LAYOUT)/eco.def
@@ -102,8 +102,11 @@ $(ECO1_LAYOUT)/patch.txt: flow/eco1_cones.py $(ECO1_DIR)/plan.txt $(ECO1_LAYOUT)
 eco1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift FLOW_OUT=$(ECO1_LAYOUT) CHECKS_DIR=$(ECO1_DIR)/checks
 
-# the views that hand-off and sign-off read, made by the stage above
+# the views that hand-off and sign-off read, made by the stage above. Inside that stage's own make call the
+# flow's rules make them.
+ifneq ($(FLOW_OUT),$(ECO1_LAYOUT))
 $(ECO1_LAYOUT)/eco.odb $(ECO1_LAYOUT)/eco.def $(ECO1_LAYOUT)/eco.gds $(ECO1_LAYOUT)/eco.spef: eco1-layout ;
+endif
 
 # the project's own checks on the ECO's netlist and layout
 .PHONY: eco1-checks eco1-ci signoff-eco1

@@ -1,6 +1,17 @@
 # views of the routed slice for chip integration
 
-HANDOFF_DIR ?= build/handoff
+# release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT ?= $(FLOW_OUT)
+HANDOFF_NETLIST ?= $(SYNTH_NETLIST)
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT ?= build/eco1/layout
+HANDOFF_NETLIST ?= build/eco1/synth/sdm_slice.synth.v
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+HANDOFF_DIR ?= build/handoff/release-$(RELEASE)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_INPUTS = $(HANDOFF_DIR)/inputs
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/sdm_slice,.gds .lef .v .spef _ss.lib _ff.lib .func.sdc .shift.sdc)
@@ -10,7 +21,7 @@ HANDOFF_LIBS_ss = $(FLOW_LIBS_SS)
 HANDOFF_LIBS_ff = $(FLOW_LIBS_FF)
 
 # the layout's own parasitics when the router left them, else an extraction of the routed database
-HANDOFF_FLOW_SPEF = $(wildcard $(FLOW_OUT)/eco.spef)
+HANDOFF_FLOW_SPEF = $(wildcard $(HANDOFF_LAYOUT)/eco.spef)
 
 .PHONY: handoff handoff-check handoff-check-faults
 .NOTINTERMEDIATE: $(HANDOFF_INPUTS)/%.lib.inputs $(HANDOFF_INPUTS)/%.sdc.inputs
@@ -21,26 +32,26 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_run,VIEW,LOG,SETTINGS)
-handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(FLOW_OUT)/eco.odb $(3) \
+handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(HANDOFF_LAYOUT)/eco.odb $(3) \
   $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(2)) || { tail -5 $(HANDOFF_DIR)/$(2); exit 1; }; \
   test -s $@.new || { echo "handoff: $(@F) was not written, see $(HANDOFF_DIR)/$(2)"; exit 1; }; mv $@.new $@
 
 # layout
-$(HANDOFF_INPUTS)/gds.inputs: $(FLOW_OUT)/eco.gds FORCE
+$(HANDOFF_INPUTS)/gds.inputs: $(HANDOFF_LAYOUT)/eco.gds FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.gds: $(HANDOFF_INPUTS)/gds.inputs
-	cp $(FLOW_OUT)/eco.gds $@.new
+	cp $(HANDOFF_LAYOUT)/eco.gds $@.new
 	mv $@.new $@
 
-$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb FORCE
+$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.lef: $(HANDOFF_INPUTS)/lef.inputs
 	$(call handoff_run,lef,lef.log)
 
 # netlist and parasitics
-$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb FORCE
+$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/sdm_slice.v: $(HANDOFF_INPUTS)/netlist.inputs
@@ -54,7 +65,7 @@ $(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
 	cp $(HANDOFF_FLOW_SPEF) $@.new
 	mv $@.new $@
 else
-$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules FORCE
+$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),extract)
 
 $(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
@@ -70,7 +81,7 @@ $(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(FLOW_FUNC_SDC) $(HANDOFF_CONSTRAINTS)
 	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_FUNC_SDC) > $@
 	grep -n set_driving_cell $(@D)/*; test $$? -eq 1
 
-$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
+$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
                                 $(HANDOFF_DIR)/model/sdm_slice.func.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
@@ -79,7 +90,7 @@ $(HANDOFF_DIR)/sdm_slice_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/sdm_slice.spef HANDOFF_SDC=$(HANDOFF_DIR)/model/sdm_slice.func.sdc)
 
 # constraints of each mode, resolved against the routed tree
-$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(FLOW_OUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
+$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
                                 constraints/sdm_slice.%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
@@ -89,14 +100,14 @@ $(HANDOFF_DIR)/sdm_slice.%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
 
 # every view is there, names the slice and carries the ports of the routed netlist, which are those of synthesis
 handoff-check:
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(SYNTH_NETLIST)
+	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(HANDOFF_NETLIST)
 
 # the check on a Liberty view that lacks one pin
 handoff-check-faults:
 	@mkdir -p $(HANDOFF_DIR)/faults
 	$(GDS_PYTHON) scripts/check_handoff.py drop-pin --pin apb_pready --lib $(HANDOFF_DIR)/sdm_slice_ss.lib \
 	  --out $(HANDOFF_DIR)/faults/sdm_slice_ss.lib
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(SYNTH_NETLIST) --ss-lib $(HANDOFF_DIR)/faults/sdm_slice_ss.lib \
+	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(HANDOFF_NETLIST) --ss-lib $(HANDOFF_DIR)/faults/sdm_slice_ss.lib \
 	  > $(HANDOFF_DIR)/faults/check.txt; status=$$?; cat $(HANDOFF_DIR)/faults/check.txt; test $$status -ne 0
 	grep -q "^handoff check: FAIL .*sdm_slice_ss.lib.*apb_pready" $(HANDOFF_DIR)/faults/check.txt
 	@echo "handoff-check-faults: the check failed on its bad input"
