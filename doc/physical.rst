@@ -490,6 +490,40 @@ the slack before and after, with the count of cells and nets that it touched. Th
 hand-off views and the sign-off all read the ECO stage's output. ``scripts/clock_report.tcl`` measures
 insertion, skew and the macro lead at SS and FF on it.
 
+Functional ECO 1
+----------------
+
+Release 1.1 (LLR enable) is a functional ECO on the routed database of release 1.0, which stays as it was
+built. ``make eco1-layout`` runs it in three steps into ``build/eco1/layout``:
+
+1. ``flow/eco1_cones.py`` reads the release's netlist and the netlist that the same synthesis script makes
+   from the patched RTL, and compares every endpoint of the two (register inputs, clock-gate enables, macro
+   inputs and output ports) by name, first by random simulation at the Liberty functions and then by a proof of
+   every endpoint that simulation did not separate. A register is changed when it is new, when its next state
+   differs, or when its cone reads a signal that only the new netlist has. For each changed register it lists
+   the fan-in cone in the new netlist, down to register outputs, ports, macro pins and clock-gate outputs, and
+   the gates of the old cone that the change leaves without load. Registers that synthesis restructured but
+   that are proved equal are left alone.
+2. ``flow/eco1_patch.tcl`` copies those cones into the routed database under the prefix ``eco1_``, joins their
+   inputs to the nets that already carry those signals (past the input buffer of a port, and on the leaf clock
+   net of the nearest register of the same clock gate for a new flop), moves each changed register's D to its
+   new cone, and removes every gate left without load until none remains. New flops are made as scan flops.
+   The new cells are placed near their connections and legalized with every start cell locked, and each new
+   flop joins a chain of its own clock ahead of the chain member nearest to it. Only the touched nets are
+   routed again, the rows are filled, and the stage writes ``final.odb``, ``final.def``, the extracted
+   ``final.spef`` and ``chains.txt``.
+3. The ECO stage of the release (``flow/eco.tcl``) then repairs setup, hold, slew and capacitance at SS and FF
+   in both modes on that database, and the release's GDS rule streams its output. ``patch.txt`` reports the
+   changed registers, the cells added, removed, resized and moved, the nets routed again, the chain lengths and
+   the slack before and after repair.
+
+The sign-off configuration ``sdm_slice_eco1`` holds ports, pins, pin order, outline, placement and clock tree
+to release 1.0's routed DEF. Its exceptions are the four new flops (new sinks of the clock tree) and the 33
+gates of the old read multiplexer that the patch removes. Its goals bound the cells added (380, twice the
+190 cells of the copied cones), removed (41, the 33 freed gates and one buffer for each changed register's old
+path), moved (none) and the nets routed again (1,520, four for each added cell). The run record ECO 1 gives the
+figures.
+
 Results
 -------
 

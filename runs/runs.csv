@@ -28,3 +28,5 @@ back-4,eco,36.4,0.0,12.5,,190,23337.4,ECO margins 36 ps setup and 10 ps hold: 90
 back-4,signoff,48.0,0.0,12.3,,268,23337.4,SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%; closure run of the reset change
 rel-0,signoff,48.0,0.0,12.3,26,268,23337.4,release rehearsal on commit c7879d9 from a clean checkout: make signoff and make handoff; SIGNOFF OPEN with routing pending; layout identical to back-4
 rel-1,signoff,48.0,0.0,12.3,26,268,23337.4,release run of release 1.0 (commit c887d85) from a clean checkout: make signoff; make handoff; make checks-faults; --record; SIGNOFF OPEN with routing pending; own checks and hand-off check pass; layout identical to back-4
+eco1-0,eco,37.1,0.0,12.5,,190,23337.4,ECO 1 (LLR enable) on release 1.0's routed database: 192 cells patched in, 33 removed, repair 137 cells and 46 resized; trial run of make eco1-layout
+eco1-1,signoff,46.9,0.0,12.3,,268,23337.4,sign-off of sdm_slice_eco1 on eco1-0 (commit c81442b) with --record: SIGNOFF OPEN with routing at the delay line pins pending; frozen equiv crossings goals pass; own checks pass

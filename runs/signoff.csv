@@ -15,3 +15,19 @@ sdm_slice,setup_slack_ns,0.048
 sdm_slice,synth_cells,18974
 sdm_slice,timed_endpoints,19526
 sdm_slice,wire_length_um,275141
+sdm_slice_eco1,bench_cycles,24832
+sdm_slice_eco1,bench_latency_cycles,8
+sdm_slice_eco1,bench_symbols_per_cycle,2
+sdm_slice_eco1,cell_area_um2,3597.92
+sdm_slice_eco1,core_area_um2,23337.4
+sdm_slice_eco1,die_area_um2,24166.9
+sdm_slice_eco1,excepted_endpoints,10714
+sdm_slice_eco1,exceptions,14
+sdm_slice_eco1,hold_slack_ns,0.012348
+sdm_slice_eco1,max_delays_ns,0.941
+sdm_slice_eco1,period_ns,0.941
+sdm_slice_eco1,power_mw,58.3719
+sdm_slice_eco1,setup_slack_ns,0.04691
+sdm_slice_eco1,synth_cells,19410
+sdm_slice_eco1,timed_endpoints,19544
+sdm_slice_eco1,wire_length_um,280834
