@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is functional ECO 1 on release 1.0: LLR enable (``CONTROL`` bit 2, ``ID`` version 2), which keeps
+``llr_valid`` low until software has loaded the tables and committed it, and is 0 after either reset. The
+specification and interface describe both releases. The RTL, model and bench changes are patches in
+``eco/llr_enable``, and the layout is release 1.0's routed database with the changed registers' cones patched
+in (Physical design, Functional ECO 1). It is not signed off: its sign-off run eco1-1 (run record ECO 1) gives
+SIGNOFF OPEN with routing at the delay line's pins the only open item, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rel-1)
+     - Release 1.1 (eco1-1)
+   * - setup at SS; hold at SS and FF
+     - +48.0 ps; +35.8 ps, +12.3 ps
+     - +46.9 ps; +35.8 ps, +12.3 ps
+   * - placed standard cells
+     - 24,288
+     - 24,584
+   * - static drop; power at TT (est.)
+     - 1.28%; 58.4 mW
+     - 1.28%; 58.4 mW
+   * - mutants; bench
+     - 29 of 30, 19 of 20; twelve runs, 670,853 cycles
+     - 29 of 30, 19 of 20; twelve runs, 861,143 cycles
+
+No release run of release 1.1 from a clean checkout has been made yet, and its hand-off views (``make
+handoff``, which now builds release 1.1's by default and release 1.0's with ``RELEASE=1.0``) were not built or
+checked. The figures above are those of eco1-1, whose layout came from the trial run eco1-0 of the same
+scripts.
+
 Release 1.0
 -----------
 

@@ -567,6 +567,39 @@ the traffic. No run holds a pilot-free stretch long enough for a count store to 
 pass. Loads in the ``load_refresh`` and ``saturation`` runs write a few rows only, so most address bits of a load
 are exercised in ``workload`` and ``startup``.
 
+Release 1.1
+-----------
+
+The bench of release 1.1 (ECO 1, LLR enable) is that of release 1.0 with the model, the cases and the
+self-test's vectors patched (``eco/llr_enable``). ``make eco1-cases`` applies the patches to a copy under
+``build/eco1/src`` and generates its vectors there. The patched model shows a data slot with LLR enable 0 as
+an idle one at *c* + 8 while it still counts it, and every run's start-up commits LLR enable after the loads.
+The runs add:
+
+- exact enable and disable edges in mid-traffic, with the data slots at *B* - 1 and *B* forced, so that the
+  change shows between cycles *B* + 7 and *B* + 8 (13 edges over the runs; generation fails if an edge does
+  not show);
+- start-up with traffic during all 128 loads, and no ``llr_valid`` before the boundary of the enabling commit
+  (``startup``);
+- LLR enable across each reset: kept by the core after an APB reset alone until the resend's boundary, then 0
+  (``reset_apb``); cleared at C against a ``CONTROL`` write or a commit there, with ``CONTROL`` read in the
+  first cycle after the reset (``reset_core``); both resets (``reset_both``); each re-enabled at an exact edge;
+- a load that waits for an idle slot while LLR enable is committed, and a change of scale by the release 1.1
+  sequence (``retune``);
+- ``ID`` and ``CONTROL`` readback (``load_refresh``, ``bench_selftest``).
+
+The twelve runs take 861,143 cycles. In the sign-off run eco1-1 the bench passed 16 of 16 items, and coverage,
+gate-level simulation and mutants passed, with 29 of 30 and 19 of 20 mutants caught. The two survivors are
+the classes of release 1.0's table above. Drawn with seeds 2 to 5 the bars were also met, and no survivor was
+in LLR enable logic. The patched model's tests run with ``make eco1-model-test`` (45 tests).
+
+The window sweep of ``reset_core`` first failed on four commits whose setup phase is at edge C, which the RTL
+of both releases accepts. The specification now states that behavior (design review E6). In release 1.1 the
+resend after a core reset carries LLR enable 0, so the thresholds and scale that it carries no longer show at
+the ports until software commits again, and the check of release 1.0 that LLRs follow the resent
+configuration has no counterpart. The restart of start-up from step 2 after a core reset during loading is a
+rule for software and is not tested.
+
 Known weaknesses
 ----------------
 

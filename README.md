@@ -19,6 +19,13 @@ trial core (run pins-7, not the design) the same netlist routes with no marker. 
 view of the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge (run record
 Pin access of the turned delay line). The release bars of the sign-off command are not claimed.
 
+**Release 1.1 (ECO 1, LLR enable) is in progress, not signed off and not yet released.** It adds `CONTROL` bit 2,
+which keeps `llr_valid` low until software has loaded the tables. Its patches are in `eco/llr_enable`, and
+its layout is release 1.0's routed database with the changed registers' cones patched in. Its sign-off run
+eco1-1 (commit c81442b, run record ECO 1) gives SIGNOFF OPEN with the same routing item the only one open:
+frozen, equivalence and crossings pass, setup +46.9 ps at SS, hold +35.8 ps at SS and +12.3 ps at FF. No
+release run from a clean checkout of release 1.1 has been made, and its hand-off views were not built.
+
 ## Targets and results
 
 Figures are from run rel-1, the release run of commit c887d85 from a clean checkout (`make signoff` with the
@@ -85,11 +92,12 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 | `make synth` | synthesis into `build/synth/`, with the cell count by unit |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/layout/` |
 | `make route eco gds` | clock tree, routing and fill, the ECO stage, and the GDS of its output |
-| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks |
+| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0 and then for ECO 1 |
+| `make eco1-layout` | ECO 1: the patched copy, its synthesis, the cones patched into release 1.0's routed database, repair and GDS into `build/eco1/` |
 | `make checks` | scan shift through all eight chains, four-state reset check, SLVT share, table map against the RTL |
 | `make checks-faults` | each of the project's own checks on a bad input, including the withdrawn macro planted in the layout |
 | `make clock-report` | insertion, skew and the macro lead at SS and FF |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode into `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's |
 | `make cases` | regenerates the bench vectors from the reference model |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and each layout stage
@@ -106,7 +114,7 @@ The documents are in doc/, in reStructuredText:
 - Verification: the reference model, the bench runs and what each covers, and the known weaknesses.
 - Design review: the review cases, their fixes and the runs that cover them.
 - Integration notes and Table map: notes for chip integration and the map from table entries to macros.
-- Release notes: what release 1.0 signs off and what it leaves open.
+- Release notes: what releases 1.0 and 1.1 sign off and what they leave open.
 
 runs/ holds the table of runs, the sign-off command's recorded figures and a record of each run that decided
 something.
