@@ -123,3 +123,16 @@ eco1-ci: eco1-model-test
 signoff-eco1: eco1-layout $(ECO1_SRC)/tests/cases/stamp
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice_eco1.toml -j $(SIGNOFF_JOBS); \
 	  status=$$?; $(MAKE) --no-print-directory eco1-checks || status=1; exit $$status
+
+# picture of ECO 1's routed layout with the cells that it added marked, drawn like the README's picture of
+# release 1.0 (flow/picture.tcl saves at 0.2 um per pixel)
+.PHONY: eco1-picture
+eco1-picture: doc/layout_eco1.png
+
+$(ECO1_LAYOUT)/eco.png: flow/picture.tcl $(ECO1_LAYOUT)/eco.def
+	FLOW_PICTURE_DEF=$(ECO1_LAYOUT)/eco.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -threads 4 -no_splash -exit flow/picture.tcl > $(ECO1_LAYOUT)/eco_picture.log
+
+doc/layout_eco1.png: flow/eco1_picture.py $(ECO1_LAYOUT)/eco.png
+	$(PYTHON) flow/eco1_picture.py --start-def $(ECO1_START_DEF) --final-def $(ECO1_LAYOUT)/eco.def \
+	  --picture $(ECO1_LAYOUT)/eco.png --resolution 0.2 --out $@
