@@ -103,5 +103,6 @@ The first bench of the ECO failed in ``reset_core``: a commit whose setup phase 
 without PSLVERR where the model expected it. The RTL of release 1.0 does the same. The specification had not
 said which, and now states the RTL's behavior (design review E6). A first layout try left two ports driving
 logic without a buffer. A make rule of the ECO stage at first called itself without end. The [frozen] start is
-the routed DEF, because the sign-off's reader does not take the layout tool's database. No release run from a
-clean checkout of release 1.1 was made in this session, and the hand-off views of release 1.1 were not built.
+the routed DEF, because the sign-off's reader does not take the layout tool's database. The release run of
+release 1.1 from a clean checkout, with its hand-off views, is in the run record Release 1.1 run (rel11-1),
+which rebuilt this layout byte for byte.

@@ -30,3 +30,4 @@ rel-0,signoff,48.0,0.0,12.3,26,268,23337.4,release rehearsal on commit c7879d9 f
 rel-1,signoff,48.0,0.0,12.3,26,268,23337.4,release run of release 1.0 (commit c887d85) from a clean checkout: make signoff; make handoff; make checks-faults; --record; SIGNOFF OPEN with routing pending; own checks and hand-off check pass; layout identical to back-4
 eco1-0,eco,37.1,0.0,12.5,,190,23337.4,ECO 1 (LLR enable) on release 1.0's routed database: 192 cells patched in, 33 removed, repair 137 cells and 46 resized; trial run of make eco1-layout
 eco1-1,signoff,46.9,0.0,12.3,,268,23337.4,sign-off of sdm_slice_eco1 on eco1-0 (commit c81442b) with --record: SIGNOFF OPEN with routing at the delay line pins pending; frozen equiv crossings goals pass; own checks pass
+rel11-1,signoff,46.9,0.0,12.3,,268,23337.4,release run of release 1.1 (commit 0b3e74d) from a clean checkout: make signoff (release 1.0 then ECO 1); make handoff for both releases; make checks-faults; --record on sdm_slice_eco1; both SIGNOFF OPEN with routing pending; record checks 18/18 in both; layouts identical to rel-1 and eco1-0
