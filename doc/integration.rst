@@ -9,7 +9,10 @@ Rosalind-SDM slice interface. The Table map gives each table entry's macro insta
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``. Each is made from the routed layout.
+``make handoff`` writes the views of release 1.1 into ``build/handoff/release-1.1/``, and ``make handoff
+RELEASE=1.0`` those of release 1.0 into ``build/handoff/release-1.0/``. Each view is made from the routed
+layout of its release: release 1.0's is the output of the ECO stage on the full layout, and release 1.1's is
+that database with functional ECO 1 patched in (Physical design, Functional ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +56,17 @@ is present, names the slice and carries the ports of synthesis.
 The SRAMs have typical-only timing views, which the constraints derate by 10% on delays and checks at every
 corner, so every path through a macro is an estimate, in the Liberty views and in the chip's own timing of the
 netlist. The GDS and LEF are not DRC-clean at the delay line's pins (see Open routing item).
+
+Release 1.1
+-----------
+
+Release 1.1 (functional ECO 1) adds LLR enable, ``CONTROL`` bit 2, and sets the ``ID`` version to 2, so
+software can read which release a slice is. Nothing else that the chip sees changes: the ports, pins, pin
+order, outline, macro placement, clock tree and power grid are release 1.0's, and the sign-off's frozen check
+holds release 1.1's layout to them. The port budgets, the slice chain, the clocks and the bump sites below
+hold for both releases. The start-up and threshold-change sequences gain a step each (Resets and start-up
+below), and ``llr_valid`` stays low from either reset until software has loaded the tables and committed LLR
+enable, so the FEC decoder never takes LLRs read from rows that were not loaded.
 
 Pins
 ----
@@ -198,7 +212,7 @@ cycles, and after an APB reset the APB side holds that data for one ``apb_pclk``
 ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
 The insertion delay of ``core_clk`` inside the slice is 295 ps at SS, and the port registers lie within 9.0 ps
-of the mean arrival (release run rel-1). The chip's clock tree must deliver ``core_clk`` to neighboring slices with a
+of the mean arrival (release run rel-1; in release 1.1, 295 ps and 8.9 ps in the release run rel11-1). The chip's clock tree must deliver ``core_clk`` to neighboring slices with a
 skew that fits the neighbor links above.
 
 Resets and start-up
@@ -226,8 +240,17 @@ specification, Resets).
 
 The core becomes ready no earlier than cycle 256 after its reset is released. Software then follows the
 start-up sequence (Rosalind-SDM slice specification, Start-up), which loads every row of the four tables,
-commits the configuration with freeze set and counting enabled, waits *D* + 16 + 32,768 core cycles, and then
-clears freeze. After a core reset alone the tables are kept, and the sequence resumes at the commit.
+commits the configuration with freeze set and counting enabled (and, from release 1.1, LLR enable set), waits
+*D* + 16 + 32,768 core cycles, and then clears freeze. After a core reset alone the tables are kept, and the
+sequence resumes at the commit. In release 1.1 it restarts from the loads instead when the core reset came
+before that commit or during a threshold change, because a load that the reset dropped is not written. The
+slice keeps no record of a core reset once the core is ready again, so software learns of it from the chip's
+reset control.
+
+In release 1.1 ``llr_valid`` is low after either reset until the commit that sets LLR enable is applied. A
+change of thresholds or scale clears LLR enable first, reloads the tables of each changed polarization, and
+then sets LLR enable again (Rosalind-SDM slice specification, Change of thresholds or scale); in release 1.0
+the LLRs of that interval come from entries trained for the old thresholds.
 
 Power
 -----
@@ -256,7 +279,7 @@ phase only if the slices are placed at a whole number of bump pitches (a pitch o
 reads 13.4 mV on VDD, above the 12.6 mV (2% of 0.63 V) that the power plan allows.
 
 The sign-off drop analysis of the release run rel-1, at the typical corner, gives 8.97 mV (1.28% of 0.70 V) on VSS and
-1.23% on VDD. The slice thus uses 64% of the 2% limit on its worse rail and leaves 0.72% of the supply
+1.23% on VDD, and that of release 1.1 in its release run rel11-1 the same. The slice thus uses 64% of the 2% limit on its worse rail and leaves 0.72% of the supply
 (5.0 mV) to the chip's grid and bumps. This is an estimate, because the macros draw 54.3 of the 58.4 mW and
 their power rests on the SRAMs' abstract views, typical-only Liberty with the specification's estimates added.
 

@@ -4,36 +4,98 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is functional ECO 1 on release 1.0: LLR enable (``CONTROL`` bit 2, ``ID`` version 2), which keeps
-``llr_valid`` low until software has loaded the tables and committed it, and is 0 after either reset. The
-specification and interface describe both releases. The RTL, model and bench changes are patches in
-``eco/llr_enable``, and the layout is release 1.0's routed database with the changed registers' cones patched
-in (Physical design, Functional ECO 1). It is not signed off: its sign-off run eco1-1 (run record ECO 1) gives
-SIGNOFF OPEN with routing at the delay line's pins the only open item, as in release 1.0.
+**Not signed off.** Release 1.1 of ``sdm_slice`` is commit 0b3e74d: functional ECO 1 on release 1.0, LLR
+enable (``CONTROL`` bit 2, ``ID`` version 2). LLR enable keeps ``llr_valid`` low until software has loaded the
+tables and committed it, and is 0 after either reset, so the FEC decoder never takes LLRs read from rows that
+were not loaded. The specification and interface describe both releases. The RTL, model and bench changes are
+patches in ``eco/llr_enable``, and the layout is release 1.0's routed database with the changed registers'
+cones patched in, every start cell held (Physical design, Functional ECO 1).
+
+Its release run rel11-1 (run record Release 1.1 run) started from a clean checkout of commit 0b3e74d with an
+empty build folder and ran ``make signoff THREADS=8``, ``make handoff handoff-check`` for release 1.1 and for
+release 1.0, ``make checks-faults`` and the sign-off of ``sdm_slice_eco1`` with ``--record``. Every command
+ended with exit status 0. The sign-off of ``sdm_slice_eco1`` gives SIGNOFF OPEN with routing at the delay
+line's pins the only open item, as in release 1.0: frozen (ports, pins, pin order, outline, placement, clock
+tree), equivalence, crossings and the ECO's goals pass. In the same run the sign-off of ``sdm_slice`` on
+release 1.0's rebuilt layout gave rel-1's figures, and both record checks passed 18 of 18.
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CONTROL`` bit 2, LLR enable: staged, reset 0, sent with a commit and applied from the update's boundary
+  like the thresholds. A data slot to which it is 0 gives ``llr_valid`` low and ``llr_data`` zero at *c* + 8,
+  like an idle slot, and is otherwise still a data slot (counted, sent to the neighbors). Cleared at C after a
+  core reset, together with counting enable.
+- ``ID`` reads version 2 (reset value ``0x5344_0202``).
+- The start-up and threshold-change sequences set LLR enable after the loads; a commit decided at edge C is
+  accepted and goes with the resend (specified for both releases, design review E6).
+- Layout: 329 cells added, 33 removed, 46 resized, none moved, 837 nets routed again. Scan chains 3 and 7 grow
+  from 502 to 504 and from 766 to 768 flops. Ports, pins, outline, macros, placement, clock tree and power grid
+  are release 1.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Required
      - Release 1.0 (rel-1)
-     - Release 1.1 (eco1-1)
-   * - setup at SS; hold at SS and FF
-     - +48.0 ps; +35.8 ps, +12.3 ps
-     - +46.9 ps; +35.8 ps, +12.3 ps
-   * - placed standard cells
-     - 24,288
-     - 24,584
-   * - static drop; power at TT (est.)
+     - Release 1.1 (rel11-1)
+   * - setup at SS, func; shift
+     - >= 0
+     - +48.0 ps; +242.9 ps
+     - +46.9 ps; +242.1 ps
+   * - hold at SS and FF (est. through the macros)
+     - >= 0
+     - +35.8 ps, +12.3 ps
+     - +35.8 ps, +12.3 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 20.0 ps, 69 to 87 ps
+     - 20.0 ps, 69 to 87 ps
+   * - static drop, worst rail; power at TT (est.)
+     - 2%
      - 1.28%; 58.4 mW
      - 1.28%; 58.4 mW
-   * - mutants; bench
-     - 29 of 30, 19 of 20; twelve runs, 670,853 cycles
-     - 29 of 30, 19 of 20; twelve runs, 861,143 cycles
+   * - synthesized cells; placed standard cells, utilization
+     -
+     - 18,974; 24,288, 54.7%
+     - 19,410; 24,584, 54.8%
+   * - SLVT share of placed cells
+     - 32%
+     - 0.8%
+     - 0.8%
+   * - router markers
+     - 0
+     - 268 (open)
+     - 268 (open), the same line for line
+   * - DRC (50 of 248 windows), LVS
+     - pass
+     - pass, pass
+     - pass, pass
+   * - own checks (scan shift, reset xcheck, SLVT, table map), hand-off check
+     - pass
+     - pass
+     - pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+     - 8, 2
+   * - bench: twelve runs, RTL simulation
+     - 40 s
+     - 670,853 cycles, 14.7 s
+     - 861,143 cycles, 29.4 s
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 29/30, 19/20
+     - 99.7%, 99.0%; 29/30, 19/20
 
-No release run of release 1.1 from a clean checkout has been made yet, and its hand-off views (``make
-handoff``, which now builds release 1.1's by default and release 1.0's with ``RELEASE=1.0``) were not built or
-checked. The figures above are those of eco1-1, whose layout came from the trial run eco1-0 of the same
-scripts.
+Release 1.1's hand-off views are in ``build/handoff/release-1.1/`` (``make handoff``), and release 1.0's in
+``build/handoff/release-1.0/`` (``make handoff RELEASE=1.0``); the hand-off check passed on both in rel11-1.
+They are made as the Hand-off views section below says, from each release's routed database. Release 1.1
+leaves open what release 1.0 does (Open items below), and adds two weaknesses of the verification: the restart
+of start-up from the loads after a core reset is a rule for software and is not tested, and the thresholds
+that the resend carries after a core reset no longer show at the ports, because LLR enable is 0 until
+software commits again.
 
 Release 1.0
 -----------
@@ -121,7 +183,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes GDS, LEF, Liberty at SS and FF, the routed netlist, SPEF and the SDC of each mode into
-``build/handoff/``, and ``make handoff-check`` confirms them. The Integration notes give, for each view, what
+``build/handoff/release-1.1/``, or with ``RELEASE=1.0`` into ``build/handoff/release-1.0/``, and ``make
+handoff-check`` confirms them. (In release 1.0's own commit the target wrote release 1.0's views into
+``build/handoff/``.) The Integration notes give, for each view, what
 it was made from and what it leaves out. In short: the GDS holds the three fakeram masters as empty cells, the
 Liberty views are written one corner a session from constraints without ``set_driving_cell``, every timing
 arc through a macro is an estimate, and the GDS and LEF are not DRC-clean at the delay line's pins.

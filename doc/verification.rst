@@ -588,7 +588,8 @@ The runs add:
   sequence (``retune``);
 - ``ID`` and ``CONTROL`` readback (``load_refresh``, ``bench_selftest``).
 
-The twelve runs take 861,143 cycles. In the sign-off run eco1-1 the bench passed 16 of 16 items, and coverage,
+The twelve runs take 861,143 cycles, and 29.4 s of RTL simulation together in the release run rel11-1
+(release 1.0's: 14.7 s in the same run). In the sign-off run eco1-1 the bench passed 16 of 16 items, and coverage,
 gate-level simulation and mutants passed, with 29 of 30 and 19 of 20 mutants caught. The two survivors are
 the classes of release 1.0's table above. Drawn with seeds 2 to 5 the bars were also met, and no survivor was
 in LLR enable logic. The patched model's tests run with ``make eco1-model-test`` (45 tests).

@@ -7,51 +7,60 @@ decoder eight cycles later. Its eight LLR tables, each on a 128x64 SRAM that hol
 per row, adapt from the decoder's decided bits through a 2048x39 delay line, four 256x64 count stores and a
 refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps (1.0625 GHz) at SS.
 
-![Routed slice, 307.6 x 78.6 um](doc/layout.png)
+![Release 1.1, routed slice of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red](doc/layout_eco1.png)
+
+`make eco1-picture` drew it from release 1.1's routed DEF, which is byte for byte that of run rel11-1.
+Release 1.0's picture is `doc/layout.png` (`make layout-picture`).
+
+**Release 1.1 is commit 0b3e74d, not signed off.** It is functional ECO 1 on release 1.0: LLR enable,
+`CONTROL` bit 2, keeps `llr_valid` low until software has loaded the tables and committed it, and `ID` gives
+version 2. Its patches are in `eco/llr_enable`, and its layout is release 1.0's routed database with the
+changed registers' cones patched in (329 cells added, 33 removed, none moved, 837 nets rerouted). Its release
+run rel11-1 (run record Release 1.1 run) rebuilt both releases from a clean checkout. The sign-off of
+`sdm_slice_eco1` gives SIGNOFF OPEN: frozen, equivalence, crossings, the ECO's goals and every other check
+pass, and routing is the one open item. The sign-off of `sdm_slice` on release 1.0's layout in the same run
+still gives rel-1's figures, record check 18 of 18.
 
 **Release 1.0 is commit c887d85, not signed off.** Its release run rel-1 (run record Release 1.0 run) gives
-SIGNOFF OPEN: every check passes except routing, which stays open in signoff/pending. The delay line must
-stand turned in the 76 um strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF
-and deck. In a FinFET kit a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or
-R180. The kit's abstract declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no
-access. Upright in a
-trial core (run pins-7, not the design) the same netlist routes with no marker. The item closes only with a
-view of the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge (run record
-Pin access of the turned delay line). The release bars of the sign-off command are not claimed.
+SIGNOFF OPEN with the same single open item.
 
-**Release 1.1 (ECO 1, LLR enable) is in progress, not signed off and not yet released.** It adds `CONTROL` bit 2,
-which keeps `llr_valid` low until software has loaded the tables. Its patches are in `eco/llr_enable`, and
-its layout is release 1.0's routed database with the changed registers' cones patched in. Its sign-off run
-eco1-1 (commit c81442b, run record ECO 1) gives SIGNOFF OPEN with the same routing item the only one open:
-frozen, equivalence and crossings pass, setup +46.9 ps at SS, hold +35.8 ps at SS and +12.3 ps at FF. No
-release run from a clean checkout of release 1.1 has been made, and its hand-off views were not built.
+The open item, in both releases, is routing at the pins of the delay line. It must stand turned in the 76 um
+strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF and deck. In a FinFET kit
+a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180. The kit's abstract
+declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no access. Upright in a trial
+core (run pins-7, not the design) the same netlist routes with no marker. The item closes only with a view of
+the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge (run record Pin
+access of the turned delay line). The release bars of the sign-off command are not claimed.
 
 ## Targets and results
 
-Figures are from run rel-1, the release run of commit c887d85 from a clean checkout (`make signoff` with the
-project's own checks, then `make handoff`), unless the row names another run. Its layout is byte for byte that
-of the closure run back-4. Figures marked (est.) rest on the SRAMs' typical-only timing views (derated
-by 10%) or on their abstract power views, to which the specification's macro estimates are added, and are
-estimates.
+Figures are from run rel11-1, the release run of commit 0b3e74d from a clean checkout (`make signoff`, which
+rebuilds and signs off release 1.0 and then release 1.1 with the project's own checks, then `make handoff`
+for both releases), unless the row names another run. Release 1.0's figures in that run are those of its own
+release run rel-1, and its layout is byte for byte rel-1's. Figures marked (est.) rest on the SRAMs'
+typical-only timing views (derated by 10%) or on their abstract power views, to which the specification's
+macro estimates are added, and are estimates.
 
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +48.0 ps worst slack (est. through the macros) | rel-1 |
-| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | rel-1 |
-| APB clock and scan shift | 10 ns | +242.9 ps (shift, SS) | rel-1 |
-| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | bench run `workload` of rel-1 |
-| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`) | bench run `workload` of rel-1 |
-| SLVT share of cells | at most 32% | 0.8% placed, 2.9% in synthesis | rel-1, `make check-vt` |
-| Starting utilization | 52% | 52.0% at the floorplan, 54.7% routed | rel-1 |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1) | rel-1 |
-| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | rel-1 |
-| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | rel-1 |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps | rel-1, `make clock-report` |
-| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | rel-1 |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,315 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | rel-1 |
-| Withdrawn 256x32 macro | build fails on any instance | fails on an instance planted in the RTL (netlist), in the DEF and in the GDS | faults check of rel-1; `make checks-faults` of back-4 and of CI; run record Withdrawn 256x32 macro |
-| Size | about 50,000 placed instances | 24,288 placed standard cells and 13 macros (18,974 in synthesis) | rel-1 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | rel-1 |
+| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps |
+| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same |
+| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps |
+| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 |
+| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 |
+| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% |
+| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same |
+| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same |
+| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same |
+| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) |
+| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro |
+| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same |
+| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
@@ -59,15 +68,20 @@ figure, and the planned size was corrected to the measured count rather than pad
 The testbench plays twelve runs generated from the reference model and compares `llr_valid` and `llr_data` in
 every checked cycle at exactly eight cycles after the slot, together with the transmit ports and every APB
 read and PSLVERR (Verification, Bench runs). The `workload` run prints the latency and throughput figures.
+Release 1.1's bench is release 1.0's with the model, cases and self-test patched (Verification, Release 1.1).
 
 ## Closed and open
 
-Closed in the last work: resets in each cycle of a transfer between the clocks (sweeps in the runs
-`reset_apb`, `reset_core` and `reset_both`), the APB port's refusal from the edge at which its reset takes
-hold, the clock ratio that the held data needs (stated and asserted), an ECO stage on the routed database, the
-table map's check against the RTL, and the neighbor pins in an order that lets slices abut. Open: routing at
-the delay line's pins (above), the size against the requirements' figure, and the weaknesses that the
-Verification document lists. The items of signoff/pending and the release notes (doc/release.rst) give the
+Closed in the last work: release 1.1, functional ECO 1 (LLR enable), from the specification and its review
+(design review E1 to E6) through the patched model, RTL and bench, the scripted ECO on release 1.0's routed
+database, its own sign-off configuration with a frozen table and goals, to the release run rel11-1 and the
+hand-off views of both releases. Before that: resets in each cycle of a transfer between the clocks, the APB
+port's refusal from the edge at which its reset takes hold, the clock ratio that the held data needs, the ECO
+stage, the table map's check and the neighbor pins' order. Open: routing at the delay line's pins (above),
+the size against the requirements' figure, and the weaknesses that the Verification document lists, among
+them two of release 1.1: the restart of start-up from the loads after a core reset is a rule for software
+and is not tested, and the thresholds that the resend carries after a core reset no longer show at the
+ports. The items of signoff/pending and the release notes (doc/release.rst) give the
 rest.
 
 ## RTL freeze
@@ -94,6 +108,7 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 | `make route eco gds` | clock tree, routing and fill, the ECO stage, and the GDS of its output |
 | `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0 and then for ECO 1 |
 | `make eco1-layout` | ECO 1: the patched copy, its synthesis, the cones patched into release 1.0's routed database, repair and GDS into `build/eco1/` |
+| `make eco1-picture` | the picture above, from ECO 1's routed DEF with the cells it added ringed |
 | `make checks` | scan shift through all eight chains, four-state reset check, SLVT share, table map against the RTL |
 | `make checks-faults` | each of the project's own checks on a bad input, including the withdrawn macro planted in the layout |
 | `make clock-report` | insertion, skew and the macro lead at SS and FF |
