@@ -1,4 +1,5 @@
-include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml"]
+include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml", "signoff/strip.toml",
+  "signoff/llr_enable.toml"]
 name = "sdm_slice_eco1"
 design = "eco/llr_enable/design.json"
 
@@ -35,13 +36,6 @@ except = [
   "u_config.u_apb_regs._1905_", "u_config.u_apb_regs._1906_", "u_config.u_apb_regs._1908_",
   "u_config.u_apb_regs._1911_", "u_config.u_apb_regs._1912_", "u_config.u_apb_regs._1913_"
 ]
-
-# the new field crosses with the rest of the committed configuration
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.u_apb_regs.committed_llr_enable"]
-to = ["u_config.u_core_config.pending_llr_enable"]
-reason = "committed LLR enable, held while the update request is up and taken by the core's pending register only when the synchronized request is accepted"
 
 # the ECO's own targets, from the plan of the two netlists (190 cells in the copied cones, 33 gates freed)
 # copy and repair: at most one repair buffer for each copied cell
