@@ -55,3 +55,4 @@ ci:
 -include flow/backend.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/tall.mk

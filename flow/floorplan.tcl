@@ -61,44 +61,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline from the starting utilization
-set utilization 0.52
-set aspect 4.0
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite asap7sc7p5t]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_target / $aspect) * $dbu}] $row_height]
-set core_width [expr {int(ceil($core_target * $dbu * $dbu / $core_height / $site_width)) * $site_width}]
-
-# the outline is frozen at RTL freeze: the core size set in the flow settings wins over the one just computed
-if {[info exists ::env(FLOW_CORE_SIZE)] && $::env(FLOW_CORE_SIZE) ne ""} {
-  lassign $::env(FLOW_CORE_SIZE) frozen_width frozen_height
-  puts "floorplan: core computed [format %.3f [um $core_width]] x [format %.3f [um $core_height]] um, frozen $frozen_width x $frozen_height um"
-  set core_width [snap [expr {round($frozen_width * $dbu)}] $site_width]
-  set core_height [snap [expr {round($frozen_height * $dbu)}] $row_height]
-}
-
-# the margin holds the pins, and keeps rows and tracks in step with the origin
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list [um $margin] [um $margin] [um [expr {$margin + $core_width}]] [um [expr {$margin + $core_height}]]]
-source $::env(KIT_PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
-set core_centre [expr {($core_llx + $core_urx) / 2}]
-
 # macros by master and instance name
 set tables {}
 set stores {}
@@ -126,12 +88,68 @@ foreach lane [dict keys $tables] {
   }
 }
 
+# outline from the starting utilization
+set utilization 0.52
+set aspect 4.0
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_target / $aspect) * $dbu}] $row_height]
+
+# the tall outline stands the delay line upright. Its height is the delay line's, a halo and a pin channel
+# under it, taken up to a whole number of the grid's 5.4 um strap pitch so that the horizontal straps lie
+# alike at both edges; the width then follows from the utilization.
+set outline strip
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  set outline $::env(FLOW_OUTLINE)
+}
+set halo [expr {4 * $row_height}]
+set channel [snap [expr {4.0 * $dbu}] $site_width]
+set strap_pitch [expr {round(5.4 * $dbu)}]
+if {$outline eq "tall"} {
+  set column_height [expr {[[$delay_line getMaster] getHeight] + $halo + $channel}]
+  set core_height [expr {int(ceil(double($column_height) / $strap_pitch)) * $strap_pitch}]
+  if {$core_height % $row_height} {
+    error "tall core height [um $core_height] um is not a whole number of rows"
+  }
+} elseif {$outline ne "strip"} {
+  error "FLOW_OUTLINE is $outline, not strip or tall"
+}
+set core_width [expr {int(ceil($core_target * $dbu * $dbu / $core_height / $site_width)) * $site_width}]
+
+# the outline is frozen at RTL freeze: the core size set in the flow settings wins over the one just computed
+if {[info exists ::env(FLOW_CORE_SIZE)] && $::env(FLOW_CORE_SIZE) ne ""} {
+  lassign $::env(FLOW_CORE_SIZE) frozen_width frozen_height
+  puts "floorplan: core computed [format %.3f [um $core_width]] x [format %.3f [um $core_height]] um, frozen $frozen_width x $frozen_height um"
+  set core_width [snap [expr {round($frozen_width * $dbu)}] $site_width]
+  set core_height [snap [expr {round($frozen_height * $dbu)}] $row_height]
+}
+
+# the margin holds the pins, and keeps rows and tracks in step with the origin
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [um $die_width] [um $die_height]] \
+  -core_area [list [um $margin] [um $margin] [um [expr {$margin + $core_width}]] [um [expr {$margin + $core_height}]]]
+source $::env(KIT_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+set core_centre [expr {($core_llx + $core_urx) / 2}]
+
 # signal pins of every macro master sit at y = 12 nm modulo the 48 nm M4 pitch
 set m4_pitch 48
 set m5_pitch 48
 set m5_offset 12
-set channel [snap [expr {4.0 * $dbu}] $site_width]
-set halo [expr {4 * $row_height}]
 
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] -orientation $orientation -exact
@@ -158,77 +176,129 @@ proc place_row {insts y side} {
   return [expr {$x + $channel}]
 }
 
-set table_height [[[dict get $tables 0 x_i] getMaster] getHeight]
-set north_y [snap_down [expr {$core_ury - $table_height}] $m4_pitch 0]
-set south_y [snap_up $core_lly $m4_pitch 0]
-set east_lane [expr {$lanes - 1}]
-
 # the count stores can be turned (R270, pins north) where the corridor under the delay line does not route
 set turn_stores [expr {[info exists ::env(FLOW_TURN_COUNT_STORES)] && $::env(FLOW_TURN_COUNT_STORES)}]
 
-set west_north_end [place_row [list [dict get $tables 0 x_i] [dict get $tables 0 x_q]] $north_y west]
-set west_south [list [dict get $tables 0 y_i] [dict get $tables 0 y_q]]
-set east_south [list [dict get $tables $east_lane y_i] [dict get $tables $east_lane y_q]]
-if {$lanes == 1} {
-  set west_south [list [dict get $tables 0 y_i]]
-  set east_south [list [dict get $tables 0 y_q]]
-}
-if {!$turn_stores} {
-  lappend west_south [dict get $stores x_i] [dict get $stores x_q]
-  lappend east_south [dict get $stores y_i] [dict get $stores y_q]
-}
-set west_south_end [place_row $west_south $south_y west]
-set east_south_start [place_row $east_south $south_y east]
-set east_north_start $core_urx
-if {$lanes == 2} {
-  set east_north_start [place_row [list [dict get $tables 1 x_i] [dict get $tables 1 x_q]] $north_y east]
-}
+if {$outline eq "strip"} {
+  set table_height [[[dict get $tables 0 x_i] getMaster] getHeight]
+  set north_y [snap_down [expr {$core_ury - $table_height}] $m4_pitch 0]
+  set south_y [snap_up $core_lly $m4_pitch 0]
+  set east_lane [expr {$lanes - 1}]
 
-if {$turn_stores} {
-  set store_width [[[dict get $stores x_i] getMaster] getHeight]
-  set store_y [snap_up $core_lly $m4_pitch 0]
-  set x $west_south_end
-  foreach store {x_i x_q} {
-    place_at [dict get $stores $store] $x $store_y R270
-    set x [expr {$x + $store_width + $channel}]
+  set west_north_end [place_row [list [dict get $tables 0 x_i] [dict get $tables 0 x_q]] $north_y west]
+  set west_south [list [dict get $tables 0 y_i] [dict get $tables 0 y_q]]
+  set east_south [list [dict get $tables $east_lane y_i] [dict get $tables $east_lane y_q]]
+  if {$lanes == 1} {
+    set west_south [list [dict get $tables 0 y_i]]
+    set east_south [list [dict get $tables 0 y_q]]
   }
-  set west_south_end $x
-  set x $east_south_start
-  foreach store {y_i y_q} {
-    set x [expr {$x - $channel - $store_width}]
-    place_at [dict get $stores $store] $x $store_y R270
+  if {!$turn_stores} {
+    lappend west_south [dict get $stores x_i] [dict get $stores x_q]
+    lappend east_south [dict get $stores y_i] [dict get $stores y_q]
   }
-  set east_south_start $x
-}
+  set west_south_end [place_row $west_south $south_y west]
+  set east_south_start [place_row $east_south $south_y east]
+  set east_north_start $core_urx
+  if {$lanes == 2} {
+    set east_north_start [place_row [list [dict get $tables 1 x_i] [dict get $tables 1 x_q]] $north_y east]
+  }
 
-set delay_master [$delay_line getMaster]
-set delay_length [$delay_master getHeight]
-set delay_depth [$delay_master getWidth]
-set delay_arrangement turned
-if {[info exists ::env(FLOW_DELAY_LINE)] && $::env(FLOW_DELAY_LINE) ne ""} {
-  set delay_arrangement $::env(FLOW_DELAY_LINE)
-}
-switch $delay_arrangement {
-  turned {
-    # delay line turned with its pins south, centred, pins on M5 tracks
-    set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
-    set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
-    set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
-    place_at $delay_line $delay_x $delay_y R90
-  }
-  upright {
-    # delay line standing in a trial core, centred at the north edge, pins west on M4 tracks. The core must be
-    # tall enough to leave a channel under the halo for the south pins at the centre.
-    set delay_x [snap [expr {$core_centre - $delay_depth / 2}] $site_width]
-    set delay_y [snap_down [expr {$core_ury - $delay_length}] $m4_pitch 0]
-    if {$delay_y - $halo - $core_lly < $channel} {
-      error "core height [um $core_height] um leaves no channel under the upright delay line"
+  if {$turn_stores} {
+    set store_width [[[dict get $stores x_i] getMaster] getHeight]
+    set store_y [snap_up $core_lly $m4_pitch 0]
+    set x $west_south_end
+    foreach store {x_i x_q} {
+      place_at [dict get $stores $store] $x $store_y R270
+      set x [expr {$x + $store_width + $channel}]
     }
-    place_at $delay_line $delay_x $delay_y R0
+    set west_south_end $x
+    set x $east_south_start
+    foreach store {y_i y_q} {
+      set x [expr {$x - $channel - $store_width}]
+      place_at [dict get $stores $store] $x $store_y R270
+    }
+    set east_south_start $x
   }
-  default {
-    error "FLOW_DELAY_LINE is $delay_arrangement, not turned or upright"
+
+  set delay_master [$delay_line getMaster]
+  set delay_length [$delay_master getHeight]
+  set delay_depth [$delay_master getWidth]
+  set delay_arrangement turned
+  if {[info exists ::env(FLOW_DELAY_LINE)] && $::env(FLOW_DELAY_LINE) ne ""} {
+    set delay_arrangement $::env(FLOW_DELAY_LINE)
   }
+  switch $delay_arrangement {
+    turned {
+      # delay line turned with its pins south, centred, pins on M5 tracks
+      set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
+      set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
+      set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
+      place_at $delay_line $delay_x $delay_y R90
+    }
+    upright {
+      # delay line standing in a trial core, centred at the north edge, pins west on M4 tracks. The core must be
+      # tall enough to leave a channel under the halo for the south pins at the centre.
+      set delay_x [snap [expr {$core_centre - $delay_depth / 2}] $site_width]
+      set delay_y [snap_down [expr {$core_ury - $delay_length}] $m4_pitch 0]
+      if {$delay_y - $halo - $core_lly < $channel} {
+        error "core height [um $core_height] um leaves no channel under the upright delay line"
+      }
+      place_at $delay_line $delay_x $delay_y R0
+    }
+    default {
+      error "FLOW_DELAY_LINE is $delay_arrangement, not turned or upright"
+    }
+  }
+} else {
+  # tables of each lane stacked from the south end of its side edge, pins inward, at the same heights on both
+  # sides, so that the side pins above them line up with a neighbor's
+  if {$lanes != 2} {
+    error "the tall outline is laid out for two lanes, not $lanes"
+  }
+  set gap [snap_up $halo $m4_pitch 0]
+  foreach lane {0 1} {
+    set y [snap_up $core_lly $m4_pitch 0]
+    foreach table {y_i y_q x_i x_q} {
+      set inst [dict get $tables $lane $table]
+      set master [$inst getMaster]
+      if {$lane == 0} {
+        place_at $inst $core_llx $y MY
+      } else {
+        place_at $inst [expr {$core_urx - [$master getWidth]}] $y R0
+      }
+      set y [snap_up [expr {$y + [$master getHeight] + $gap}] $m4_pitch 0]
+    }
+  }
+
+  # central column: the delay line from the north edge with its pins east (MY), the count stores stacked from
+  # the south edge with their pins west (R0), and between them a channel for count select and the store updates
+  set delay_master [$delay_line getMaster]
+  set store_master [[dict get $stores x_i] getMaster]
+  set column_channel [expr {2 * $channel}]
+  set column_width [expr {[$delay_master getWidth] + $column_channel + [$store_master getWidth]}]
+  set delay_x [snap [expr {$core_centre - $column_width / 2}] $site_width]
+  set delay_y [snap_down [expr {$core_ury - [$delay_master getHeight]}] $m4_pitch 0]
+  if {$delay_y - $halo - $core_lly < $channel} {
+    error "core height [um $core_height] um leaves no channel under the delay line"
+  }
+  place_at $delay_line $delay_x $delay_y MY
+  set store_x [snap_up [expr {$delay_x + [$delay_master getWidth] + $column_channel}] $site_width 0]
+  set y [snap_up $core_lly $m4_pitch 0]
+  foreach store {x_i x_q y_i y_q} {
+    if {$y + [$store_master getHeight] > $core_ury} {
+      error "count store $store does not fit under the core's north edge"
+    }
+    place_at [dict get $stores $store] $store_x $y R0
+    set y [snap_up [expr {$y + [$store_master getHeight] + $gap}] $m4_pitch 0]
+  }
+
+  # spans of the north and south pins: each lane's between its tables and the column, the centre groups over
+  # the column's channel
+  set table_width [[[dict get $tables 0 x_i] getMaster] getWidth]
+  set lane_spans [list \
+    [expr {$core_llx + $table_width + $halo}] [expr {$delay_x - $halo}] \
+    [expr {$store_x + [$store_master getWidth] + $halo}] [expr {$core_urx - $table_width - $halo}]]
+  set centre_span [list [expr {$delay_x + [$delay_master getWidth] + $halo}] [expr {$store_x - $halo}]]
 }
 
 foreach inst [$block getInsts] {
@@ -285,6 +355,7 @@ source [file join [file dirname [info script]] pins.tcl]
 
 set core_area [expr {double($core_width) * $core_height / $dbu / $dbu}]
 set figures [list \
+  "outline $outline" \
   "netlist $::env(FLOW_NETLIST)" \
   "flops [format %d $flop_count]" \
   "cell_area_um2 [format %.1f $cell_area]" \

@@ -12,18 +12,23 @@ FLOW_TURN_COUNT_STORES ?= 0
 # FLOW_CORE_SIZE sets
 FLOW_DELAY_LINE ?= turned
 
+# the strip (about 4:1) or the tall outline with every macro upright
+FLOW_OUTLINE ?= strip
+
 # outline frozen at RTL freeze (core width and height in um, 52.0% of the netlist of that commit)
 FLOW_CORE_SIZE ?= 305.424 76.410
 FLOW_ROUTING_LAYERS ?= M2-M7
 FLOW_CLOCK_LAYERS ?= M4-M7
 FLOW_PLACE_DENSITY ?= 0.60
+# shift of the bump array from its symmetric phase, x and y in um; empty keeps the symmetric phase
+FLOW_BUMP_SHIFT ?=
 
 FLOW_CELL_LEFS = $(foreach vt,L R SL,$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
                $(KIT_MACRO_LIBS_SS)
 FLOW_KIT_STAMP = build/kit/stamp.json
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_OUT FLOW_OUTLINE FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
 export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
 
 $(FLOW_KIT_STAMP): build/kit/kit.mk ;
@@ -37,6 +42,9 @@ define flow_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# bad inputs that the floorplan check must catch, for each outline
+FLOW_FLOORPLAN_CASES ?= tests/cases/floorplan
+
 .PHONY: floorplan place layout-picture check-floorplan early flow-clean FORCE
 
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -44,7 +52,7 @@ place: $(FLOW_OUT)/placed.odb check-floorplan
 
 # floorplan, macros, rows and pins
 $(FLOW_OUT)/floorplan.inputs: flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(FLOW_NETLIST) $(FLOW_KIT_STAMP) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_DELAY_LINE) $(FLOW_CORE_SIZE))
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_DELAY_LINE) $(FLOW_CORE_SIZE) $(FLOW_OUTLINE))
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs
 	@rm -f $@ $(@:.odb=.def)
@@ -60,7 +68,7 @@ $(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.inputs
 
 # power grid
 $(FLOW_OUT)/pdn.inputs: flow/pdn.tcl $(FLOW_OUT)/swapped.odb FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),)
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_BUMP_SHIFT))
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs
 	@rm -f $@ $(@:.odb=.def)
@@ -77,7 +85,7 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/placed.inputs
 check-floorplan: $(FLOW_OUT)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --outline $(FLOW_OUT)/outline.txt \
 	  --chains $(FLOW_OUT)/chains.txt --flow flow/flow.mk --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
-	  --cases tests/cases/floorplan
+	  --cases $(FLOW_FLOORPLAN_CASES)
 
 early: $(FLOW_OUT)/placed.odb
 	signoff run signoff/sdm_slice.toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early

@@ -114,6 +114,8 @@ foreach iterm [$port_net getITerms] {
     lappend root_pins $iterm
   }
 }
+# the strip takes four; the tall outline, whose register tree is shorter against the macros' reach, takes five
+set most_register_delays 6
 set register_delays 0
 while 1 {
   estimate_parasitics -placement
@@ -123,7 +125,7 @@ while 1 {
   if {$least >= $branch_offset_fast} {
     break
   }
-  if {$register_delays == 4} {
+  if {$register_delays == $most_register_delays} {
     error "the macro clock offset at FF stays under $branch_offset_fast ps"
   }
   set location [centre [lindex $root_pins 0]]

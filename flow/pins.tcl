@@ -60,24 +60,6 @@ proc spread {names edge layer start end} {
   }
 }
 
-# west and east edges: the band between the end tables is free of macros
-set free_bottom $core_lly
-set free_top $core_ury
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] > $core_llx + $halo && [$box xMax] < $core_urx - $halo} {
-    continue
-  }
-  if {[$box yMin] <= $core_lly + $halo} {
-    set free_bottom [expr {max($free_bottom, [$box yMax] + $halo)}]
-  } else {
-    set free_top [expr {min($free_top, [$box yMin] - $halo)}]
-  }
-}
-
 set apb_in [ports_matching {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_out [ports_matching {apb_prdata* apb_pready apb_pslverr}]
 set test [ports_matching {scan_en test_mode scan_in* scan_out*}]
@@ -85,54 +67,120 @@ set test [ports_matching {scan_en test_mode scan_in* scan_out*}]
 set west_neighbor [ports_matching {nbw_rx* nbw_tx*}]
 set east_neighbor [ports_matching {nbe_tx* nbe_rx*}]
 
-spread [lreverse $apb_in] west M4 $free_top $core_ury
-spread $west_neighbor west M4 $free_bottom $free_top
-spread [concat $test $apb_out] west M4 $core_lly $free_bottom
-spread $east_neighbor east M4 $free_bottom $free_top
-
-# north: samples of each lane beside its end of the delay line, clock and reset at the centre
-set delay_box [$delay_line getBBox]
-set quarter [expr {([$delay_box xMax] - [$delay_box xMin]) / 4}]
-set lane_samples 32
-set west_samples {}
-set east_samples {}
-foreach name [ports_matching {cr_data*}] {
-  regexp {\[([0-9]+)\]} $name -> bit
-  if {$bit < $lane_samples} {
-    lappend west_samples $name
-  } else {
-    lappend east_samples $name
+if {$outline eq "strip"} {
+  # west and east edges: the band between the end tables is free of macros
+  set free_bottom $core_lly
+  set free_top $core_ury
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] > $core_llx + $halo && [$box xMax] < $core_urx - $halo} {
+      continue
+    }
+    if {[$box yMin] <= $core_lly + $halo} {
+      set free_bottom [expr {max($free_bottom, [$box yMax] + $halo)}]
+    } else {
+      set free_top [expr {min($free_top, [$box yMin] - $halo)}]
+    }
   }
-}
-spread $west_samples north M5 $west_north_end [expr {[$delay_box xMin] + $quarter}]
-if {$east_samples ne ""} {
-  spread $east_samples north M5 [expr {[$delay_box xMax] - $quarter}] $east_north_start
-}
-set centre_pitch [expr {8 * $m5_pitch}]
-spread [ports_matching {cr_valid cr_pilot core_clk core_rst_n}] north M5 \
-  [expr {$core_centre - 2 * $centre_pitch}] [expr {$core_centre + 2 * $centre_pitch}]
 
-# south: lane 0 LLRs, valid and decided bits at the centre, lane 1 LLRs
-set lane_bits 72
-set west_llr {}
-set east_llr {}
-foreach name [ports_matching {llr_data*}] {
-  regexp {\[([0-9]+)\]} $name -> bit
-  if {$bit < $lane_bits} {
-    lappend west_llr $name
-  } else {
-    lappend east_llr $name
+  spread [lreverse $apb_in] west M4 $free_top $core_ury
+  spread $west_neighbor west M4 $free_bottom $free_top
+  spread [concat $test $apb_out] west M4 $core_lly $free_bottom
+  spread $east_neighbor east M4 $free_bottom $free_top
+
+  # north: samples of each lane beside its end of the delay line, clock and reset at the centre
+  set delay_box [$delay_line getBBox]
+  set quarter [expr {([$delay_box xMax] - [$delay_box xMin]) / 4}]
+  set lane_samples 32
+  set west_samples {}
+  set east_samples {}
+  foreach name [ports_matching {cr_data*}] {
+    regexp {\[([0-9]+)\]} $name -> bit
+    if {$bit < $lane_samples} {
+      lappend west_samples $name
+    } else {
+      lappend east_samples $name
+    }
   }
-}
-set centre_group [concat [ports_matching {llr_valid}] [ports_matching {dec_bits*}]]
-set south_count [expr {[llength $west_llr] + [llength $centre_group] + [llength $east_llr]}]
-set south_step [expr {double($east_south_start - $west_south_end) / $south_count}]
-set centre_start [expr {$core_centre - [llength $centre_group] * $south_step / 2}]
-set centre_end [expr {$core_centre + [llength $centre_group] * $south_step / 2}]
-spread $west_llr south M5 $west_south_end $centre_start
-spread $centre_group south M5 $centre_start $centre_end
-if {$east_llr ne ""} {
-  spread $east_llr south M5 $centre_end $east_south_start
+  spread $west_samples north M5 $west_north_end [expr {[$delay_box xMin] + $quarter}]
+  if {$east_samples ne ""} {
+    spread $east_samples north M5 [expr {[$delay_box xMax] - $quarter}] $east_north_start
+  }
+  set centre_pitch [expr {8 * $m5_pitch}]
+  spread [ports_matching {cr_valid cr_pilot core_clk core_rst_n}] north M5 \
+    [expr {$core_centre - 2 * $centre_pitch}] [expr {$core_centre + 2 * $centre_pitch}]
+
+  # south: lane 0 LLRs, valid and decided bits at the centre, lane 1 LLRs
+  set lane_bits 72
+  set west_llr {}
+  set east_llr {}
+  foreach name [ports_matching {llr_data*}] {
+    regexp {\[([0-9]+)\]} $name -> bit
+    if {$bit < $lane_bits} {
+      lappend west_llr $name
+    } else {
+      lappend east_llr $name
+    }
+  }
+  set centre_group [concat [ports_matching {llr_valid}] [ports_matching {dec_bits*}]]
+  set south_count [expr {[llength $west_llr] + [llength $centre_group] + [llength $east_llr]}]
+  set south_step [expr {double($east_south_start - $west_south_end) / $south_count}]
+  set centre_start [expr {$core_centre - [llength $centre_group] * $south_step / 2}]
+  set centre_end [expr {$core_centre + [llength $centre_group] * $south_step / 2}]
+  spread $west_llr south M5 $west_south_end $centre_start
+  spread $centre_group south M5 $centre_start $centre_end
+  if {$east_llr ne ""} {
+    spread $east_llr south M5 $centre_end $east_south_start
+  }
+} else {
+  # side pins only above the tables, where no macro faces the edge. The west groups share the band at one
+  # pitch, and the east edge gives its neighbor pins the same span as the west, so that the links of two slices
+  # face each other across the channel between them.
+  set free_bottom $core_lly
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && ([$box xMin] <= $core_llx + $halo || [$box xMax] >= $core_urx - $halo)} {
+      set free_bottom [expr {max($free_bottom, [$box yMax] + $halo)}]
+    }
+  }
+  set west_groups [list [concat $test $apb_out] $west_neighbor [lreverse $apb_in]]
+  set west_count [llength [concat {*}$west_groups]]
+  set side_step [expr {double($core_ury - $free_bottom) / $west_count}]
+  set low $free_bottom
+  foreach group $west_groups {
+    set high [expr {$low + [llength $group] * $side_step}]
+    spread $group west M4 $low $high
+    if {$group eq $west_neighbor} {
+      spread $east_neighbor east M4 $low $high
+    }
+    set low $high
+  }
+
+  # north and south: each lane's samples and LLRs between its tables and the central column, the centre
+  # groups over the column's channel
+  lassign $lane_spans west_low west_high east_low east_high
+  lassign $centre_span centre_low centre_high
+  set lane_samples 32
+  set lane_bits 72
+  foreach {edge ports bits} [list north [ports_matching {cr_data*}] $lane_samples south [ports_matching {llr_data*}] $lane_bits] {
+    set west_ports {}
+    set east_ports {}
+    foreach name $ports {
+      regexp {\[([0-9]+)\]} $name -> bit
+      if {$bit < $bits} {
+        lappend west_ports $name
+      } else {
+        lappend east_ports $name
+      }
+    }
+    spread $west_ports $edge M5 $west_low $west_high
+    spread $east_ports $edge M5 $east_low $east_high
+  }
+  spread [ports_matching {cr_valid cr_pilot core_clk core_rst_n}] north M5 $centre_low $centre_high
+  spread [concat [ports_matching {llr_valid}] [ports_matching {dec_bits*}]] south M5 $centre_low $centre_high
 }
 
 # every port has a pin

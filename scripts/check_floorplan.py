@@ -9,11 +9,14 @@ from pathlib import Path
 
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 1.0
-ASPECT = (3.5, 4.5)
+ASPECT = {"strip": (3.5, 4.5), "tall": (0.7, 0.9)}
+ASPECT_NAME = {"strip": "4:1", "tall": "136:173"}
 TOP_SIGNAL_LAYER = 7
 CORE_CHAINS = 7
 SYNC_FIRST_STAGE = "*.stage1*"
 SHOWN_FAULTS = 40
+# a halo, a pin channel and the die margin: the depth within which a macro blocks a pin's way in
+MACRO_REACH_UM = 8.0
 
 EDGES = [
     ("north", ["cr_*", "core_clk", "core_rst_n"]),
@@ -190,6 +193,10 @@ def read_outline(path):
     return figures
 
 
+def outline_kind(outline):
+    return outline.get("outline", ["strip"])[0]
+
+
 def check_outline(design, outline, failures):
     for key in ("utilization_pct", "die_width_um", "die_height_um", "core_width_um", "core_height_um"):
         if key not in outline:
@@ -198,9 +205,13 @@ def check_outline(design, outline, failures):
     utilization = float(outline["utilization_pct"][0])
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
         failures.add(f"outline: utilization {utilization:.2f}% at the floorplan, not {UTILIZATION_PCT:.0f}%")
+    kind = outline_kind(outline)
+    if kind not in ASPECT:
+        failures.add(f"outline: {kind} is neither strip nor tall")
+        return
     aspect = float(outline["core_width_um"][0]) / float(outline["core_height_um"][0])
-    if not ASPECT[0] <= aspect <= ASPECT[1]:
-        failures.add(f"outline: aspect {aspect:.2f}, not about 4:1")
+    if not ASPECT[kind][0] <= aspect <= ASPECT[kind][1]:
+        failures.add(f"outline: aspect {aspect:.2f}, not about {ASPECT_NAME[kind]}")
     die = design["die"]
     units = design["units"]
     for key, size in (("die_width_um", die[2] - die[0]), ("die_height_um", die[3] - die[1])):
@@ -241,6 +252,37 @@ def check_pins(design, failures):
             failures.add(f"pin {name} is not at the south centre")
 
 
+def check_pins_clear(design, masters, outline, failures):
+    # a side pin, and in the tall outline any pin, must not face a macro that stands within a halo and a
+    # channel of its edge, since the macro's obstruction then lies across the pin's way in
+    die = design["die"]
+    units = design["units"]
+    reach = round(MACRO_REACH_UM * units)
+    edges = ("west", "east", "south", "north") if outline_kind(outline) == "tall" else ("west", "east")
+    boxes = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master and master["class"].startswith("BLOCK") and component["location"]:
+            boxes.append((name, footprint(component, master, units)))
+    for pin_name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["location"] is None:
+            continue
+        edge = nearest_edge(pin["location"], die)
+        if edge not in edges:
+            continue
+        x, y = pin["location"]
+        for name, (x1, y1, x2, y2) in boxes:
+            if edge in ("west", "east"):
+                depth = x1 - die[0] if edge == "west" else die[2] - x2
+                facing = y1 <= y <= y2
+            else:
+                depth = y1 - die[1] if edge == "south" else die[3] - y2
+                facing = x1 <= x <= x2
+            if facing and depth <= reach:
+                failures.add(f"pin {pin_name} on the {edge} edge stands in front of macro {name}")
+                break
+
+
 def check_macros(design, masters, outline, failures):
     die = design["die"]
     centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
@@ -267,12 +309,12 @@ def check_macros(design, masters, outline, failures):
             continue
         side = turned_side(sides.pop(), component["orientation"])
         box = footprint(component, master, units)
-        if component["master"] == "fakeram7_2048x39":
+        if component["master"] == "fakeram7_2048x39" and outline_kind(outline) == "strip":
             if side != "south" or ORIENTATIONS[component["orientation"]][2] % 2 == 0:
                 failures.add(f"delay line {name} is not turned with its pins south ({component['orientation']})")
         else:
             turned = ORIENTATIONS[component["orientation"]][2] % 2 == 1
-            if turned and not (turned_stores and component["master"] == "fakeram_256x64"):
+            if turned and not (turned_stores and component["master"] == "fakeram_256x64" and outline_kind(outline) == "strip"):
                 failures.add(f"macro {name} is turned ({component['orientation']})")
             macro_centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             normal = NORMALS[side]
@@ -410,6 +452,7 @@ def check(def_path, outline_path, chains_path, flow_path, lef_paths):
     outline = read_outline(outline_path)
     check_outline(design, outline, failures)
     check_pins(design, failures)
+    check_pins_clear(design, masters, outline, failures)
     check_macros(design, masters, outline, failures)
     check_layers(design, read_flow_settings(flow_path), failures)
     check_chains(design, masters, read_chains(chains_path), failures)
