@@ -74,6 +74,10 @@ equivalence: $(EQ_DIR)/job.yaml
 	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status), see $(EQ_DIR)/eqcheck.log"; exit 1; fi
 	@echo "eqcheck: PASS $(EQ_LAYOUT) against the RTL"
 
+# the proof of a functional ECO's endpoints, with registers paired by name
+ECO1_PROOF_FILES = tools/eco_proof.py
+ECO1_PROOF = $(PYTHON) tools/eco_proof.py --clock core_clk apb_pclk --threads $(THREADS) --budget 1800
+
 # the four tools must be on the path; their versions go into the log
 tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
