@@ -67,13 +67,14 @@ eco1-patch: $(ECO1_LAYOUT)/patch_layout.txt
 
 # changed registers and their cones, from the two netlists alone. The start files are hashed but are no
 # prerequisites, so that this stage never rebuilds the release's netlist or layout.
-$(ECO1_DIR)/cones.inputs: flow/eco1_cones.py $(FLOW_KIT_STAMP) FORCE | $(ECO1_START_NETLIST) eco1-synth
+$(ECO1_DIR)/cones.inputs: flow/eco1_cones.py $(ECO1_PROOF_FILES) $(FLOW_KIT_STAMP) FORCE | $(ECO1_START_NETLIST) eco1-synth
 	$(call flow_inputs,$(filter-out FORCE,$^) $(ECO1_START_NETLIST) $(ECO1_SYNTH_NETLIST),$(ECO1_PREFIX))
 
 $(ECO1_DIR)/plan.txt $(ECO1_DIR)/cones.txt &: $(ECO1_DIR)/cones.inputs
 	@rm -f $(ECO1_DIR)/plan.txt $(ECO1_DIR)/cones.txt
 	$(PYTHON) flow/eco1_cones.py plan --old $(ECO1_START_NETLIST) --new $(ECO1_SYNTH_NETLIST) --lib $(FLOW_LIBS_SS) \
-	  --prefix $(ECO1_PREFIX) --work $(ECO1_DIR)/proof --plan $(ECO1_DIR)/plan.txt --patch $(ECO1_DIR)/cones.txt
+	  --prefix $(ECO1_PREFIX) --work $(ECO1_DIR)/proof --plan $(ECO1_DIR)/plan.txt --patch $(ECO1_DIR)/cones.txt \
+	  --proof "$(ECO1_PROOF)"
 
 # the cones placed, stitched and routed into the copy: final.odb, final.def, final.spef and chains.txt
 $(ECO1_LAYOUT)/patch.inputs: flow/eco1_patch.tcl flow/scan_cells.tcl flow/scenes.tcl flow/detail_route.tcl $(ECO1_DIR)/cones.txt \

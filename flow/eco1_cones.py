@@ -5,6 +5,7 @@ import argparse
 import gzip
 import random
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -12,7 +13,6 @@ from pathlib import Path
 
 WIDTH = 8192
 ROUNDS = 4
-PROOF_SECONDS = 1800
 
 
 class Failure(Exception):
@@ -352,70 +352,17 @@ def simulate(netlist, compiled, order, seed):
 
 # proof of the endpoints that simulation did not tell apart
 
-def write_blif(netlist, compiled, order, path, sources, points):
-    names = {}
-
-    def node(net):
-        if net not in names:
-            names[net] = f"n{len(names)}"
-        return names[net]
-
-    lines = [".model cones", ".inputs " + " ".join(f"i{index}" for index in range(len(sources))),
-             ".outputs " + " ".join(f"o{index}" for index in range(len(points)))]
-    source_index = {source: index for index, source in enumerate(sources)}
-    for net in netlist.driver:
-        origin = netlist.source(net)
-        if origin is None:
-            continue
-        if origin == "const 0":
-            lines.append(f".names {node(net)}")
-        elif origin == "const 1":
-            lines += [f".names {node(net)}", "1"]
-        else:
-            lines += [f".names i{source_index[origin]} {node(net)}", "1 1"]
-    for name in order:
-        master, pins = netlist.instances[name]
-        cell = netlist.cells[master]
-        connected = [pin for pin in cell.inputs if pin in pins]
-        for pin, function in compiled[master].items():
-            if pin not in pins:
-                continue
-            rows = []
-            for minterm in range(1 << len(connected)):
-                bits = [(minterm >> index) & 1 for index in range(len(connected))]
-                values = [bits[connected.index(pin)] if pin in connected else 0 for pin in cell.inputs]
-                if function(values, 1) & 1:
-                    rows.append("".join(str(bit) for bit in bits) + " 1")
-            lines.append(".names " + " ".join(node(pins[pin]) for pin in connected) + f" {node(pins[pin])}")
-            lines += rows
-    for index, (point, net) in enumerate(points):
-        lines += [f".names {node(net)} o{index}", "1 1"]
-    lines.append(".end")
-    Path(path).write_text("\n".join(lines) + "\n")
-
-
-def prove(old, new, work, sources, points):
-    work.mkdir(parents=True, exist_ok=True)
-    differing = []
-    remaining = list(points)
-    while remaining:
-        write_blif(old["netlist"], old["functions"], old["order"], work / "old.blif", sources,
-                   [(point, old["points"][point]) for point in remaining])
-        write_blif(new["netlist"], new["functions"], new["order"], work / "new.blif", sources,
-                   [(point, new["points"][point]) for point in remaining])
-        result = subprocess.run(["yosys-abc", "-c", f"cec -T {PROOF_SECONDS} -C 1000000 old.blif new.blif"],
-                                cwd=work, capture_output=True, text=True, timeout=PROOF_SECONDS + 300)
-        (work / "cec.log").write_text(result.stdout + result.stderr)
-        if re.search(r"Networks are equivalent", result.stdout):
-            return differing
-        failed = re.findall(r"\bo(\d+)\b", "\n".join(line for line in result.stdout.splitlines()
-                                                      if re.search(r"output|NOT EQUIVALENT|asserted", line)))
-        if "NOT EQUIVALENT" not in result.stdout or not failed:
-            raise Failure(f"the proof of {len(remaining)} endpoints ended without a verdict, see {work}/cec.log")
-        found = {remaining[int(index)] for index in failed if int(index) < len(remaining)}
-        differing += sorted(found)
-        remaining = [point for point in remaining if point not in found]
-    return differing
+def prove_by_command(arguments, common, differing):
+    command = shlex.split(arguments.proof) + ["--old", arguments.old, "--new", arguments.new, "--work", arguments.work,
+                                              "--lib", *arguments.lib]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"the proof ended without a verdict: {result.stderr.strip()}")
+    found = set(result.stdout.splitlines())
+    if found - set(common) or differing - found:
+        raise Failure("the proof and the simulation disagree on " +
+                      ", ".join(sorted((found - set(common)) | (differing - found))[:10]))
+    return sorted(found - differing)
 
 
 # the patch
@@ -482,10 +429,7 @@ def plan(arguments):
         for point in common:
             if values[0][old["points"][point]] != values[1][new["points"][point]]:
                 differing.add(point)
-    sources = sorted({origin for side in (old, new) for net in side["netlist"].driver
-                      for origin in [side["netlist"].source(net)] if origin and not origin.startswith("const")})
-    undecided = [point for point in common if point not in differing]
-    proved_different = prove(old, new, Path(arguments.work), sources, undecided)
+    proved_different = prove_by_command(arguments, common, differing)
     differing |= set(proved_different)
 
     # a cone that reads a signal of the new netlist alone changes in structure. One that reads other signals of
@@ -685,6 +629,7 @@ def main():
     compare.add_argument("--work", required=True, help="folder of the proof's files")
     compare.add_argument("--plan", required=True)
     compare.add_argument("--patch")
+    compare.add_argument("--proof", required=True, help="command that lists the register data inputs that differ")
     compare.set_defaults(run=plan)
 
     summary = commands.add_parser("report", help="what the patch and the repair changed in the layout")
