@@ -11,6 +11,8 @@ FLOW_BACKEND_SDC_FILES = $(wildcard constraints/*.tcl) $(FLOW_FUNC_SDC) $(FLOW_S
 # clock tree
 FLOW_CLOCK_SKEW ?= 25
 FLOW_MACRO_OFFSET_FAST ?= 50
+# 1 puts each macro branch buffer on a core M5 strap (the tall outline)
+FLOW_BRANCH_UNDER_STRAP ?= 0
 FLOW_SETUP_MARGIN ?= 10
 FLOW_HOLD_MARGIN ?= 10
 
@@ -30,7 +32,7 @@ CLOCK_REPORT_OFFSET_FF_PS ?= 45
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_TIMEOUT ?= 3600
 
-export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
+export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_BRANCH_UNDER_STRAP FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
 export FLOW_ECO_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN
 
 .PHONY: cts route eco gds clock-report route-picture signoff
@@ -44,7 +46,8 @@ clock-report: $(FLOW_OUT)/clock_report.txt
 # clock tree, early macro branch and repair at both corners
 $(FLOW_OUT)/cts.inputs: flow/cts.tcl flow/scenes.tcl flow/macro_branch.tcl flow/clock_measure.tcl flow/stage_report.tcl \
                         $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/placed.odb FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_CLOCK_SKEW) $(FLOW_MACRO_OFFSET_FAST) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_CLOCK_SKEW) $(FLOW_MACRO_OFFSET_FAST) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+	  $(FLOW_BRANCH_UNDER_STRAP))
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
 	@rm -f $@ $(@:.odb=.def)

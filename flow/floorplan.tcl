@@ -250,23 +250,28 @@ if {$outline eq "strip"} {
     }
   }
 } else {
-  # tables of each lane stacked from the south end of its side edge, pins inward, at the same heights on both
-  # sides, so that the side pins above them line up with a neighbor's
+  # each lane's tables against its side edge, pins inward: the Y pair stacked up from the south corner and the
+  # X pair down from the north corner, which halves each corner's load on the grid. Both sides use the same
+  # heights, so that the side pins between the pairs line up with a neighbor's.
   if {$lanes != 2} {
     error "the tall outline is laid out for two lanes, not $lanes"
   }
   set gap [snap_up $halo $m4_pitch 0]
+  set table_height [[[dict get $tables 0 x_i] getMaster] getHeight]
+  set table_rows [dict create \
+    y_i [snap_up $core_lly $m4_pitch 0] \
+    x_i [snap_down [expr {$core_ury - $table_height}] $m4_pitch 0]]
+  dict set table_rows y_q [snap_up [expr {[dict get $table_rows y_i] + $table_height + $gap}] $m4_pitch 0]
+  dict set table_rows x_q [snap_down [expr {[dict get $table_rows x_i] - $gap - $table_height}] $m4_pitch 0]
   foreach lane {0 1} {
-    set y [snap_up $core_lly $m4_pitch 0]
     foreach table {y_i y_q x_i x_q} {
       set inst [dict get $tables $lane $table]
-      set master [$inst getMaster]
+      set y [dict get $table_rows $table]
       if {$lane == 0} {
         place_at $inst $core_llx $y MY
       } else {
-        place_at $inst [expr {$core_urx - [$master getWidth]}] $y R0
+        place_at $inst [expr {$core_urx - [[$inst getMaster] getWidth]}] $y R0
       }
-      set y [snap_up [expr {$y + [$master getHeight] + $gap}] $m4_pitch 0]
     }
   }
 

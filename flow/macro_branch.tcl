@@ -5,6 +5,7 @@ set branch_buffer BUFx16f_ASAP7_75t_L
 set register_delay_buffer BUFx4_ASAP7_75t_L
 set branch_reach [expr {int(30 * $dbu)}]
 set repeater_reach [expr {int(60 * $dbu)}]
+set halo_reach [expr {int(2 * $dbu)}]
 
 proc new_buffer {name master location} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -75,9 +76,61 @@ foreach side {west east} {
   dict set repeaters $side $repeater
 }
 
+# a branch buffer draws more supply current than any other cell, and beside a macro's halo its row is fed from
+# one side only. FLOW_BRANCH_UNDER_STRAP=1 moves each buffer onto the nearest core M5 strap of VDD outside the
+# halos, where the rails have a via stack.
+set under_strap [expr {[info exists ::env(FLOW_BRANCH_UNDER_STRAP)] && $::env(FLOW_BRANCH_UNDER_STRAP)}]
+set core_straps {}
+if {$under_strap} {
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $halo_reach}] [expr {[$box xMax] + $halo_reach}] \
+        [expr {[$box yMin] - $halo_reach}] [expr {[$box yMax] + $halo_reach}]]
+    }
+  }
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend core_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc strap_location {x y} {
+  set best ""
+  foreach strap $::core_straps {
+    lassign $strap strap_x low high
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    set clear 1
+    foreach area $::keep_out {
+      lassign $area x1 x2 y1 y2
+      if {$strap_x > $x1 && $strap_x < $x2 && $y > $y1 && $y < $y2} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($strap_x - $x) < abs($best - $x))} {
+      set best $strap_x
+    }
+  }
+  if {$best eq ""} {
+    error "no core M5 strap for the branch buffer near [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+  }
+  set width [[[ord::get_db] findMaster $::branch_buffer] getWidth]
+  return [list [expr {$best - $width / 2}] $y]
+}
+
 set branch_number 0
 foreach group $branch_groups {
   lassign $group x y pins
+  if {$under_strap} {
+    lassign [strap_location $x $y] x y
+  }
   set buffer [new_buffer macro_clock_branch_$branch_number $branch_buffer [list $x $y]]
   foreach pin $pins {
     $pin connect [output_net $buffer]

@@ -16,10 +16,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 carries little signal wiring, so its straps are twice as dense as M6's for more V6 cuts
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+# M7 carries little signal wiring, so its straps are twice as dense as M6's for more V6 cuts. The tall
+# outline sets wider straps on M7 to M9 (width, spacing, pitch and offset in um), because at its worst bump
+# phase each rail has only three bumps.
+proc strap_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+lassign [strap_setting FLOW_PDN_M7 {0.288 0.096 2.7 1.35}] m7_width m7_spacing m7_pitch m7_offset
+lassign [strap_setting FLOW_PDN_M8_M9 {1.6 1.0 5.4 1.0}] top_width top_spacing top_pitch top_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

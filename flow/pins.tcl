@@ -136,19 +136,26 @@ if {$outline eq "strip"} {
     spread $east_llr south M5 $centre_end $east_south_start
   }
 } else {
-  # side pins only above the tables, where no macro faces the edge. The west groups share the band at one
-  # pitch, and the east edge gives its neighbor pins the same span as the west, so that the links of two slices
-  # face each other across the channel between them.
+  # side pins only between the table pairs, where no macro faces the edge. The west groups share the band at
+  # one pitch, and the east edge gives its neighbor pins the same span as the west, so that the links of two
+  # slices face each other across the channel between them.
   set free_bottom $core_lly
+  set free_top $core_ury
+  set core_middle [expr {($core_lly + $core_ury) / 2}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && ([$box xMin] <= $core_llx + $halo || [$box xMax] >= $core_urx - $halo)} {
+    if {![[$inst getMaster] isBlock] || ([$box xMin] > $core_llx + $halo && [$box xMax] < $core_urx - $halo)} {
+      continue
+    }
+    if {[$box yMax] < $core_middle} {
       set free_bottom [expr {max($free_bottom, [$box yMax] + $halo)}]
+    } else {
+      set free_top [expr {min($free_top, [$box yMin] - $halo)}]
     }
   }
   set west_groups [list [concat $test $apb_out] $west_neighbor [lreverse $apb_in]]
   set west_count [llength [concat {*}$west_groups]]
-  set side_step [expr {double($core_ury - $free_bottom) / $west_count}]
+  set side_step [expr {double($free_top - $free_bottom) / $west_count}]
   set low $free_bottom
   foreach group $west_groups {
     set high [expr {$low + [llength $group] * $side_step}]
