@@ -1,27 +1,48 @@
 # views of the routed slice for chip integration
 
-# release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release
+# release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, and RELEASE=tall those of
+# the tall derivative under its own cell name
 RELEASE ?= 1.1
+HANDOFF_CELL = sdm_slice
 ifeq ($(RELEASE),1.0)
 HANDOFF_LAYOUT ?= $(FLOW_OUT)
 HANDOFF_NETLIST ?= $(SYNTH_NETLIST)
 else ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT ?= build/eco1/layout
 HANDOFF_NETLIST ?= build/eco1/synth/sdm_slice.synth.v
+else ifeq ($(RELEASE),tall)
+HANDOFF_CELL = sdm_slice_tall
+HANDOFF_LAYOUT ?= build/tall
+HANDOFF_NETLIST ?= build/eco1/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or tall)
 endif
 HANDOFF_DIR ?= build/handoff/release-$(RELEASE)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_INPUTS = $(HANDOFF_DIR)/inputs
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/sdm_slice,.gds .lef .v .spef _ss.lib _ff.lib .func.sdc .shift.sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.gds .lef .v .spef _ss.lib _ff.lib .func.sdc .shift.sdc)
 HANDOFF_CONSTRAINTS = $(wildcard constraints/*.tcl)
 
 HANDOFF_LIBS_ss = $(FLOW_LIBS_SS)
 HANDOFF_LIBS_ff = $(FLOW_LIBS_FF)
 
+# the layout databases keep the design's name, so the views of a derivative are renamed in a copy, all but the
+# timing models, which the layout tool names itself
+ifeq ($(HANDOFF_CELL),sdm_slice)
+HANDOFF_RENAME =
+handoff_name = mv $@.new $@
+else
+HANDOFF_RENAME = scripts/rename_cell.py
+handoff_name = $(if $(filter %.lib,$@),mv $@.new $@,$(GDS_PYTHON) $(HANDOFF_RENAME) --from sdm_slice --to $(HANDOFF_CELL) $@.new $@ && rm $@.new)
+endif
+
 # the layout's own parasitics when the router left them, else an extraction of the routed database
 HANDOFF_FLOW_SPEF = $(wildcard $(HANDOFF_LAYOUT)/eco.spef)
+
+# the timing sessions of a derivative read the layout's own parasitics where there are, because the tool warns on
+# a file that names another design than the database
+HANDOFF_SESSION_SPEF = $(or $(if $(HANDOFF_RENAME),$(HANDOFF_FLOW_SPEF)),$(HANDOFF_DIR)/$(HANDOFF_CELL).spef)
 
 .PHONY: handoff handoff-check handoff-check-faults
 .NOTINTERMEDIATE: $(HANDOFF_INPUTS)/%.lib.inputs $(HANDOFF_INPUTS)/%.sdc.inputs
@@ -32,43 +53,43 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_run,VIEW,LOG,SETTINGS)
-handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(HANDOFF_LAYOUT)/eco.odb $(3) \
+handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(HANDOFF_LAYOUT)/eco.odb HANDOFF_CELL=$(HANDOFF_CELL) $(3) \
   $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(2)) || { tail -5 $(HANDOFF_DIR)/$(2); exit 1; }; \
-  test -s $@.new || { echo "handoff: $(@F) was not written, see $(HANDOFF_DIR)/$(2)"; exit 1; }; mv $@.new $@
+  test -s $@.new || { echo "handoff: $(@F) was not written, see $(HANDOFF_DIR)/$(2)"; exit 1; }; $(handoff_name)
 
 # layout
-$(HANDOFF_INPUTS)/gds.inputs: $(HANDOFF_LAYOUT)/eco.gds FORCE
+$(HANDOFF_INPUTS)/gds.inputs: $(HANDOFF_LAYOUT)/eco.gds $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
-$(HANDOFF_DIR)/sdm_slice.gds: $(HANDOFF_INPUTS)/gds.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).gds: $(HANDOFF_INPUTS)/gds.inputs
 	cp $(HANDOFF_LAYOUT)/eco.gds $@.new
-	mv $@.new $@
+	$(handoff_name)
 
-$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb FORCE
+$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
-$(HANDOFF_DIR)/sdm_slice.lef: $(HANDOFF_INPUTS)/lef.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).lef: $(HANDOFF_INPUTS)/lef.inputs
 	$(call handoff_run,lef,lef.log)
 
 # netlist and parasitics
-$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb FORCE
+$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),)
 
-$(HANDOFF_DIR)/sdm_slice.v: $(HANDOFF_INPUTS)/netlist.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_INPUTS)/netlist.inputs
 	$(call handoff_run,netlist,netlist.log)
 
 ifneq ($(HANDOFF_FLOW_SPEF),)
-$(HANDOFF_INPUTS)/spef.inputs: $(HANDOFF_FLOW_SPEF) FORCE
+$(HANDOFF_INPUTS)/spef.inputs: $(HANDOFF_FLOW_SPEF) $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),copy)
 
-$(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).spef: $(HANDOFF_INPUTS)/spef.inputs
 	cp $(HANDOFF_FLOW_SPEF) $@.new
-	mv $@.new $@
+	$(handoff_name)
 else
-$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules FORCE
+$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),extract)
 
-$(HANDOFF_DIR)/sdm_slice.spef: $(HANDOFF_INPUTS)/spef.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).spef: $(HANDOFF_INPUTS)/spef.inputs
 	$(call handoff_run,spef,spef.log)
 endif
 
@@ -81,33 +102,42 @@ $(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(FLOW_FUNC_SDC) $(HANDOFF_CONSTRAINTS)
 	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_FUNC_SDC) > $@
 	grep -n set_driving_cell $(@D)/*; test $$? -eq 1
 
-$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
+$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
                                 $(HANDOFF_DIR)/model/sdm_slice.func.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
-$(HANDOFF_DIR)/sdm_slice_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
 	$(call handoff_run,model,$*.log,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/sdm_slice.spef HANDOFF_SDC=$(HANDOFF_DIR)/model/sdm_slice.func.sdc)
+	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/model/sdm_slice.func.sdc)
 
 # constraints of each mode, resolved against the routed tree
-$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_DIR)/sdm_slice.spef \
-                                constraints/sdm_slice.%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
+$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
+                                constraints/sdm_slice.%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
-$(HANDOFF_DIR)/sdm_slice.%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
+$(HANDOFF_DIR)/$(HANDOFF_CELL).%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
 	$(call handoff_run,sdc,$*.log,HANDOFF_MODE=$* HANDOFF_LIBS="$(FLOW_LIBS_SS) $(FLOW_LIBS_FF)" \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/sdm_slice.spef HANDOFF_SDC=constraints/sdm_slice.$*.sdc)
+	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=constraints/sdm_slice.$*.sdc)
 
-# every view is there, names the slice and carries the ports of the routed netlist, which are those of synthesis
+# every view is there, names the cell and carries the ports of the routed netlist, which are those of synthesis
 handoff-check:
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(HANDOFF_NETLIST)
+	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST)
 
-# the check on a Liberty view that lacks one pin
+# the check on a Liberty view that lacks one pin, and for a derivative on the layout's GDS copied unrenamed
 handoff-check-faults:
 	@mkdir -p $(HANDOFF_DIR)/faults
-	$(GDS_PYTHON) scripts/check_handoff.py drop-pin --pin apb_pready --lib $(HANDOFF_DIR)/sdm_slice_ss.lib \
-	  --out $(HANDOFF_DIR)/faults/sdm_slice_ss.lib
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --reference $(HANDOFF_NETLIST) --ss-lib $(HANDOFF_DIR)/faults/sdm_slice_ss.lib \
+	$(GDS_PYTHON) scripts/check_handoff.py drop-pin --pin apb_pready --lib $(HANDOFF_DIR)/$(HANDOFF_CELL)_ss.lib \
+	  --out $(HANDOFF_DIR)/faults/$(HANDOFF_CELL)_ss.lib
+	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST) \
+	  --ss-lib $(HANDOFF_DIR)/faults/$(HANDOFF_CELL)_ss.lib \
 	  > $(HANDOFF_DIR)/faults/check.txt; status=$$?; cat $(HANDOFF_DIR)/faults/check.txt; test $$status -ne 0
-	grep -q "^handoff check: FAIL .*sdm_slice_ss.lib.*apb_pready" $(HANDOFF_DIR)/faults/check.txt
+	grep -q "^handoff check: FAIL .*$(HANDOFF_CELL)_ss.lib.*apb_pready" $(HANDOFF_DIR)/faults/check.txt
+ifneq ($(HANDOFF_CELL),sdm_slice)
+	cp $(HANDOFF_LAYOUT)/eco.gds $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).gds
+	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST) \
+	  --gds $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).gds \
+	  > $(HANDOFF_DIR)/faults/name.txt; status=$$?; cat $(HANDOFF_DIR)/faults/name.txt; test $$status -ne 0
+	grep -q "^handoff check: FAIL .*faults/$(HANDOFF_CELL).gds: top cells \['sdm_slice'\], not $(HANDOFF_CELL) alone" \
+	  $(HANDOFF_DIR)/faults/name.txt
+endif
 	@echo "handoff-check-faults: the check failed on its bad input"

@@ -30,7 +30,8 @@ switch $view {
     read_spef $::env(HANDOFF_SPEF)
     read_sdc $::env(HANDOFF_SDC)
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name sdm_slice_$::env(HANDOFF_CORNER) -cell_name sdm_slice $out
+    set cell $::env(HANDOFF_CELL)
+    write_timing_model -library_name ${cell}_$::env(HANDOFF_CORNER) -cell_name $cell $out
   }
 
   sdc {

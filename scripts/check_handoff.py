@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails unless every hand-off view is present, names sdm_slice and carries exactly the routed netlist's ports."""
+"""Fails unless every hand-off view is present, names its cell and carries exactly the routed netlist's ports."""
 
 import argparse
 import fnmatch
@@ -7,16 +7,17 @@ import re
 import sys
 from pathlib import Path
 
-TOP = "sdm_slice"
+# the module of the reference netlist, and the cell of the views unless --cell names another
+DESIGN = "sdm_slice"
 VIEWS = {
-    "gds": f"{TOP}.gds",
-    "lef": f"{TOP}.lef",
-    "netlist": f"{TOP}.v",
-    "spef": f"{TOP}.spef",
-    "ss_lib": f"{TOP}_ss.lib",
-    "ff_lib": f"{TOP}_ff.lib",
-    "func_sdc": f"{TOP}.func.sdc",
-    "shift_sdc": f"{TOP}.shift.sdc",
+    "gds": ".gds",
+    "lef": ".lef",
+    "netlist": ".v",
+    "spef": ".spef",
+    "ss_lib": "_ss.lib",
+    "ff_lib": "_ff.lib",
+    "func_sdc": ".func.sdc",
+    "shift_sdc": ".shift.sdc",
 }
 VERILOG_DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
 LEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "OUTPUT TRISTATE": "output"}
@@ -34,16 +35,16 @@ def expand(name, high, low):
     return [f"{name}[{bit}]" for bit in range(int(high), int(low) + step, step)]
 
 
-def netlist_ports(path):
+def netlist_ports(path, cell):
     text = path.read_text(errors="replace")
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-    header = re.search(rf"\bmodule\s+{TOP}\s*\((.*?)\)\s*;", text, re.S)
+    header = re.search(rf"\bmodule\s+{re.escape(cell)}\s*\((.*?)\)\s*;", text, re.S)
     if not header:
-        raise Failure(f"no module {TOP}")
+        raise Failure(f"no module {cell}")
     listed = [name.strip() for name in header.group(1).split(",") if name.strip()]
     end = text.find("endmodule", header.end())
     if end < 0:
-        raise Failure(f"module {TOP} has no endmodule")
+        raise Failure(f"module {cell} has no endmodule")
     body = text[header.end():end]
     physical = re.search(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s", body, re.M)
     if physical:
@@ -60,7 +61,7 @@ def netlist_ports(path):
     if set(listed) != declared:
         raise Failure(f"module header and port declarations differ: {sorted(set(listed) ^ declared)}")
     if not ports:
-        raise Failure(f"module {TOP} has no ports")
+        raise Failure(f"module {cell} has no ports")
     supplies = sorted(set(ports) & {"VDD", "VSS"})
     if supplies:
         raise Failure(f"has supply ports {supplies}")
@@ -82,16 +83,19 @@ def compare(ports, found, what, against="netlist"):
         raise Failure("; ".join(problems))
 
 
-def check_lef(path, ports):
+def check_lef(path, ports, cell):
     lines = [line.split("#")[0].strip() for line in path.read_text(errors="replace").splitlines()]
+    macros = [line.split()[1] for line in lines if line.startswith("MACRO ")]
+    if macros != [cell]:
+        raise Failure(f"macros {macros}, not {cell} alone")
     try:
-        start = lines.index(f"MACRO {TOP}")
-        end = lines.index(f"END {TOP}", start)
+        start = lines.index(f"MACRO {cell}")
+        end = lines.index(f"END {cell}", start)
     except ValueError:
-        raise Failure(f"no MACRO {TOP}")
+        raise Failure(f"no END {cell}")
     macro = lines[start + 1:end]
-    if not any(re.fullmatch(rf"FOREIGN {TOP}( .*)? ;", line) for line in macro):
-        raise Failure(f"no FOREIGN {TOP}")
+    if not any(re.fullmatch(rf"FOREIGN {re.escape(cell)}( .*)? ;", line) for line in macro):
+        raise Failure(f"no FOREIGN {cell}")
     if not any(line.startswith("SIZE ") for line in macro):
         raise Failure("no SIZE")
     if "OBS" not in macro:
@@ -167,7 +171,7 @@ def liberty_groups(text):
     return root[3]
 
 
-def check_liberty(path, ports, library_name):
+def check_liberty(path, ports, cell, library_name):
     groups = liberty_groups(path.read_text(errors="replace"))
     if len(groups) != 1 or groups[0][0] != "library":
         raise Failure("no single library group")
@@ -176,8 +180,8 @@ def check_liberty(path, ports, library_name):
         raise Failure(f"library is named {library[1]}, not {library_name}")
     types = {group[1][0]: group[2] for group in library[3] if group[0] == "type"}
     cells = [group for group in library[3] if group[0] == "cell"]
-    if [cell[1] for cell in cells] != [[TOP]]:
-        raise Failure(f"cells {[cell[1] for cell in cells]}, not {TOP} alone")
+    if [group[1] for group in cells] != [[cell]]:
+        raise Failure(f"cells {[group[1] for group in cells]}, not {cell} alone")
     found = {}
     for group in cells[0][3]:
         if group[0] == "pin":
@@ -199,11 +203,11 @@ def check_liberty(path, ports, library_name):
     return f"{len(found)} pins"
 
 
-def check_spef(path, ports):
+def check_spef(path, ports, cell):
     with path.open(errors="replace") as parasitics:
         head = [next(parasitics, "") for _ in range(40)]
-        if not any(line.strip() == f'*DESIGN "{TOP}"' for line in head):
-            raise Failure(f'no *DESIGN "{TOP}"')
+        if not any(line.strip() == f'*DESIGN "{cell}"' for line in head):
+            raise Failure(f'no *DESIGN "{cell}"')
         names = {}
         found = {}
         section = None
@@ -226,10 +230,11 @@ def check_spef(path, ports):
     return f"{len(found)} ports"
 
 
-def check_sdc(path, ports):
+def check_sdc(path, ports, cell):
     text = path.read_text(errors="replace")
-    if not re.search(rf"^current_design {TOP}$", text, re.M):
-        raise Failure(f"no current_design {TOP}")
+    designs = re.findall(r"^\s*current_design\s+(\S+)\s*$", text, re.M)
+    if designs != [cell]:
+        raise Failure(f"current_design {designs}, not {cell} alone" if designs else f"no current_design {cell}")
     if "create_clock" not in text:
         raise Failure("no clock")
     named = set()
@@ -243,26 +248,27 @@ def check_sdc(path, ports):
     return f"{len(named)} ports named"
 
 
-def check_gds(path):
+def check_gds(path, cell):
     import klayout.db as db
 
     layout = db.Layout()
     layout.read(str(path))
-    tops = [cell.name for cell in layout.top_cells()]
-    if tops != [TOP]:
-        raise Failure(f"top cells {tops}, not {TOP} alone")
+    tops = [top.name for top in layout.top_cells()]
+    if tops != [cell]:
+        raise Failure(f"top cells {tops}, not {cell} alone")
     return f"{layout.cells()} cells"
 
 
 def check(arguments):
-    paths = {key: getattr(arguments, key) or arguments.dir / name for key, name in VIEWS.items()}
+    cell = arguments.cell
+    paths = {key: getattr(arguments, key) or arguments.dir / f"{cell}{suffix}" for key, suffix in VIEWS.items()}
     failures = 0
     for key, path in paths.items():
         if not path.is_file() or path.stat().st_size == 0:
             print(f"handoff check: FAIL {path} is missing or empty")
             failures += 1
     try:
-        ports = netlist_ports(paths["netlist"]) if paths["netlist"].is_file() else None
+        ports = netlist_ports(paths["netlist"], cell) if paths["netlist"].is_file() else None
     except Failure as failure:
         print(f"handoff check: FAIL {paths['netlist']}: {failure}")
         ports = None
@@ -270,19 +276,19 @@ def check(arguments):
         print("handoff check: FAIL, no ports to compare the views with")
         return 1
     try:
-        compare(netlist_ports(arguments.reference), ports, "routed netlist", "reference")
+        compare(netlist_ports(arguments.reference, DESIGN), ports, "routed netlist", "reference")
     except (Failure, OSError) as failure:
         print(f"handoff check: FAIL {paths['netlist']} against {arguments.reference}: {failure}")
         failures += 1
     print(f"handoff check: {paths['netlist']} has {len(ports)} port bits")
     checks = {
-        "gds": lambda path: check_gds(path),
-        "lef": lambda path: check_lef(path, ports),
-        "spef": lambda path: check_spef(path, ports),
-        "ss_lib": lambda path: check_liberty(path, ports, f"{TOP}_ss"),
-        "ff_lib": lambda path: check_liberty(path, ports, f"{TOP}_ff"),
-        "func_sdc": lambda path: check_sdc(path, ports),
-        "shift_sdc": lambda path: check_sdc(path, ports),
+        "gds": lambda path: check_gds(path, cell),
+        "lef": lambda path: check_lef(path, ports, cell),
+        "spef": lambda path: check_spef(path, ports, cell),
+        "ss_lib": lambda path: check_liberty(path, ports, cell, f"{cell}_ss"),
+        "ff_lib": lambda path: check_liberty(path, ports, cell, f"{cell}_ff"),
+        "func_sdc": lambda path: check_sdc(path, ports, cell),
+        "shift_sdc": lambda path: check_sdc(path, ports, cell),
     }
     for key, judge in checks.items():
         path = paths[key]
@@ -320,6 +326,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     checking = commands.add_parser("check", help="judge the views")
     checking.add_argument("--dir", type=Path, required=True, help="folder of the views")
+    checking.add_argument("--cell", default=DESIGN, help="the name that every view must carry")
     checking.add_argument("--reference", type=Path, required=True, help="netlist whose ports are the design's")
     for key in VIEWS:
         checking.add_argument(f"--{key.replace('_', '-')}", dest=key, type=Path, help="in place of the folder's own")
