@@ -43,6 +43,32 @@ foreach bterm [$block getBTerms] {
 }
 puts "input ports buffered: $port_buffers"
 
+# an output that a logic gate drives gets a buffer of its own at the pin, as every input has
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV|TIE)} $driver]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+  set_dont_touch $buffer
+  incr port_buffers
+  incr output_buffers
+}
+puts "output ports buffered: $output_buffers"
+
 # slew, load and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

@@ -10,6 +10,15 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# straps that the tall outline sets otherwise (width, spacing, pitch and offset in um); the defaults are the
+# strip's
+proc strap_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # rails, straps over cells and macros, and the mesh under the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,12 +28,6 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 carries little signal wiring, so its straps are twice as dense as M6's for more V6 cuts. The tall
 # outline sets wider straps on M7 to M9 (width, spacing, pitch and offset in um), because at its worst bump
 # phase each rail has only three bumps.
-proc strap_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 lassign [strap_setting FLOW_PDN_M7 {0.288 0.096 2.7 1.35}] m7_width m7_spacing m7_pitch m7_offset
 lassign [strap_setting FLOW_PDN_M8_M9 {1.6 1.0 5.4 1.0}] top_width top_spacing top_pitch top_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
@@ -44,9 +47,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # strap takes only two V5 cuts and those vias set most of a table's drop.
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros_upright -layer M5 -width 0.216 -spacing 1.134 -pitch 2.7 -offset 0.6
+lassign [strap_setting FLOW_PDN_MACRO_M5 {0.216 1.134 2.7 0.6}] m5_width m5_spacing m5_pitch m5_offset
+add_pdn_stripe -grid macros_upright -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_connect -grid macros_upright -layers {M4 M5}
 add_pdn_connect -grid macros_upright -layers {M5 M6}
+
+# the tall outline adds M6 straps of its own over the macros
+set macro_m6 [strap_setting FLOW_PDN_MACRO_M6 {}]
+if {$macro_m6 ne ""} {
+  lassign $macro_m6 m6_width m6_spacing m6_pitch m6_offset
+  add_pdn_stripe -grid macros_upright -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+  add_pdn_connect -grid macros_upright -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
 define_pdn_grid -name macros_turned -voltage_domains CORE -macro -default \
   -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros_turned -layers {M4 M6}
