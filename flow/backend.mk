@@ -67,7 +67,7 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.inputs
 	@cat $(FLOW_OUT)/routed_timing.txt $(FLOW_OUT)/route_summary.txt
 	$(CHECK_WITHDRAWN) $(@:.odb=.def)
 
-$(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb ;
 
 # ECO: timing, slew and capacitance on the extracted routed layout, repaired with the touched nets rerouted.
 # Where nothing is left to fix, the routed database passes on unchanged.
@@ -85,7 +85,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	@cat $(@:.odb=.txt)
 	$(CHECK_WITHDRAWN) $(@:.odb=.def)
 
-$(FLOW_OUT)/eco.def $(FLOW_OUT)/eco.spef $(FLOW_OUT)/eco.txt: $(FLOW_OUT)/eco.odb
+$(FLOW_OUT)/eco.def $(FLOW_OUT)/eco.spef $(FLOW_OUT)/eco.txt: $(FLOW_OUT)/eco.odb ;
 
 # the fakeram macros have no layout in the kit, so they stay empty cells, taken as their LEF pins
 $(FLOW_OUT)/%.gds: flow/stream_gds.py $(FLOW_OUT)/%.def
