@@ -43,7 +43,7 @@ $(EQ_DIR)/work/ref.v: $(SYNTH_DIR)/sources.f $(RTL_FILES) build/kit/kit.mk
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
 # the placement writes its DEF beside the database
-$(or $(FLOW_OUT),build/layout)/placed.def: $(or $(FLOW_OUT),build/layout)/placed.odb
+$(or $(FLOW_OUT),build/layout)/placed.def: $(or $(FLOW_OUT),build/layout)/placed.odb ;
 
 $(EQ_DIR)/layout.name: FORCE
 	@mkdir -p $(@D)
