@@ -3,7 +3,7 @@
 
 TALL_OUT = build/tall
 TALL_NETLIST = $(ECO1_SYNTH_NETLIST)
-TALL_BUMP_SHIFT = 18.8 37.5
+TALL_BUMP_SHIFT = 68.8 37.5
 TALL_PDN_M7 = 0.544 0.096 2.7 1.35
 TALL_PDN_M8_M9 = 0.48 0.04 1.04 0.3
 TALL_PDN_MACRO_M6 = 0.288 1.062 2.7 0.513
@@ -54,7 +54,7 @@ signoff-tall: tall-layout $(ECO1_SRC)/tests/cases/stamp
 tall-picture: doc/layout_tall.png
 
 doc/layout_tall.png: $(TALL_OUT)/eco.png
-	convert $< -resize 600x $@
+	convert $< -resize 480x -strip $@
 
 ifneq ($(FLOW_OUT),$(TALL_OUT))
 $(TALL_OUT)/eco.png: tall-layout

@@ -31,3 +31,19 @@ sdm_slice_eco1,setup_slack_ns,0.04691
 sdm_slice_eco1,synth_cells,19410
 sdm_slice_eco1,timed_endpoints,19544
 sdm_slice_eco1,wire_length_um,280834
+sdm_slice_tall,bench_cycles,24832
+sdm_slice_tall,bench_latency_cycles,8
+sdm_slice_tall,bench_symbols_per_cycle,2
+sdm_slice_tall,cell_area_um2,3663.84
+sdm_slice_tall,core_area_um2,23402.6
+sdm_slice_tall,die_area_um2,24073.1
+sdm_slice_tall,excepted_endpoints,10710
+sdm_slice_tall,exceptions,14
+sdm_slice_tall,hold_slack_ns,0.012348
+sdm_slice_tall,max_delays_ns,0.941
+sdm_slice_tall,period_ns,0.941
+sdm_slice_tall,power_mw,58.694
+sdm_slice_tall,setup_slack_ns,0.049085
+sdm_slice_tall,synth_cells,19410
+sdm_slice_tall,timed_endpoints,19542
+sdm_slice_tall,wire_length_um,225609
