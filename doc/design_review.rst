@@ -295,3 +295,82 @@ by the bench of the ECO's configuration.
      - The specification states the RTL's behavior for both releases. The commit is accepted, its values, as
        forced at C, are committed, and the resend carries them. Nothing reaches the core otherwise.
      - window sweep of ``reset_core`` (commits at every edge around C)
+
+Review of the tall derivative
+-----------------------------
+
+The plan of the tall derivative ``sdm_slice_tall`` was reviewed twice by readers who had no part in it: first
+the plan's outline and sketch (T1 to T4), then the physical plan as written in the Physical design document,
+section Tall derivative, against the requirements (T5 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The west edge is 172.8 um long with 165 pins, and in the strip's pin order about half of them faced a
+       table, whose M1 to M4 obstruction takes an M4 pin and whose depth keeps the port register about 20 um
+       from the edge.
+     - serious
+     - Side pins stand only between each lane's X pair at the north corner and Y pair at the south corner, at
+       the same heights on both edges, so that the neighbor links line up. The floorplan check fails on a pin
+       in front of a macro, on any edge of the derivative.
+     - floorplan check of runs tall-0 to tall-4, and its case ``side_pin_facing_table``
+   * - T2
+     - Abutted slices meet each west edge with a neighbor's east edge, which carries only the 64 ``nbe_*``
+       pins, so the APB and test pins of every slice but one have no route. The strip's integration notes had
+       the same gap, and also placed slices 350 um apart with a 42.4 um channel.
+     - serious
+     - The Integration notes give the channel between slices for the APB and test wiring, for the strip and
+       the derivative, and the neighbor link's remainder across it (941 - 28 - 302 - 583 = 28 ps at SS).
+     - none in the slice; stated for chip integration
+   * - T3
+     - The power plan's hand figures used 15.4 mW of macro estimates, where the sign-off's analysis gives
+       54.3 mW of 58.4 mW, and the array's phase changes from slice to slice. At the worst phase each rail
+       has three bumps, and the first tall layout read 2.85% of drop on VDD.
+     - serious
+     - The grid is derived from the sign-off's power over a sweep of the bump phase: table pairs at both
+       corners, M8 and M9 in 0.48 um straps at 1.04 um, M7 at 0.544 um, branch buffers on core M5 straps. The
+       straps over the central column widen with the rest. The derivative is signed off at the worst phase.
+     - phase sweeps of runs tall-1, tall-2 and tall-4; the sign-off drop check at the worst phase
+   * - T4
+     - The derivative's netlist keeps the top ``sdm_slice``, so its hand-off views and the strip's would be
+       two cells of one name and different size.
+     - serious
+     - The derivative's views carry the name ``sdm_slice_tall`` (module, LEF macro, Liberty cell, GDS top
+       cell, SPEF and SDC design). The hand-off check holds each view to the name.
+     - ``make handoff RELEASE=tall`` and ``handoff-check``, with a fault case that keeps the old name
+   * - T5
+     - The plan's sweep of the bump phase sampled the band of x shifts from 18.8 to 31.2 um, in which only two
+       columns land on the die, at its centre alone. A model of the mesh put the drop at a shift of 19 um near
+       13.5 mV, which leaves the chip almost none of the 2% limit that the levels share.
+     - serious
+     - The sweep adds the shifts at which a column or a row just leaves the die. The worst, (18.8, 37.5) um,
+       read 13.0 mV on VDD. M6 straps at 2.7 um over every macro bring it to 12.2 mV, and the derivative is
+       signed off at the same sites with the rails swapped, (68.8, 37.5) um, 12.3 mV on VSS.
+     - phase sweep of run tall-4 (22 phases), runs tall-5a and tall-5b, and the derivative's sign-off
+   * - T6
+     - The Integration notes did not mention the derivative, still joined the strip's links across a shared
+       edge, and gave 281 ps for the link's wire where the budgets leave 28 ps, and the strip's insertion delay.
+     - serious
+     - The notes place slices of both outlines in a row with channels (350 um and 150 um pitches), give the
+       28 ps for wire and skew, and have a section on the derivative with its outline, pins, bumps and clock.
+     - none in the slice; stated for chip integration
+   * - T7
+     - The plan said each macro leads its registers by 50 ps at FF, where the extracted leads are 77 to 142 ps
+       at FF and 161 to 231 ps at SS. Paths that end at a macro near the root lose that much.
+     - minor
+     - The plan gives the range and names the delay line's writes and the count stores' updates as the paths
+       to watch.
+     - ``make clock-report`` and the sign-off's slack check on the derivative
+   * - T8
+     - The plan gave 1.18 um between the top count store and the core's north edge, where the positions give
+       1.464 um.
+     - minor
+     - Corrected in the plan.
+     - floorplan check of the derivative

@@ -12,7 +12,10 @@ Hand-off views
 ``make handoff`` writes the views of release 1.1 into ``build/handoff/release-1.1/``, and ``make handoff
 RELEASE=1.0`` those of release 1.0 into ``build/handoff/release-1.0/``. Each view is made from the routed
 layout of its release: release 1.0's is the output of the ECO stage on the full layout, and release 1.1's is
-that database with functional ECO 1 patched in (Physical design, Functional ECO 1).
+that database with functional ECO 1 patched in (Physical design, Functional ECO 1). ``make handoff
+RELEASE=tall`` writes the same views of the tall derivative into ``build/handoff/sdm_slice_tall/``, under the
+cell name ``sdm_slice_tall`` in every view and file name, so that both outlines can stand in one library
+(Tall derivative below).
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +120,14 @@ gives the exact positions.
      - ``nbe_tx[0]`` to ``[31]``, ``nbe_rx[0]`` to ``[31]``
 
 The east edge lists transmit before receive, so a slice's ``nbe_tx[k]`` lies on the same M4 track as its east
-neighbor's ``nbw_rx[k]``, and its ``nbe_rx[k]`` on the track of the neighbor's ``nbw_tx[k]``. Abutted slices
-therefore join each neighbor link straight across the shared edge.
+neighbor's ``nbw_rx[k]``, and its ``nbe_rx[k]`` on the track of the neighbor's ``nbw_tx[k]``.
+
+Slices are not abutted. A slice's west edge carries the APB and test pins (101 of them) as well as its
+neighbor links, and a neighbor's east edge would cover them, so the slices stand in a row with a channel
+between each two. The chip's APB and test wiring runs north and south in the channels, and each neighbor link
+crosses its channel straight from one slice's track to the same track of the next. A pitch of 350 um, seven
+bump pitches, leaves a channel of 42.4 um and keeps every slice at the bump phase of the drop figures (Power
+below). The neighbor link's timing across the channel is in Slice chain.
 
 Port budgets
 ------------
@@ -188,8 +197,10 @@ Slice chain
 
 Slices are placed west to east in symbol order. A slice's ``nbe_tx`` drives the east neighbor's ``nbw_rx``, and
 its ``nbw_tx`` drives the west neighbor's ``nbe_rx``. Each link is a register-to-register path that must fit
-one core cycle. The two budgets above leave 281 ps (611 ps less 330 ps) for the wire between two slices and the
-chip's clock skew between them.
+one core cycle. The sending slice takes 302 ps inside, the receiving slice 583 ps inside, and the setup
+uncertainty 28 ps, so 941 - 28 - 302 - 583 = 28 ps at SS are left for the wire across the channel and the
+chip's clock skew between the two slices. The same figure holds for the tall derivative, whose port budgets
+are the strip's.
 
 The two ends of the chain are not a ring. In one chip cycle *n* the last slice (63) needs, as the next neighbor
 of its lane 1, the lane 0 sample of slice 0 from cycle *n* + 1, and slice 0 needs, as the previous neighbor of
@@ -282,6 +293,98 @@ The sign-off drop analysis of the release run rel-1, at the typical corner, give
 1.23% on VDD, and that of release 1.1 in its release run rel11-1 the same. The slice thus uses 64% of the 2% limit on its worse rail and leaves 0.72% of the supply
 (5.0 mV) to the chip's grid and bumps. This is an estimate, because the macros draw 54.3 of the 58.4 mW and
 their power rests on the SRAMs' abstract views, typical-only Liberty with the specification's estimates added.
+
+Tall derivative
+---------------
+
+``sdm_slice_tall`` is release 1.1's function, the same netlist, in a taller outline with every macro upright,
+for a chip floorplan that has a slot of that shape. Its ports, registers, port budgets, clocks, resets,
+start-up sequence and slice chain are those of release 1.1 above, and so is the Table map, whose instance
+names the derivative keeps. Its views carry the cell name ``sdm_slice_tall``. The layout is described in the
+Physical design document, section Tall derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - die
+     - 137.592 x 174.960 um, core 135.432 x 172.800 um inside a margin of 1.08 um
+   * - insertion of ``core_clk`` at SS
+     - 333.5 ps mean, the registers within 10.4 ps (``make clock-report`` on ``build/tall``)
+   * - static drop at the worst bump phase
+     - 12.3 mV on VSS (1.76% of 0.70 V), 9.6 mV on VDD (estimates, sign-off of run tall-5), leaving 0.24%
+       of the supply to the chip's grid and bumps
+
+The pins keep the strip's edges and order, with these spans in the derivative's own coordinates (routed DEF
+of the derivative):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Span (um)
+     - Ports, in order
+   * - north
+     - x 19.3 to 44.8
+     - ``cr_data[0]`` to ``cr_data[31]``
+   * - north
+     - x 68.4 to 72.8
+     - ``cr_valid``, ``cr_pilot``, ``core_clk``, ``core_rst_n``
+   * - north
+     - x 92.8 to 118.3
+     - ``cr_data[32]`` to ``cr_data[63]``
+   * - south
+     - x 19.1 to 45.0
+     - ``llr_data[0]`` to ``llr_data[71]``
+   * - south
+     - x 67.8 to 73.5
+     - ``llr_valid``, ``dec_bits[0]`` to ``dec_bits[23]``
+   * - south
+     - x 92.6 to 118.5
+     - ``llr_data[72]`` to ``llr_data[143]``
+   * - west
+     - y 46.7 to 72.1
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - west
+     - y 72.6 to 103.9
+     - ``nbw_rx[0]`` to ``[31]``, ``nbw_tx[0]`` to ``[31]``
+   * - west
+     - y 104.4 to 128.2
+     - ``apb_pwdata[31]`` to ``[0]``, ``apb_paddr[11]`` to ``[0]``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``, ``apb_presetn``, ``apb_pclk``
+   * - east
+     - y 72.6 to 103.9
+     - ``nbe_tx[0]`` to ``[31]``, ``nbe_rx[0]`` to ``[31]``
+
+The side pins stand only between the tables at the corners of each side edge, and ``nbe_tx[k]`` stands at the
+height of ``nbw_rx[k]``. The derivatives stand in a row with a channel between each two for the APB and test
+wiring, as the strips do, and each neighbor link crosses it straight, within the 28 ps of Slice chain. A pitch
+of 150 um, three bump pitches, leaves a channel of 12.4 um and keeps every slice at one bump phase. The
+derivative's grid is signed off at the worst of the bump phases swept (Physical design, Bumps and static
+drop), a shift of 68.8 um in x and 37.5 um in y from the symmetric phase, which leaves each rail three bumps.
+Every other phase swept read less, whatever the pitch puts under a slice. Its bumps, in its own coordinates at that phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - 49.98
+     - 87.6
+     - 37.6
+   * - 99.98
+     - 37.6
+     - 87.6
+   * - 149.98
+     - 87.6
+     - 37.6
+
+The derivative has no open routing item: its delay line stands upright, and the router leaves no marker.
 
 Open routing item
 -----------------

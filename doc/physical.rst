@@ -5,6 +5,8 @@ The slice is laid out as a strip about four times as wide as it is tall, between
 edge and the FEC decoder on the south edge. Lane 0 lives in the west half and lane 1 in the east half, each next
 to its neighbor port, its tables and its LLR pins. The eight tables and four count stores line the two long
 edges at the ends of the strip, and the delay line, turned on its side, takes the middle of the north edge.
+The derivative ``sdm_slice_tall``, which stands every macro upright in a taller outline, has a section of its
+own (Tall derivative).
 
 The flow runs in stages, each of which reads the previous stage's database and writes its own:
 
@@ -523,6 +525,265 @@ gates of the old read multiplexer that the patch removes. Its goals bound the ce
 190 cells of the copied cones), removed (41, the 33 freed gates and one buffer for each changed register's old
 path), moved (none) and the nets routed again (1,520, four for each added cell). The run record ECO 1 gives the
 figures.
+
+Tall derivative
+---------------
+
+The derivative ``sdm_slice_tall`` is release 1.1's netlist, the one that ``make eco1-synth`` builds from the
+frozen RTL with the LLR enable patch, laid out in an outline tall enough to hold every macro upright. It is
+for a chip floorplan that can give the slice a taller slot, and it leaves the strip and its releases as they
+are. The same stage scripts build it, driven by settings in ``flow/tall.mk`` (``FLOW_OUTLINE=tall`` and the
+settings below), and ``make tall-layout`` takes it to GDS in ``build/tall``.
+
+Outline
+~~~~~~~
+
+The core height follows from the upright delay line: its 166.6 um, a halo of 1.08 um and a 4 um channel for
+the south centre pins under it make 171.68 um. That is rounded up to 172.8 um, 640 rows and a whole number of
+the grid's 5.4 um strap pitch, so that the horizontal straps lie alike at both edges. The width then follows
+from the same 52% starting utilization as the strip, counted on the scanned netlist of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - standard cells of the scanned netlist
+     - 3,081.3 um²
+   * - macros
+     - 9,085.2 um²
+   * - core
+     - 135.432 x 172.800 um, 23,402.6 um²
+   * - die (margin of four rows)
+     - 137.592 x 174.960 um
+   * - utilization at the floorplan
+     - 51.99%
+
+Macros
+~~~~~~
+
+Every macro stands in R0 or MY, with its pins on a vertical edge and on M4 tracks, as the kit's abstract
+allows. The floorplan follows the data flow. Samples enter at the north, each lane's window, scale and
+quantizer fill its half, and each lane's tables sit against its own side edge, with the lane sum between them
+and its LLR pins on the south edge. The delay line and the four count stores form a central column, with
+their pins facing each other across an 8 um channel that holds count select and the store updates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation, pins
+   * - lane 0 tables X (``x_i``, ``x_q``)
+     - 1.080
+     - 152.256, 129.552
+     - MY, east
+   * - lane 0 tables Y (``y_i``, ``y_q``)
+     - 1.080
+     - 1.104, 23.808
+     - MY, east
+   * - lane 1 tables X and Y
+     - 119.792
+     - as lane 0
+     - R0, west
+   * - delay line
+     - 46.278
+     - 7.248
+     - MY, east
+   * - count stores ``x_i``, ``x_q``, ``y_i``, ``y_q``
+     - 74.628
+     - 1.104, 44.208, 87.312, 130.416
+     - R0, west
+
+Each lane's X pair stands at the north corner of its edge and its Y pair at the south corner. The split
+halves each corner's load on the power grid (see Power grid below), and both sides use the same heights, so
+that the side pins between the pairs line up with a neighbor's. The count stores are stacked from the south
+edge 1.104 um apart, which leaves 1.464 um under the north edge. Halos, the 4 um channels with their 50%
+partial blockages and the rows and taps are made as in the strip.
+
+Pins
+~~~~
+
+The pins keep the strip's edges and order. Side pins stand only between the table pairs, from 46.7 to
+128.2 um, where no macro faces the edge: a table's M1 to M4 obstruction would take an M4 pin, and its depth
+would keep the port register more than 20 um from the edge (design review T1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Pins
+   * - west
+     - from the south: ``scan_*``, ``test_mode`` and the APB outputs, then ``nbw_rx`` and ``nbw_tx`` from 72.6
+       to 103.9 um, then the APB inputs with ``apb_pclk`` at the top, all at one pitch of 0.49 um on M4
+   * - east
+     - ``nbe_tx`` and ``nbe_rx`` on M4 over the same span as the west edge's neighbor pins
+   * - north
+     - lane 0 samples between its tables and the delay line (19.3 to 44.8 um), ``cr_valid``, ``cr_pilot``,
+       ``core_clk`` and ``core_rst_n`` over the column's channel, lane 1 samples between the count stores and
+       its tables (92.8 to 118.3 um), on M5
+   * - south
+     - lane 0 LLRs, then ``llr_valid`` and ``dec_bits`` under the column's channel, then lane 1 LLRs, on M5
+
+Because each bit of ``nbe_tx`` stands at the height of the same bit of ``nbw_rx``, two derivatives placed side
+by side face each link bit for bit across the channel between them. The Integration notes give that channel.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the strip's structure: rails on M1 and M2, M5 straps over the cells, M5 straps of 0.216 um at
+2.7 um over every macro (each macro is upright, so one macro grid serves all thirteen), M6 at 5.4 um, and M7
+to M9. The loads are those of the sign-off power analysis, 58.8 mW in the derivative, of which the 13 macros
+draw 54.3 mW (their Liberty power and the specification's estimates on top, so an estimate). A table draws
+4.0 mW, a count store 4.4 mW and the delay line 4.8 mW, which puts 22.4 mW in the central column. The
+derivative's settings change the grid in four places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Straps
+     - Strip
+     - Tall derivative
+   * - M7, each rail
+     - 0.288 um at 2.7 um, 3.76 ohm/sq
+     - 0.544 um at 2.7 um, 1.99 ohm/sq
+   * - M8 and M9, each rail
+     - 1.6 um at 5.4 um, 1.35 ohm/sq
+     - 0.48 um at 1.04 um, 0.87 ohm/sq
+   * - M6 over the macros
+     - the core's, 0.288 um at 5.4 um
+     - 0.288 um at 2.7 um, joined to M7
+   * - macro branch buffers
+     - at their macro groups
+     - on the nearest core M5 strap of VDD
+
+Straps of M8 and M9 narrower than 0.5 um need only 0.04 um of spacing in the technology LEF, where the 1.6 um
+straps need 1.0 um, so the narrow straps cover 92% of each layer against 59%. M7 takes the widest of its
+allowed widths. Along the height the grid then acts as 0.61 ohm/sq for each rail (M9 and M7 together), and
+across it as 0.77 ohm/sq (M8 and M6), against 0.99 and 1.13 in the strip. The denser M6 over the macros,
+the central column included, doubles the V5 and V6 cuts above each macro, where about 3.6 mV of a corner
+table's drop lay between its edge and its centre.
+
+Bumps and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The micro-bumps form the chip's 50 um array, with VDD and VSS alternating along each row and from row to row,
+and a pad of 16 um. The die is no whole number of bump pitches wide or tall, so each slice can meet the array
+at another phase. The power grid stage takes the phase as a shift of the array from its symmetric phase
+(``FLOW_BUMP_SHIFT``, in um), feeds only the bumps whose centres lie on the die, and writes their feed points
+for the sign-off. Across the 137.6 um width the array puts two columns on the die for shifts from 18.8 to
+31.2 um and three otherwise, and across the 175.0 um height three or four rows, so each rail has three to six
+bumps. The worst phase leaves a column just off one side edge and a row just off the south edge.
+
+With each rail fed at three bumps, the south-east table pair (8.0 mW and the cells around it, about 12 mA on
+each rail) lies 40 um across and 50 um along from its nearest VDD bump. A sheet estimate of the mesh gives
+about 9 mV to the pair, and the path from M8 down to the macro's pins about 3 mV more. The sign-off drop check
+replaces the estimate. It was run on the layout of run tall-4 (the final grid without the M6 straps over the
+macros) at 22 phases, with these results in mV on VDD and VSS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - x shift
+     - y 0
+     - y 12.5
+     - y 25
+     - y 37.5
+   * - 0
+     - 6.9, 7.3
+     - 6.7, 10.0
+     - 6.1, 9.3
+     - 6.4, 10.3
+   * - 12.5
+     - 7.4, 7.7
+     - 7.1, 9.9
+     - 6.4, 9.5
+     - 7.0, 10.1
+   * - 18.8
+     -
+     - 12.8, 10.4
+     - 12.0, 10.0
+     - 13.0, 10.6
+   * - 25
+     - 9.3, 9.1
+     - 12.3, 10.8
+     - 11.5, 10.5
+     - 12.5, 11.0
+   * - 31.2
+     -
+     - 11.6, 11.2
+     - 10.9, 10.9
+     - 11.9, 11.4
+   * - 37.5
+     - 8.2, 7.9
+     - 11.0, 7.2
+     - 10.3, 6.5
+     - 11.3, 7.5
+
+The worst phase is a shift of (18.8, 37.5) um, at which the south-east table read 13.0 mV on VDD, over the
+12.6 mV (2% of 0.63 V) that the power plan holds each rail to. The M6 straps over the macros brought it to
+12.2 mV (run tall-5a). On the final layout (run tall-5) the same phase reads 12.2 mV on VDD, and so does
+(18.8, 12.5) um. A shift of (68.8, 37.5) um, the same bump sites with the rails swapped, reads 12.3 mV on VSS
+at the south-east table. The
+derivative is built and signed off at that last phase (``TALL_BUMP_SHIFT`` in ``flow/tall.mk``), with its six
+bumps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - 49.98
+     - 87.6
+     - 37.6
+   * - 99.98
+     - 37.6
+     - 87.6
+   * - 149.98
+     - 87.6
+     - 37.6
+
+The sign-off's drop check of run tall-5 at that phase:
+
+.. code-block:: text
+
+   drop/VDD  pass  1.3693 % (at most 2), 9.58 mV at g_lane[0].u_table_y_i.u_ram.u_macro (9.44, 11.904)
+   drop/VSS  pass  1.7574 % (at most 2), 12.3 mV at g_lane[1].u_table_y_i.u_ram.u_macro (128.152, 11.52)
+
+Both rails stay under 12.6 mV at every phase swept, so the slice leaves at least 0.24% of the supply (1.7 mV)
+to the chip's grid and bumps. The figures rest on the macros' abstract power views and are estimates.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The clock root stays at the north centre over the column's channel. The register tree and the macro branch
+are built by the same scripts. The register tree takes three delay buffers at its root, until every macro
+leads its feeding registers by 50 ps at FF in the stage's estimate (the strip takes four, and the scripts
+allow six). On the extracted layout the leads range from 77 ps (the Y tables at the south corners) to 142 ps
+(the count store ``y_q`` and the delay line, near the root) at FF, and from 161 to 231 ps at SS. A lead that
+large takes time from the paths that end at a macro near the root, such as the delay line's write and the
+count stores' updates, which are therefore the paths to watch at SS. Each branch buffer draws more supply
+current than any other cell, and at the end of a row beside a table's halo its rails were fed from one side
+only, which read 5 mV of local drop, so each stands on the nearest core M5 strap. The scan chains are stitched
+again by location, as in the strip: seven of 503 flops on ``core_clk`` and one of 768 on ``apb_pclk``.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` reads the outline from the stage's report and holds the derivative to this
+section: utilization of 52% at the floorplan, an aspect of about 136:173, halos and pin-side channels, every
+macro upright with its pins towards the core's centre, no pin in front of a macro on any edge, the edges and
+halves of the pins, the chains and the top signal layer. The cases in ``tests/cases/floorplan_tall/`` break one
+of these each (a side pin in front of a table, a north pin over the delay line, a turned delay line, a count
+store facing out), and each must be caught.
 
 Results
 -------

@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Tall derivative
+---------------
+
+**Signed off (SIGNOFF PASS).** The derivative ``sdm_slice_tall`` is release 1.1's function, the netlist that
+ECO 1 synthesizes, laid out in a core of 135.432 x 172.800 um with every macro upright, for a chip floorplan
+that can give the slice a taller slot. It does not replace the strip: releases 1.0 and 1.1 stay as they are,
+and ``make signoff`` rebuilds them byte for byte beside it. The same stage scripts build it
+(``make tall-layout``), driven by the settings in ``flow/tall.mk`` (Physical design, Tall derivative).
+
+The sign-off of ``sdm_slice_tall`` (run tall-5, commit c02f2ee's layout, run record Tall derivative) gives
+SIGNOFF PASS with 29 checks passed and none pending, and the project's own checks pass on its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Tall derivative (tall-5)
+   * - setup at SS, func; shift
+     - >= 0
+     - +49.1 ps; +189.9 ps
+   * - hold at SS and FF (est. through the macros)
+     - >= 0
+     - +36.5 ps, +12.3 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 10.4 ps, 77 to 142 ps
+   * - static drop at the worst bump phase; power at TT (est.)
+     - 2%
+     - 1.76% (12.3 mV, VSS); 58.7 mW
+   * - core area; utilization at the floorplan, placed
+     - 23,200 to 23,800 um²; 52%
+     - 23,402.6 um²; 52.0%, 55.0%
+   * - synthesized cells; placed standard cells
+     -
+     - 19,410; 25,733
+   * - SLVT share of placed cells
+     - 32%
+     - 2.8%
+   * - router markers
+     - 0
+     - 0
+   * - DRC (51 of 252 windows), LVS
+     - pass
+     - pass, pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 29/30, 19/20
+
+Its hand-off views are in ``build/handoff/sdm_slice_tall/`` (``make handoff RELEASE=tall``), each under the
+cell name ``sdm_slice_tall``. The Integration notes give its outline, pins, bumps and the channel between
+slices. The function, and so every weakness of the verification, is release 1.1's. The drop figure is an
+estimate and holds at the worst of the bump phases swept, which leaves 0.24% of the supply to the chip.
+
 Release 1.1
 -----------
 

@@ -50,11 +50,13 @@ signoff-tall: tall-layout $(ECO1_SRC)/tests/cases/stamp
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice_tall.toml -j $(SIGNOFF_JOBS); \
 	  status=$$?; $(MAKE) --no-print-directory tall-checks || status=1; exit $$status
 
-# picture of the routed derivative for the README
-tall-picture: doc/layout_tall.png
+# the README's picture: release 1.1's routed strip with ECO 1's cells ringed, and the routed derivative beside
+# it at the same scale (the strip's picture is 1000 pixels for its 307.584 um die)
+tall-picture: doc/layouts.png
 
-doc/layout_tall.png: $(TALL_OUT)/eco.png
-	convert $< -resize 480x -strip $@
+doc/layouts.png: doc/layout_eco1.png $(TALL_OUT)/eco.png
+	convert $< -size 40x1 xc:black \( $(TALL_OUT)/eco.png -resize $$(python3 -c 'print(round(1000 / 307.584 * 137.592))')x \) \
+	  -background black -gravity south +append -resize 1000x -depth 8 -strip $@
 
 ifneq ($(FLOW_OUT),$(TALL_OUT))
 $(TALL_OUT)/eco.png: tall-layout

@@ -38,7 +38,9 @@ Stage report
 The patch adds the 190 cells of the plan and two input buffers, for ``apb_paddr[4]`` and ``apb_penable``,
 which the new cones reached only through inverters. Without them the electrical check failed the ports'
 buffer rule in the first try. The worst hold paths before repair were the scan hops into and out of the new
-flops. The router's markers stayed at 190, those of release 1.0.
+flops. The detailed router's own report still counted 190 markers, as in release 1.0. The sign-off's routing
+check counts the same shapes at the delay line's pins as 268 markers, because it splits them by rule (178
+shorts, 78 metal spacing, 11 corner spacing, one end-of-line keep-out).
 
 Sign-off
 --------
@@ -84,7 +86,7 @@ Sign-off
    * - nets routed again
      -
      - 837 (goal 1,520)
-   * - router markers at the delay line
+   * - markers at the delay line's pins, by the sign-off's routing check (the router's own report: 190)
      - 268
      - 268, the same line for line
    * - static drop, power

@@ -31,3 +31,12 @@ rel-1,signoff,48.0,0.0,12.3,26,268,23337.4,release run of release 1.0 (commit c8
 eco1-0,eco,37.1,0.0,12.5,,190,23337.4,ECO 1 (LLR enable) on release 1.0's routed database: 192 cells patched in, 33 removed, repair 137 cells and 46 resized; trial run of make eco1-layout
 eco1-1,signoff,46.9,0.0,12.3,,268,23337.4,sign-off of sdm_slice_eco1 on eco1-0 (commit c81442b) with --record: SIGNOFF OPEN with routing at the delay line pins pending; frozen equiv crossings goals pass; own checks pass
 rel11-1,signoff,46.9,0.0,12.3,,268,23337.4,release run of release 1.1 (commit 0b3e74d) from a clean checkout: make signoff (release 1.0 then ECO 1); make handoff for both releases; make checks-faults; --record on sdm_slice_eco1; both SIGNOFF OPEN with routing pending; record checks 18/18 in both; layouts identical to rel-1 and eco1-0
+tall-0,placement,18.1,0.0,,0,,23402.6,tall derivative's first floorplan: release 1.1's netlist; four tables per side stacked at the south corners; floorplan check passes with its four cases
+tall-1,eco,35.0,0.0,7.4,0,0,23402.6,first tall layout to GDS; register tree takes five delay buffers; drop worst 2.85% VDD at bump shift (25 25) over six phases
+tall-2,eco,36.0,0.0,6.5,0,0,23402.6,X table pairs at the north corners and Y pairs at the south; drop worst 2.49% VDD at (25 25) over eight phases
+tall-3a,eco,35.6,0.0,,0,0,23402.6,trial: M7 0.544 um and M8 M9 0.48 um at 1.04 um; drop 1.98% VDD at (25 25) with a branch buffer's local drop; DRC passes
+tall-3b,eco,,0.0,,7,0,23402.6,trial: M7 0.544 um and M8 M9 2.0 um at 6.0 um; drop 2.08% VDD at (25 25)
+tall-4,eco,110.3,0.0,5.8,0,0,23402.6,tall-3a grid with macro branch buffers on core M5 straps; 1.64% at (25 25); 22-phase sweep worst 13.0 mV VDD at (18.8 37.5); first whole sign-off fails electrical (apb_pslverr) and record
+tall-5a,route,46.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M6 0.288 um at 2.7 um over the macros; 12.2 mV VDD
+tall-5b,route,20.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M5 at 1.35 um over the macros; 12.5 mV VDD
+tall-5,signoff,49.1,0.0,12.3,4,0,23402.6,committed tall flow (tall-5a grid and output buffers); sign-off of sdm_slice_tall with --record: SIGNOFF PASS 29 checks; drop 12.2 mV VDD at (18.8 37.5) and 12.3 mV VSS at (68.8 37.5); own checks pass

@@ -7,10 +7,17 @@ decoder eight cycles later. Its eight LLR tables, each on a 128x64 SRAM that hol
 per row, adapt from the decoder's decided bits through a 2048x39 delay line, four 256x64 count stores and a
 refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps (1.0625 GHz) at SS.
 
-![Release 1.1, routed slice of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red](doc/layout_eco1.png)
+![Left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Right: the tall derivative, 137.6 x 175.0 um, at the same scale](doc/layouts.png)
 
-`make eco1-picture` drew it from release 1.1's routed DEF, which is byte for byte that of run rel11-1.
-Release 1.0's picture is `doc/layout.png` (`make layout-picture`).
+`make tall-picture` drew it from release 1.1's routed DEF (`make eco1-picture`, byte for byte that of run
+rel11-1) and the derivative's routed DEF of run tall-5. Release 1.0's picture is `doc/layout.png`
+(`make layout-picture`).
+
+**The tall derivative `sdm_slice_tall` is signed off: SIGNOFF PASS**, 29 checks passed and nothing pending
+(run tall-5 on the layout of commit c02f2ee, run record Tall derivative). It is release 1.1's function in a
+core of 135.4 x 172.8 um with every macro upright, for a chip floorplan that can give the slice a taller slot,
+and its own checks pass. `make tall-layout` builds it with the flow's own stage scripts, and its hand-off
+views carry the cell name `sdm_slice_tall`.
 
 **Release 1.1 is commit 0b3e74d, not signed off.** It is functional ECO 1 on release 1.0: LLR enable,
 `CONTROL` bit 2, keeps `llr_valid` low until software has loaded the tables and committed it, and `ID` gives
@@ -24,7 +31,7 @@ still gives rel-1's figures, record check 18 of 18.
 **Release 1.0 is commit c887d85, not signed off.** Its release run rel-1 (run record Release 1.0 run) gives
 SIGNOFF OPEN with the same single open item.
 
-The open item, in both releases, is routing at the pins of the delay line. It must stand turned in the 76 um
+The open item, in both strip releases, is routing at the pins of the delay line. It must stand turned in the 76 um
 strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF and deck. In a FinFET kit
 a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180. The kit's abstract
 declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no access. Upright in a trial
@@ -34,33 +41,34 @@ access of the turned delay line). The release bars of the sign-off command are n
 
 ## Targets and results
 
-Figures are from run rel11-1, the release run of commit 0b3e74d from a clean checkout (`make signoff`, which
+The strip's figures are from run rel11-1, the release run of commit 0b3e74d from a clean checkout (`make signoff`, which
 rebuilds and signs off release 1.0 and then release 1.1 with the project's own checks, then `make handoff`
 for both releases), unless the row names another run. Release 1.0's figures in that run are those of its own
 release run rel-1, and its layout is byte for byte rel-1's. Figures marked (est.) rest on the SRAMs'
 typical-only timing views (derated by 10%) or on their abstract power views, to which the specification's
-macro estimates are added, and are estimates.
+macro estimates are added, and are estimates. The derivative's figures are from run tall-5 (run record Tall
+derivative).
 
-| Target | Required | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps |
-| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same |
-| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps |
-| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 |
-| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 |
-| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% |
-| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same |
-| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same |
-| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same |
-| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) |
-| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro |
-| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same |
-| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | |
-| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s |
+| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tall-5) |
+|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps |
+| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF |
+| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps | +189.9 ps |
+| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 | 8, every run cycle-exact |
+| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 | 2 |
+| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% | 2.8% placed, 4.7% in synthesis |
+| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% | 52.0% at its floorplan, 55.0% routed |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same | core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800), every macro upright |
+| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same | 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.) |
+| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps |
+| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes |
+| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
+| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same |
+| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
@@ -72,17 +80,20 @@ Release 1.1's bench is release 1.0's with the model, cases and self-test patched
 
 ## Closed and open
 
-Closed in the last work: release 1.1, functional ECO 1 (LLR enable), from the specification and its review
-(design review E1 to E6) through the patched model, RTL and bench, the scripted ECO on release 1.0's routed
-database, its own sign-off configuration with a frozen table and goals, to the release run rel11-1 and the
-hand-off views of both releases. Before that: resets in each cycle of a transfer between the clocks, the APB
-port's refusal from the edge at which its reset takes hold, the clock ratio that the held data needs, the ECO
-stage, the table map's check and the neighbor pins' order. Open: routing at the delay line's pins (above),
-the size against the requirements' figure, and the weaknesses that the Verification document lists, among
-them two of release 1.1: the restart of start-up from the loads after a core reset is a rule for software
-and is not tested, and the thresholds that the resend carries after a core reset no longer show at the
-ports. The items of signoff/pending and the release notes (doc/release.rst) give the
-rest.
+Closed in the last work: the tall derivative `sdm_slice_tall`, from its physical plan and two reviews (design
+review T1 to T8) through the flow's settings for the second outline, a sweep of the bump phase over 22
+phases with the grid strengthened until the worst phase meets the power plan, output buffers at logic-driven
+pins, to SIGNOFF PASS with nothing pending, its own checks and hand-off views under its own cell name. On the
+way: the ECO planner's proof moved to the equivalence tool (tools/README.rst), the integration notes give the
+channel between slices and the neighbor link's 28 ps for both outlines, and make now sees the routed and ECO
+views change. Before that: release 1.1, functional ECO 1 (LLR enable), to its release run rel11-1.
+
+Open: routing at the strip's delay line pins (above), so releases 1.0 and 1.1 stay not signed off; the size
+against the requirements' figure; and the weaknesses that the Verification document lists, which the
+derivative shares with release 1.1 (among them: the restart of start-up from the loads after a core reset is a
+rule for software and is not tested, and the thresholds that the resend carries after a core reset no longer
+show at the ports). The derivative leaves 0.24% of the supply to the chip's grid at its worst bump phase. The
+items of signoff/pending and the release notes (doc/release.rst) give the rest.
 
 ## RTL freeze
 
@@ -106,13 +117,17 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 | `make synth` | synthesis into `build/synth/`, with the cell count by unit |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/layout/` |
 | `make route eco gds` | clock tree, routing and fill, the ECO stage, and the GDS of its output |
-| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0 and then for ECO 1 |
+| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0, then for ECO 1, then for the tall derivative |
 | `make eco1-layout` | ECO 1: the patched copy, its synthesis, the cones patched into release 1.0's routed database, repair and GDS into `build/eco1/` |
 | `make eco1-picture` | the picture above, from ECO 1's routed DEF with the cells it added ringed |
+| `make tall-layout` | the tall derivative: release 1.1's netlist through every layout stage into `build/tall/`, with its floorplan check |
+| `make signoff-tall` | the sign-off of `sdm_slice_tall`, then the own checks on its layout (`make tall-checks`) |
+| `make tall-sources` | writes `signoff/tall.toml`, the derivative's bump feed points at its worst phase, from the power grid stage |
+| `make tall-picture` | the picture above, the strip of release 1.1 and the derivative side by side |
 | `make checks` | scan shift through all eight chains, four-state reset check, SLVT share, table map against the RTL |
 | `make checks-faults` | each of the project's own checks on a bad input, including the withdrawn macro planted in the layout |
 | `make clock-report` | insertion, skew and the macro lead at SS and FF |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's, and `RELEASE=tall` the derivative's into `build/handoff/sdm_slice_tall/` |
 | `make cases` | regenerates the bench vectors from the reference model |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and each layout stage
@@ -125,11 +140,11 @@ The documents are in doc/, in reStructuredText:
 - Rosalind-SDM slice specification: the pipeline, the adaptation rules, resets and clocking.
 - Rosalind-SDM slice interface: ports, registers, errors and the outcome wherever requests meet.
 - Physical design: floorplan, pins, the power plan with its hand IR-drop calculation, scan, clock tree,
-  routing and the ECO stage.
+  routing and the ECO stage, and the tall derivative's outline, grid and bump phases.
 - Verification: the reference model, the bench runs and what each covers, and the known weaknesses.
 - Design review: the review cases, their fixes and the runs that cover them.
 - Integration notes and Table map: notes for chip integration and the map from table entries to macros.
-- Release notes: what releases 1.0 and 1.1 sign off and what they leave open.
+- Release notes: what releases 1.0 and 1.1 and the tall derivative sign off and what they leave open.
 
 runs/ holds the table of runs, the sign-off command's recorded figures and a record of each run that decided
 something.
