@@ -16,6 +16,17 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# a buffer of its own at the port's pin
+proc buffer_port {bterm} {
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] -location $location \
+    -buffer_name port_buffer_$::port_buffers -net_name port_net_$::port_buffers]
+  # the later repairs take out buffers that were put in by hand unless they are held
+  set_dont_touch $buffer
+  incr ::port_buffers
+}
+
 # every input that reaches logic gets a buffer of its own at the pin
 set clock_ports [lmap source [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $source}]
 set port_buffers 0
@@ -33,13 +44,7 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
-  set box [$bterm getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-  # the later repairs take out buffers that were put in by hand unless they are held
-  set_dont_touch $buffer
-  incr port_buffers
+  buffer_port $bterm
 }
 puts "input ports buffered: $port_buffers"
 
@@ -59,12 +64,7 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "" || [regexp {^(BUF|INV|TIE)} $driver]} {
     continue
   }
-  set box [$bterm getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-  set_dont_touch $buffer
-  incr port_buffers
+  buffer_port $bterm
   incr output_buffers
 }
 puts "output ports buffered: $output_buffers"
