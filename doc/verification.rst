@@ -601,6 +601,18 @@ the ports until software commits again, and the check of release 1.0 that LLRs f
 configuration has no counterpart. The restart of start-up from step 2 after a core reset during loading is a
 rule for software and is not tested.
 
+Tall derivative
+---------------
+
+The derivative ``sdm_slice_tall`` has release 1.1's RTL, netlist, bench and cases, so its function is verified
+as above. Its sign-off (run tall-5) ran the twelve runs on the RTL again (bench 16 of 16 items), coverage,
+mutants (29 of 30 and 19 of 20 caught, the same two survivors) and the gate-level simulation of the
+synthesized netlist and of the derivative's routed netlist, and proved the routed netlist equal to the
+synthesized one and to the RTL (89 of 14,055 compare points rest on random cycles). The project's own checks
+ran on the derivative's layout: scan shift through its eight chains, which are stitched again for its
+placement, the four-state reset check, the SLVT share and the table map. What the layout adds is checked by
+the sign-off's layout and timing checks, and the derivative shares the weaknesses below.
+
 Known weaknesses
 ----------------
 
