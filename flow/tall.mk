@@ -58,7 +58,11 @@ doc/layouts.png: doc/layout_eco1.png $(TALL_OUT)/eco.png
 	convert $< -size 40x1 xc:black \( $(TALL_OUT)/eco.png -resize $$(python3 -c 'print(round(1000 / 307.584 * 137.592))')x \) \
 	  -background black -gravity south +append -resize 1000x -depth 8 -strip $@
 
+# the views that hand-off and sign-off read, made by the layout above. Inside that stage's own make call the
+# flow's rules make them.
 ifneq ($(FLOW_OUT),$(TALL_OUT))
+$(TALL_OUT)/eco.odb $(TALL_OUT)/eco.def $(TALL_OUT)/eco.gds $(TALL_OUT)/eco.spef: tall-layout ;
+
 $(TALL_OUT)/eco.png: tall-layout
 	$(MAKE) --no-print-directory $(TALL_SETTINGS) route-picture
 endif

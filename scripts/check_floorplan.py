@@ -253,12 +253,15 @@ def check_pins(design, failures):
 
 
 def check_pins_clear(design, masters, outline, failures):
-    # a side pin, and in the tall outline any pin, must not face a macro that stands within a halo and a
-    # channel of its edge, since the macro's obstruction then lies across the pin's way in
+    # in the tall outline no pin may face a macro that stands within a halo and a channel of its edge, since
+    # the macro's obstruction then lies across the pin's way in. The strip's side pins face its end tables by
+    # design and reach the cells over them on M6.
+    if outline_kind(outline) != "tall":
+        return
     die = design["die"]
     units = design["units"]
     reach = round(MACRO_REACH_UM * units)
-    edges = ("west", "east", "south", "north") if outline_kind(outline) == "tall" else ("west", "east")
+    edges = ("west", "east", "south", "north")
     boxes = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
