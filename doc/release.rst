@@ -10,15 +10,20 @@ that can give the slice a taller slot. It does not replace the strip: releases 1
 and ``make signoff`` rebuilds them byte for byte beside it. The same stage scripts build it
 (``make tall-layout``), driven by the settings in ``flow/tall.mk`` (Physical design, Tall derivative).
 
-The sign-off of ``sdm_slice_tall`` (run tall-5, commit c02f2ee's layout, run record Tall derivative) gives
-SIGNOFF PASS with 29 checks passed and none pending, and the project's own checks pass on its layout.
+The derivative is commit 6533921. Its release run tallrel-1 (run record Tall derivative release run) started
+from a clean checkout of that commit and ran ``make signoff THREADS=8``, which rebuilt and signed off release
+1.0, ECO 1 and the derivative with the own checks of each, then the hand-off views and checks of all three,
+``make checks-faults`` and the derivative's sign-off with ``--record``. Every command ended with exit status 0.
+The sign-off of ``sdm_slice_tall`` gives SIGNOFF PASS with 30 checks passed, the record check among them, and
+nothing pending. Releases 1.0 and 1.1 were rebuilt byte for byte and gave their recorded figures. The figures
+below are those of tallrel-1, equal to those of the closure run tall-5 (run record Tall derivative).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Required
-     - Tall derivative (tall-5)
+     - Tall derivative (tallrel-1)
    * - setup at SS, func; shift
      - >= 0
      - +49.1 ps; +189.9 ps

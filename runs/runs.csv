@@ -40,3 +40,4 @@ tall-4,eco,110.3,0.0,5.8,0,0,23402.6,tall-3a grid with macro branch buffers on c
 tall-5a,route,46.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M6 0.288 um at 2.7 um over the macros; 12.2 mV VDD
 tall-5b,route,20.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M5 at 1.35 um over the macros; 12.5 mV VDD
 tall-5,signoff,49.1,0.0,12.3,4,0,23402.6,committed tall flow (tall-5a grid and output buffers); sign-off of sdm_slice_tall with --record: SIGNOFF PASS 29 checks; drop 12.2 mV VDD at (18.8 37.5) and 12.3 mV VSS at (68.8 37.5); own checks pass
+tallrel-1,signoff,49.1,0.0,12.3,,0,23402.6,release run at commit 6533921 from a clean checkout: make signoff (release 1.0 then ECO 1 then the tall derivative); make handoff for all three; handoff faults; make checks-faults; --record on sdm_slice_tall; SIGNOFF PASS sdm_slice_tall (30 checks) and OPEN for the strip; record checks 18/18 in all three; layouts identical

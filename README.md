@@ -10,11 +10,12 @@ refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps 
 ![Left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Right: the tall derivative, 137.6 x 175.0 um, at the same scale](doc/layouts.png)
 
 `make tall-picture` drew it from release 1.1's routed DEF (`make eco1-picture`, byte for byte that of run
-rel11-1) and the derivative's routed DEF of run tall-5. Release 1.0's picture is `doc/layout.png`
+rel11-1) and the derivative's routed DEF, which is byte for byte that of run tallrel-1. Release 1.0's picture is `doc/layout.png`
 (`make layout-picture`).
 
-**The tall derivative `sdm_slice_tall` is signed off: SIGNOFF PASS**, 29 checks passed and nothing pending
-(run tall-5 on the layout of commit c02f2ee, run record Tall derivative). It is release 1.1's function in a
+**The tall derivative `sdm_slice_tall` is commit 6533921, signed off: SIGNOFF PASS**, 30 checks passed and
+nothing pending, in its release run tallrel-1 from a clean checkout (run record Tall derivative release run),
+which also rebuilt releases 1.0 and 1.1 byte for byte with their recorded figures. It is release 1.1's function in a
 core of 135.4 x 172.8 um with every macro upright, for a chip floorplan that can give the slice a taller slot,
 and its own checks pass. `make tall-layout` builds it with the flow's own stage scripts, and its hand-off
 views carry the cell name `sdm_slice_tall`.
@@ -46,10 +47,10 @@ rebuilds and signs off release 1.0 and then release 1.1 with the project's own c
 for both releases), unless the row names another run. Release 1.0's figures in that run are those of its own
 release run rel-1, and its layout is byte for byte rel-1's. Figures marked (est.) rest on the SRAMs'
 typical-only timing views (derated by 10%) or on their abstract power views, to which the specification's
-macro estimates are added, and are estimates. The derivative's figures are from run tall-5 (run record Tall
-derivative).
+macro estimates are added, and are estimates. The derivative's figures are from its release run tallrel-1
+of commit 6533921, which gave the strip's figures above again.
 
-| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tall-5) |
+| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) |
 |---|---|---|---|---|
 | Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps |
 | Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF |
@@ -68,7 +69,7 @@ derivative).
 | Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same |
 | ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | |
-| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
