@@ -5,4 +5,4 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # bound on paths that no clock relation times, one functional core cycle in every mode
-set unclocked_bound 941
+set unclocked_bound $core_function_period

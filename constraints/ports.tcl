@@ -43,7 +43,8 @@ set neighbor_inputs [get_ports {nbw_rx[*] nbe_rx[*]}]
 set_input_delay {*}$core_outside -max 330 $neighbor_inputs
 set_input_delay {*}$core_outside -min 0 $neighbor_inputs
 
-# the transmit side keeps 302 ps inside, so that one slice's register reaches the next slice's S2 in one cycle
+# the transmit side keeps 302 ps inside (the period less this delay and the 28 ps setup uncertainty), so that
+# one slice's register reaches the next slice's S2 in one cycle
 set neighbor_outputs [get_ports {nbw_tx[*] nbe_tx[*]}]
-set_output_delay {*}$core_outside -max 611 $neighbor_outputs
+set_output_delay {*}$core_outside -max [expr {$core_function_period - 330}] $neighbor_outputs
 set_output_delay {*}$core_outside -min 0 $neighbor_outputs

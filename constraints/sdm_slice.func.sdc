@@ -1,16 +1,4 @@
+# releases 1.0 and 1.1 and the tall derivative: the core clock at 1.0625 GHz
 set constraints [file dirname [file normalize [info script]]]
-set core_period 941
-set apb_period 10000
-set timed_ports functional
-
-source [file join $constraints clocks.tcl]
-
-# functional mode: scan shift is off
-set_case_analysis 0 [get_ports scan_en]
-# functional mode: the reset synchronizers are in use
-set_case_analysis 0 [get_ports test_mode]
-
-source [file join $constraints derates.tcl]
-source [file join $constraints ports.tcl]
-source [file join $constraints scan.tcl]
-source [file join $constraints crossings.tcl]
+set core_function_period 941
+source [file join $constraints func_mode.tcl]

@@ -11,14 +11,6 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sdm_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sdm_slice.shift.sdc"]
-
 [[allow]]
 what = "constant_output"
 names = ["apb_pready"]

@@ -1,4 +1,4 @@
-include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml", "signoff/strip.toml"]
+include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml", "signoff/modes.toml", "signoff/strip.toml"]
 design = "design.json"
 
 # the layout that sign-off reads: the ECO stage's output. A trial is checked with -D layout=FOLDER -D stage=final

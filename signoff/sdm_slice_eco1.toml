@@ -1,4 +1,4 @@
-include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml", "signoff/strip.toml",
+include = ["signoff/sdm_slice.limits.toml", "signoff/sdm_slice.common.toml", "signoff/modes.toml", "signoff/strip.toml",
   "signoff/llr_enable.toml"]
 name = "sdm_slice_eco1"
 design = "eco/llr_enable/design.json"

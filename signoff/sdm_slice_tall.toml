@@ -1,5 +1,5 @@
-include = ["signoff/sdm_slice_tall.limits.toml", "signoff/sdm_slice.common.toml", "signoff/llr_enable.toml",
-  "signoff/tall.toml"]
+include = ["signoff/sdm_slice_tall.limits.toml", "signoff/sdm_slice.common.toml", "signoff/modes.toml",
+  "signoff/llr_enable.toml", "signoff/tall.toml"]
 name = "sdm_slice_tall"
 design = "eco/llr_enable/design.json"
 
