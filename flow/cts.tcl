@@ -30,22 +30,24 @@ proc buffer_port {bterm} {
 # every input that reaches logic gets a buffer of its own at the pin
 set clock_ports [lmap source [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $source}]
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+proc buffer_bare_inputs {} {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      buffer_port $bterm
     }
   }
-  if {!$bare} {
-    continue
-  }
-  buffer_port $bterm
 }
+buffer_bare_inputs
 puts "input ports buffered: $port_buffers"
 
 # an output that a logic gate drives gets a buffer of its own at the pin, as every input has
@@ -111,6 +113,11 @@ stage_report tree $out/tree_timing.txt
 # repair in both modes at both corners
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+
+# the repair may take out a buffer that an input drove and hang logic on the input's net: buffer it again
+set before $port_buffers
+buffer_bare_inputs
+puts "input ports buffered again after repair: [expr {$port_buffers - $before}]"
 detailed_placement
 check_placement
 estimate_parasitics -placement
