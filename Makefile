@@ -45,7 +45,7 @@ signoff-function:
 	signoff run signoff/sdm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the checks that CI runs on every landing; see the README
-CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci place equivalence early tall-early checks checks-faults
+CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci place equivalence early tall-early fast-early checks checks-faults
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -55,4 +55,6 @@ ci:
 -include flow/backend.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/variant.mk
 -include flow/tall.mk
+-include flow/fast.mk

@@ -1,7 +1,7 @@
 # views of the routed slice for chip integration
 
-# release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, and RELEASE=tall those of
-# the tall derivative under its own cell name
+# release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, RELEASE=tall those of the
+# tall derivative and RELEASE=fast those of the faster grade, each under its own cell name
 RELEASE ?= 1.1
 HANDOFF_CELL = sdm_slice
 ifeq ($(RELEASE),1.0)
@@ -15,9 +15,17 @@ HANDOFF_CELL = sdm_slice_tall
 HANDOFF_LAYOUT ?= build/tall
 HANDOFF_NETLIST ?= build/eco1/synth/sdm_slice.synth.v
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+else ifeq ($(RELEASE),fast)
+HANDOFF_CELL = sdm_slice_tall_fast
+HANDOFF_LAYOUT ?= build/fast
+HANDOFF_NETLIST ?= build/fast/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+HANDOFF_CONSTRAINTS_TOP = constraints/sdm_slice_tall_fast
 else
-$(error RELEASE is 1.0, 1.1 or tall)
+$(error RELEASE is 1.0, 1.1, tall or fast)
 endif
+# the top constraint files of each mode: the faster grade has its own clock
+HANDOFF_CONSTRAINTS_TOP ?= constraints/sdm_slice
 HANDOFF_DIR ?= build/handoff/release-$(RELEASE)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_INPUTS = $(HANDOFF_DIR)/inputs
@@ -95,11 +103,11 @@ endif
 
 # timing models from the functional constraints without the driving cell, which the model would otherwise
 # count into every arc from the clock port
-$(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(FLOW_FUNC_SDC) $(HANDOFF_CONSTRAINTS)
+$(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(HANDOFF_CONSTRAINTS_TOP).func.sdc $(HANDOFF_CONSTRAINTS)
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	for file in $(HANDOFF_CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file) || exit 1; done
-	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_FUNC_SDC) > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_CONSTRAINTS_TOP).func.sdc > $@
 	grep -n set_driving_cell $(@D)/*; test $$? -eq 1
 
 $(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
@@ -112,12 +120,12 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
 
 # constraints of each mode, resolved against the routed tree
 $(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
-                                constraints/sdm_slice.%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) $(HANDOFF_RENAME) FORCE
+                                $(HANDOFF_CONSTRAINTS_TOP).%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) $(HANDOFF_RENAME) FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$*)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
 	$(call handoff_run,sdc,$*.log,HANDOFF_MODE=$* HANDOFF_LIBS="$(FLOW_LIBS_SS) $(FLOW_LIBS_FF)" \
-	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=constraints/sdm_slice.$*.sdc)
+	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS_TOP).$*.sdc)
 
 # every view is there, names the cell and carries the ports of the routed netlist, which are those of synthesis
 handoff-check:

@@ -1,0 +1,40 @@
+# the faster grade sdm_slice_tall_fast: release 1.1's function, synthesized again with the core clock at 833 ps,
+# in the tall derivative's slot (its core, pins and bump phase). The flow's own stage scripts build it under
+# build/fast, driven by these settings.
+
+FAST_OUT = build/fast
+FAST_SYNTH_DIR = build/fast/synth
+FAST_NETLIST = $(FAST_SYNTH_DIR)/sdm_slice.synth.v
+FAST_CONSTRAINTS = constraints/sdm_slice_tall_fast
+# the derivative's core, which its placed DEF gives and the sign-off's frozen table holds
+FAST_CORE_SIZE = 135.432 172.8
+FAST_BUMP_SHIFT = $(TALL_BUMP_SHIFT)
+FAST_PDN_M7 = $(TALL_PDN_M7)
+FAST_PDN_M8_M9 = $(TALL_PDN_M8_M9)
+FAST_PDN_MACRO_M6 = $(TALL_PDN_MACRO_M6)
+FAST_SETTINGS = FLOW_OUT=$(FAST_OUT) FLOW_NETLIST=$(FAST_NETLIST) FLOW_OUTLINE=tall FLOW_CORE_SIZE="$(FAST_CORE_SIZE)" \
+  FLOW_SDC=$(FAST_CONSTRAINTS).flow.sdc FLOW_FUNC_SDC=$(FAST_CONSTRAINTS).func.sdc \
+  FLOW_SHIFT_SDC=$(FAST_CONSTRAINTS).shift.sdc \
+  FLOW_BUMP_SHIFT="$(FAST_BUMP_SHIFT)" FLOW_PDN_M7="$(FAST_PDN_M7)" FLOW_PDN_M8_M9="$(FAST_PDN_M8_M9)" \
+  FLOW_PDN_MACRO_M6="$(FAST_PDN_MACRO_M6)" \
+  FLOW_BRANCH_UNDER_STRAP=1 FLOW_FLOORPLAN_CASES=tests/cases/floorplan_tall
+FAST_SOURCES = signoff/fast.toml
+# the workload that gives the sign-off's power, with its APB transfers placed for the grade's core clock
+FAST_CASES = $(FAST_OUT)/cases_833
+FAST_SIGNOFF_NEEDS = $(FAST_CASES)/stamp
+FAST_SYNTH = fast-synth
+FAST_CONFIG = signoff/sdm_slice_tall_fast.toml
+
+.PHONY: fast-synth
+
+# the patched RTL through the same synthesis script, with the grade's clock as the only changed setting
+fast-synth: $(ECO1_SRC)/stamp
+	$(MAKE) --no-print-directory $(FAST_NETLIST) SYNTH_DIR=$(FAST_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
+	  SYNTH_SDC=$(FAST_CONSTRAINTS).flow.sdc
+
+$(FAST_CASES)/stamp: scripts/cases_at_period.py $(ECO1_SRC)/stamp
+	rm -rf $(@D)
+	$(PYTHON) scripts/cases_at_period.py --model $(ECO1_SRC)/model --core-ns 0.833 -- --out $(@D) workload
+	@touch $@
+
+$(eval $(call variant_rules,fast,FAST))
