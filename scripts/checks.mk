@@ -76,7 +76,7 @@ reset-xcheck: $(XCHECK_DESIGN) $(RTL_FILES)
 # SLVT share of the synthesized netlist and of the last layout
 check-vt:
 	$(call checks_need,$(SYNTH_NETLIST))
-	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST) $(wildcard $(CHECKS_LAYOUT))
+	$(PYTHON) scripts/check_vt.py --units $(SYNTH_NETLIST) $(wildcard $(CHECKS_LAYOUT))
 
 # table map against the table instances, load mask and entry halves of the RTL
 check-table-map: $(TABLE_MAP) $(RTL_FILES)
