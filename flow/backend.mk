@@ -35,7 +35,7 @@ SIGNOFF_TIMEOUT ?= 3600
 export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_BRANCH_UNDER_STRAP FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
 export FLOW_ECO_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN
 
-.PHONY: cts route eco gds clock-report route-picture signoff
+.PHONY: cts route eco gds clock-report route-picture signoff stage-slack
 
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/final.odb
@@ -104,6 +104,14 @@ $(FLOW_OUT)/clock_report.txt: scripts/clock_report.tcl flow/clock_measure.tcl fl
 	  $(call layout_run,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log) || { tail -5 $(FLOW_OUT)/clock_report.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $@
+
+# worst setup slack of each class of path that the plan budgets, a report for the physical plan and run records
+stage-slack: $(FLOW_OUT)/stage_slack.txt
+
+$(FLOW_OUT)/stage_slack.txt: scripts/stage_slack.tcl flow/scenes.tcl $(FLOW_BACKEND_SDC_FILES) $(FLOW_OUT)/eco.odb
+	STAGE_SLACK_DB=$(FLOW_OUT)/eco.odb STAGE_SLACK_SPEF=$(FLOW_OUT)/eco.spef STAGE_SLACK_OUT=$@.new \
+	  $(call layout_run,scripts/stage_slack.tcl,$(FLOW_OUT)/stage_slack.log) || { tail -5 $(FLOW_OUT)/stage_slack.log; exit 1; }
+	mv $@.new $@
 
 route-picture: $(FLOW_OUT)/eco.png
 

@@ -5,7 +5,7 @@
 #   $(eval $(call variant_rules,name,NAME))
 
 define variant_rules
-.PHONY: $(1)-place $(1)-layout $(1)-sources $(1)-sources-check $(1)-early $(1)-checks signoff-$(1) $(1)-drc-draws
+.PHONY: $(1)-place $(1)-layout $(1)-sources $(1)-sources-check $(1)-early $(1)-checks signoff-$(1) $(1)-drc-draws $(1)-stage-slack
 
 $(1)-place: $$($(2)_SYNTH)
 	$$(MAKE) --no-print-directory $$($(2)_SETTINGS) place
@@ -39,6 +39,10 @@ $(1)-checks: $$(ECO1_SRC)/stamp
 signoff-$(1): $(1)-layout $$(ECO1_SRC)/tests/cases/stamp $$($(2)_SIGNOFF_NEEDS)
 	timeout $$(SIGNOFF_TIMEOUT) signoff run $$($(2)_CONFIG) -j $$(SIGNOFF_JOBS); \
 	  status=$$$$?; $$(MAKE) --no-print-directory $(1)-checks || status=1; exit $$$$status
+
+# worst setup slack of each budgeted class of path
+$(1)-stage-slack: $(1)-layout
+	$$(MAKE) --no-print-directory $$($(2)_SETTINGS) stage-slack
 
 # the sign-off's drc check on four more draws of the die's windows, each run in a folder of its own
 $(1)-drc-draws: $(1)-layout
