@@ -396,7 +396,7 @@ def net_tracer(design, masters):
             master = design["components"][instance]["master"]
             if re.match(r"(BUF|HB)", master):
                 net = pin_nets.get((instance, "A"))
-            elif re.match(r"INV", master):
+            elif re.match(r"(CK)?INV", master):
                 net = pin_nets.get((instance, "A"))
                 inversions += 1
             else:
