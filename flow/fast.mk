@@ -9,14 +9,19 @@ FAST_CONSTRAINTS = constraints/sdm_slice_tall_fast
 # the derivative's core, which its placed DEF gives and the sign-off's frozen table holds
 FAST_CORE_SIZE = 135.432 172.8
 FAST_BUMP_SHIFT = $(TALL_BUMP_SHIFT)
-FAST_PDN_M7 = $(TALL_PDN_M7)
+# the grid at the grade's power (Physical design, section Faster grade): M7 at 1.8 um in place of 2.7 um, M5
+# over the macros at 1.35 um in place of 2.7 um, and M6 over the tables alone at 1.35 um
+FAST_PDN_M7 = 0.544 0.096 1.8 0.9
 FAST_PDN_M8_M9 = $(TALL_PDN_M8_M9)
+FAST_PDN_MACRO_M5 = 0.216 0.459 1.35 0.6
 FAST_PDN_MACRO_M6 = $(TALL_PDN_MACRO_M6)
+FAST_PDN_TABLE_M6 = 0.288 0.387 1.35 0.513
 FAST_SETTINGS = FLOW_OUT=$(FAST_OUT) FLOW_NETLIST=$(FAST_NETLIST) FLOW_OUTLINE=tall FLOW_CORE_SIZE="$(FAST_CORE_SIZE)" \
   FLOW_SDC=$(FAST_CONSTRAINTS).flow.sdc FLOW_FUNC_SDC=$(FAST_CONSTRAINTS).func.sdc \
   FLOW_SHIFT_SDC=$(FAST_CONSTRAINTS).shift.sdc \
   FLOW_BUMP_SHIFT="$(FAST_BUMP_SHIFT)" FLOW_PDN_M7="$(FAST_PDN_M7)" FLOW_PDN_M8_M9="$(FAST_PDN_M8_M9)" \
-  FLOW_PDN_MACRO_M6="$(FAST_PDN_MACRO_M6)" \
+  FLOW_PDN_MACRO_M5="$(FAST_PDN_MACRO_M5)" FLOW_PDN_MACRO_M6="$(FAST_PDN_MACRO_M6)" \
+  FLOW_PDN_TABLE_M6="$(FAST_PDN_TABLE_M6)" \
   FLOW_BRANCH_UNDER_STRAP=1 FLOW_FLOORPLAN_CASES=tests/cases/floorplan_tall
 FAST_SOURCES = signoff/fast.toml
 # the workload that gives the sign-off's power, with its APB transfers placed for the grade's core clock

@@ -44,21 +44,32 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins are M4 stripes across the macro: M5 crosses them upright, M6 once turned. The upright
 # macros get M5 straps of their own, twice as dense and nearly twice as wide as the core's, because a 0.12 um
-# strap takes only two V5 cuts and those vias set most of a table's drop.
+# strap takes only two V5 cuts and those vias set most of a table's drop. The tall outline adds M6 straps of
+# their own over the macros.
+proc upright_macro_straps {grid m6} {
+  lassign [strap_setting FLOW_PDN_MACRO_M5 {0.216 1.134 2.7 0.6}] m5_width m5_spacing m5_pitch m5_offset
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  if {$m6 ne ""} {
+    lassign $m6 m6_width m6_spacing m6_pitch m6_offset
+    add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  }
+}
+
+# the tables may take denser M6 straps than the other macros: they stand against the side edges, where no
+# signal crosses them, while the central column's macros carry the wiring between the lanes on M6
+set table_m6 [strap_setting FLOW_PDN_TABLE_M6 {}]
+if {$table_m6 ne ""} {
+  define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_128x64 \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+  upright_macro_straps tables $table_m6
+}
+
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-lassign [strap_setting FLOW_PDN_MACRO_M5 {0.216 1.134 2.7 0.6}] m5_width m5_spacing m5_pitch m5_offset
-add_pdn_stripe -grid macros_upright -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_connect -grid macros_upright -layers {M4 M5}
-add_pdn_connect -grid macros_upright -layers {M5 M6}
-
-# the tall outline adds M6 straps of its own over the macros
-set macro_m6 [strap_setting FLOW_PDN_MACRO_M6 {}]
-if {$macro_m6 ne ""} {
-  lassign $macro_m6 m6_width m6_spacing m6_pitch m6_offset
-  add_pdn_stripe -grid macros_upright -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-  add_pdn_connect -grid macros_upright -layers {M6 M7} -cut_pitch {0.34 0.08}
-}
+upright_macro_straps macros_upright [strap_setting FLOW_PDN_MACRO_M6 {}]
 
 define_pdn_grid -name macros_turned -voltage_domains CORE -macro -default \
   -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0}
