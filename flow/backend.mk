@@ -35,7 +35,7 @@ SIGNOFF_TIMEOUT ?= 3600
 export FLOW_LIBS_FF FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_CLOCK_SKEW FLOW_MACRO_OFFSET_FAST FLOW_BRANCH_UNDER_STRAP FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_ROUTE_ADJUSTMENT
 export FLOW_ECO_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN
 
-.PHONY: cts route eco gds clock-report route-picture signoff stage-slack
+.PHONY: cts route eco gds clock-report route-picture signoff stage-slack grid-share
 
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/final.odb
@@ -112,6 +112,12 @@ $(FLOW_OUT)/stage_slack.txt: scripts/stage_slack.tcl flow/scenes.tcl $(FLOW_BACK
 	STAGE_SLACK_DB=$(FLOW_OUT)/eco.odb STAGE_SLACK_SPEF=$(FLOW_OUT)/eco.spef STAGE_SLACK_OUT=$@.new \
 	  $(call layout_run,scripts/stage_slack.tcl,$(FLOW_OUT)/stage_slack.log) || { tail -5 $(FLOW_OUT)/stage_slack.log; exit 1; }
 	mv $@.new $@
+
+# the share of M5 to M7 that the supply straps take, over the core, the macros and the cells (a report)
+grid-share: $(FLOW_OUT)/eco.def
+	$(PYTHON) scripts/grid_share.py $(FLOW_OUT)/eco.def --lef $(KIT_MACRO_LEFS) --core $$(awk \
+	  '/^core_width_um/ {w = $$2} /^core_height_um/ {h = $$2} /^die_width_um/ {dw = $$2} /^die_height_um/ {dh = $$2} \
+	   END {m = (dw - w) / 2; n = (dh - h) / 2; print m, n, m + w, n + h}' $(FLOW_OUT)/outline.txt)
 
 route-picture: $(FLOW_OUT)/eco.png
 

@@ -5,7 +5,7 @@
 #   $(eval $(call variant_rules,name,NAME))
 
 define variant_rules
-.PHONY: $(1)-place $(1)-layout $(1)-sources $(1)-sources-check $(1)-early $(1)-checks signoff-$(1) $(1)-drc-draws $(1)-stage-slack
+.PHONY: $(1)-place $(1)-layout $(1)-sources $(1)-sources-check $(1)-early $(1)-checks signoff-$(1) $(1)-drc-draws $(1)-stage-slack $(1)-grid-share
 
 $(1)-place: $$($(2)_SYNTH)
 	$$(MAKE) --no-print-directory $$($(2)_SETTINGS) place
@@ -43,6 +43,10 @@ signoff-$(1): $(1)-layout $$(ECO1_SRC)/tests/cases/stamp $$($(2)_SIGNOFF_NEEDS)
 # worst setup slack of each budgeted class of path
 $(1)-stage-slack: $(1)-layout
 	$$(MAKE) --no-print-directory $$($(2)_SETTINGS) stage-slack
+
+# the share of M5 to M7 that the grid takes
+$(1)-grid-share: $(1)-layout
+	$$(MAKE) --no-print-directory $$($(2)_SETTINGS) grid-share
 
 # the sign-off's drc check on four more draws of the die's windows, each run in a folder of its own
 $(1)-drc-draws: $(1)-layout
