@@ -17,13 +17,3 @@ TALL_SYNTH = eco1-synth
 TALL_CONFIG = signoff/sdm_slice_tall.toml
 
 $(eval $(call variant_rules,tall,TALL))
-
-.PHONY: tall-picture
-
-# the README's picture: release 1.1's routed strip with ECO 1's cells ringed, and the routed derivative beside
-# it at the same scale (the strip's picture is 1000 pixels for its 307.584 um die)
-tall-picture: doc/layouts.png
-
-doc/layouts.png: doc/layout_eco1.png $(TALL_OUT)/eco.png
-	convert $< -size 40x1 xc:black \( $(TALL_OUT)/eco.png -resize $$(python3 -c 'print(round(1000 / 307.584 * 137.592))')x \) \
-	  -background black -gravity south +append -resize 1000x -depth 8 -strip $@

@@ -47,3 +47,19 @@ sdm_slice_tall,setup_slack_ns,0.049085
 sdm_slice_tall,synth_cells,19410
 sdm_slice_tall,timed_endpoints,19542
 sdm_slice_tall,wire_length_um,225609
+sdm_slice_tall_fast,bench_cycles,24832
+sdm_slice_tall_fast,bench_latency_cycles,8
+sdm_slice_tall_fast,bench_symbols_per_cycle,2
+sdm_slice_tall_fast,cell_area_um2,3640.92
+sdm_slice_tall_fast,core_area_um2,23402.6
+sdm_slice_tall_fast,die_area_um2,24073.1
+sdm_slice_tall_fast,excepted_endpoints,10712
+sdm_slice_tall_fast,exceptions,14
+sdm_slice_tall_fast,hold_slack_ns,0.012225
+sdm_slice_tall_fast,max_delays_ns,0.833
+sdm_slice_tall_fast,period_ns,0.833
+sdm_slice_tall_fast,power_mw,65.2643
+sdm_slice_tall_fast,setup_slack_ns,0.04404
+sdm_slice_tall_fast,synth_cells,19712
+sdm_slice_tall_fast,timed_endpoints,19543
+sdm_slice_tall_fast,wire_length_um,223943
