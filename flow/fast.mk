@@ -26,7 +26,8 @@ FAST_SETTINGS = FLOW_OUT=$(FAST_OUT) FLOW_NETLIST=$(FAST_NETLIST) FLOW_OUTLINE=t
 FAST_SOURCES = signoff/fast.toml
 # the workload that gives the sign-off's power, with its APB transfers placed for the grade's core clock
 FAST_CASES = $(FAST_OUT)/cases_833
-FAST_SIGNOFF_NEEDS = $(FAST_CASES)/stamp
+# and the derivative's placed DEF, to which the frozen check holds the outline and pins
+FAST_SIGNOFF_NEEDS = $(FAST_CASES)/stamp tall-place
 FAST_SYNTH = fast-synth
 FAST_CONFIG = signoff/sdm_slice_tall_fast.toml
 

@@ -42,11 +42,11 @@ $(FLOW_KIT_STAMP): build/kit/kit.mk ;
 
 # a stage runs again only when the content of its inputs or settings changes
 # $(call flow_inputs,FILES,SETTINGS)
+# (the scratch file is the shell's own, so that two make calls that check the same stage at once do not race)
 define flow_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # bad inputs that the floorplan check must catch, for each outline
