@@ -41,3 +41,12 @@ tall-5a,route,46.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M6 0.288 um at 2.7 um 
 tall-5b,route,20.6,0.0,,0,0,23402.6,trial at (18.8 37.5): M5 at 1.35 um over the macros; 12.5 mV VDD
 tall-5,signoff,49.1,0.0,12.3,4,0,23402.6,committed tall flow (tall-5a grid and output buffers); sign-off of sdm_slice_tall with --record: SIGNOFF PASS 29 checks; drop 12.2 mV VDD at (18.8 37.5) and 12.3 mV VSS at (68.8 37.5); own checks pass
 tallrel-1,signoff,49.1,0.0,12.3,,0,23402.6,release run at commit 6533921 from a clean checkout: make signoff (release 1.0 then ECO 1 then the tall derivative); make handoff for all three; handoff faults; make checks-faults; --record on sdm_slice_tall; SIGNOFF PASS sdm_slice_tall (30 checks) and OPEN for the strip; record checks 18/18 in all three; layouts identical
+fast-0,signoff,41.6,0.0,12.2,1,0,23402.6,faster grade's first layout at 833 ps with every setting of the tall derivative; layout setup +35.5 ps after the ECO stage; sign-off fails electrical (apb_paddr[2] without buffer) and power and ir (workload at 941 ps) and record
+fast-1,eco,35.5,0.0,12.2,1,0,23402.6,fast-0 with inputs buffered again after the tree's repair; drop at 65.2 mW 13.7 mV VDD at (18.8 37.5) and (18.8 12.5) and 13.1 mV at (25 37.5)
+fast-g1,eco,33.7,0.0,12.4,7,0,23402.6,grid trial: M7 0.544 um at 1.8 um; 12.8 mV at (18.8 37.5) and 12.9 mV at (68.8 37.5)
+fast-g2,eco,36.9,0.0,12.5,1,0,23402.6,grid trial: M5 0.216 um at 1.35 um over the macros; 13.2 and 13.4 mV
+fast-g3,eco,36.2,0.0,12.4,1,0,23402.6,grid trial: fast-g1 and fast-g2; 12.2 12.5 12.2 11.6 mV at (18.8 37.5) (68.8 37.5) (18.8 12.5) (25 37.5)
+fast-g4,eco,34.8,0.0,12.4,503,0,23402.6,grid trial: fast-g3 and M6 at 1.35 um over every macro; 11.3 11.7 11.3 mV; overflow over the central column; routed setup +8.0 ps
+fast-g5,eco,31.0,0.0,12.3,3,0,23402.6,grid trial: fast-g3 and M6 at 1.35 um over the tables alone; 11.8 12.1 11.7 11.2 mV; a first attempt with the count stores' master gave 384 gcells over
+fast-2,signoff,44.0,0.0,12.2,3,0,23402.6,grade flow of commit 4db8af3 (fast-g5 grid); sign-off of sdm_slice_tall_fast with --record: SIGNOFF PASS 30 checks; drop 12.1 mV VSS at (68.8 37.5); 65.3 mW; own checks pass
+fastrel-1,signoff,44.0,0.0,12.2,,0,23402.6,release run at commit 765f00d from a clean checkout: make signoff (release 1.0 then ECO 1 then the tall derivative then the faster grade); make handoff for all four; handoff faults of tall and fast; make checks-faults; --record on sdm_slice_tall_fast; drc draws seeds 1 to 4 on tall and fast all pass; SIGNOFF PASS sdm_slice_tall_fast (31 checks) and sdm_slice_tall (30) and OPEN for the strip; record checks 18/18 in all four; layouts identical to tallrel-1 and fast-2
