@@ -374,3 +374,63 @@ section Tall derivative, against the requirements (T5 on).
      - minor
      - Corrected in the plan.
      - floorplan check of the derivative
+
+Review of the faster grade
+--------------------------
+
+The plan of the faster grade ``sdm_slice_tall_fast`` (release 1.1's function at 833 ps in the derivative's
+slot) was reviewed by a reader who had no part in it, with the derivative's measured figures. The stage
+budgets at 833 ps and the scaled drop were found right; five findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 1.2/1.0625 times the derivative's power the grade draws about 66.5 mW, and the derivative's grid
+       would read about 13.9 mV, over the power plan's 12.6 mV (2% of 0.63 V), leaving the chip's grid almost
+       none of the 2%. Strengthening the grid below M8 takes tracks that the timing work also needs.
+     - serious
+     - The grid is derived again before timing work, from the first layout's drop at the grade's power
+       (13.1 to 13.7 mV at three of the derivative's worst phases, 65.2 mW): M7 at 1.8 um in place of
+       2.7 um, M5 over the macros at 1.35 um, and M6 over the tables alone at 1.35 um. Denser M6 over the
+       central column was tried and overflowed the global route (503 gcells), so it stays at 2.7 um there.
+       The Physical design document states each layer's share, against the global route's overflow.
+     - grid trials fast-g1 to fast-g5 and the phase sweep of run fast-2 (run record Faster grade); the
+       sign-off drop check at the signed-off phase
+   * - F2
+     - Port budgets written as shares of the period (45.2%, 39.9%, 50.0% and 35.1%) give 38 to 54 ps less than
+       the requirements' 425, 375, 470 and 330 ps, which stand for the neighbors' clock-to-output and wire and
+       do not shrink with the period. A carrier-recovery output at 400 ps would then miss S1.
+     - serious
+     - The limits and the constraints keep the requirements' figures in picoseconds. Inside the slice that
+       leaves 380, 430, 335 and 475 ps; the transmit side keeps 302 ps (output delay 833 - 330 = 503 ps), and
+       the link between slices keeps 833 - 28 - 302 - 475 = 28 ps. The constraints derive the transmit delay
+       from the period, and the Integration notes give the budgets.
+     - the sign-off's port budget and slack checks of the grade
+   * - F3
+     - Shares rounded up exceed delays written as 425/941 of the period by about 0.3 ps, so the port checks
+       would fail on constraints written from the ratios.
+     - minor
+     - Moot with F2: no budget is a share of the period.
+     - none
+   * - F4
+     - Three wrong figures in the plan: 57 slices (the 128-symbol cycle and the pilot slot are built on 64),
+       macro power scaled without rounding up (1.58 and 2.03 mW), and a cell ceiling that would pass a
+       synthesis four times release 1.1's.
+     - minor
+     - Corrected in the plan: 64 slices, the macro figures rounded up (1.13, 1.59 and 2.04 mW), and the planned
+       cells twice a synthesis estimate of about 22,000 (44,000).
+     - none
+   * - F5
+     - The drop-in list named the macro sites, which neither the frozen table nor the floorplan check holds.
+     - minor
+     - The drop-in is the outline, pins, pin order and bump phase. The sign-off's frozen table holds the
+       first three to the derivative's placed DEF, and the bump phase is a setting of the grade's flow; macro
+       sites are free within the derivative's floorplan rules, which the floorplan check holds.
+     - the sign-off's frozen check and the floorplan check of the grade

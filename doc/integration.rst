@@ -200,7 +200,7 @@ its ``nbw_tx`` drives the west neighbor's ``nbe_rx``. Each link is a register-to
 one core cycle. The sending slice takes 302 ps inside, the receiving slice 583 ps inside, and the setup
 uncertainty 28 ps, so 941 - 28 - 302 - 583 = 28 ps at SS are left for the wire across the channel and the
 chip's clock skew between the two slices. The same figure holds for the tall derivative, whose port budgets
-are the strip's.
+are the strip's, and for the faster grade at 833 ps, whose receiving side keeps 475 ps (Faster grade below).
 
 The two ends of the chain are not a ring. In one chip cycle *n* the last slice (63) needs, as the next neighbor
 of its lane 1, the lane 0 sample of slice 0 from cycle *n* + 1, and slice 0 needs, as the previous neighbor of
@@ -385,6 +385,127 @@ Every other phase swept read less, whatever the pitch puts under a slice. Its bu
      - 37.6
 
 The derivative has no open routing item: its delay line stands upright, and the router leaves no marker.
+
+Faster grade
+------------
+
+``sdm_slice_tall_fast`` is release 1.1's function with ``core_clk`` at 833 ps (1.2 GHz, 153.6 GBd over 64
+slices at two symbols per cycle), laid out in the tall derivative's slot. Its ports, registers, resets,
+start-up sequence, slice chain and Table map are release 1.1's, as in the derivative. Its views carry the cell
+name ``sdm_slice_tall_fast`` (``make handoff RELEASE=fast``, into ``build/handoff/sdm_slice_tall_fast/``). The
+layout is described in the Physical design document, section Faster grade.
+
+Its die and core, pin shapes, edges and order, and the bump phase at which it is signed off are the
+derivative's, so a chip floorplan can take either in the same slot: the pin spans and the bump table of the
+section above hold unchanged, and the sign-off holds the outline, pins and pin order to the derivative's
+placed DEF. The channel between slices and the pitch of 150 um are the derivative's too.
+
+The port budgets are the requirements' figures in picoseconds, as in every release, because they stand for
+the neighbors' clock-to-output and wire, which do not shrink with the period. The inside figures therefore
+shrink by the whole 108 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - Ports
+     - Clock
+     - External delay
+     - Inside the slice
+   * - ``cr_valid``, ``cr_pilot``, ``cr_data``
+     - ``core_clk``
+     - 425 ps (input)
+     - 380 ps
+   * - ``dec_bits``
+     - ``core_clk``
+     - 375 ps (input)
+     - 430 ps
+   * - ``llr_valid``, ``llr_data``
+     - ``core_clk``
+     - 470 ps (output)
+     - 335 ps
+   * - ``nbw_rx``, ``nbe_rx``
+     - ``core_clk``
+     - 330 ps (input)
+     - 475 ps
+   * - ``nbw_tx``, ``nbe_tx``
+     - ``core_clk``
+     - 503 ps (output)
+     - 302 ps
+
+The APB, scan, reset and test ports keep the budgets of Port budgets above, and the ports that carry nothing
+in a mode are bounded to 833 ps. The neighbor link between two grades leaves 833 - 28 - 302 - 475 = 28 ps at
+SS for the wire across the channel and the chip's clock skew, as between two derivatives; a grade must not
+neighbor a slice with another clock. With ``apb_pclk`` at 100 MHz the rule of Clocks holds (10 ns is at least
+eight periods of 833 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - insertion of ``core_clk`` at SS
+     - 315.6 ps mean, the registers within 12.2 ps (``make clock-report`` on ``build/fast``)
+   * - power, workload at 833 ps
+     - 65.3 mW at TT, 64.7 mW at SS (estimates, sign-off power check)
+   * - static drop at the signed-off bump phase (68.8, 37.5) um
+     - 12.1 mV on VSS (1.72% of 0.70 V), 9.2 mV on VDD (estimates)
+
+The sign-off counts each macro's own power view and adds the specification's estimate on top (61.2 mW of the
+65.3 mW are the macros'), so power and drop are over-counted, and the drop is an estimate. The power plan
+holds each rail to 12.6 mV (2% of 0.63 V); the sign-off's limit of 2% is judged at 0.70 V (14.0 mV). The drop
+at each bump phase of the derivative's sweep and two more, in mV on each rail, and what it leaves to the
+chip's grid and bumps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - x shift
+     - y 0
+     - y 12.5
+     - y 25
+     - y 37.5
+   * - 0
+     - 7.24, 6.84
+     - 7.19, 8.99
+     - 7.48, 8.14
+     - 7.93, 9.1
+   * - 12.5
+     - 7.33, 6.91
+     - 7.26, 8.89
+     - 7.53, 8.36
+     - 8.2, 8.87
+   * - 18.8
+     -
+     - 11.7, 9.31
+     - 10.6, 8.82
+     - 11.8, 9.3
+   * - 25
+     - 8.12, 8.31
+     - 11.2, 9.57
+     - 10.2, 9.18
+     - 11.2, 9.55
+   * - 31.2
+     -
+     - 10.6, 9.6
+     - 9.71, 9.33
+     - 10.6, 9.58
+   * - 37.5
+     - 7.57, 7.02
+     - 10.0, 7.22
+     - 9.15, 6.83
+     - 10.0, 6.97
+   * - 68.8
+     -
+     - 9.28, 11.9
+     -
+     - 9.2, 12.1
+
+Each cell gives VDD, then VSS. The worst, 12.1 mV, is at the signed-off phase; at every phase swept the grade
+leaves at least 0.5 mV of the power plan's 12.6 mV, and 1.9 mV (0.27% of 0.70 V) of the sign-off's 2%, to
+the chip's grid and bumps (run fast-2 and its sweep; the sign-off of fastrel-1 at the signed-off phase).
 
 Open routing item
 -----------------

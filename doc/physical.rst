@@ -785,6 +785,339 @@ halves of the pins, the chains and the top signal layer. The cases in ``tests/ca
 of these each (a side pin in front of a table, a north pin over the delay line, a turned delay line, a count
 store facing out), and each must be caught.
 
+Faster grade
+------------
+
+The faster grade ``sdm_slice_tall_fast`` is release 1.1's function closed with the core clock at 833 ps
+(1.2 GHz, 153.6 GBd over 64 slices) in the tall derivative's slot. ``make fast-synth`` runs the same synthesis
+script on the patched sources with the grade's constraints (``constraints/sdm_slice_tall_fast.*.sdc``), whose
+core clock is the only changed setting, into ``build/fast/synth``. The same stage scripts lay it out, driven
+by the settings in ``flow/fast.mk``, and ``make fast-layout`` takes it to GDS in ``build/fast``. The figures
+in this section come from run fast-2 (run record Faster grade) unless another run is named.
+
+What the grade shares with the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a drop-in for the derivative's slot: the same die and core (``FAST_CORE_SIZE``, 135.432 x
+172.800 um), the same pins on the same edges in the same order, and the bump array at the same phase, a shift
+of (68.8, 37.5) um. The sign-off's ``[frozen]`` table holds the outline, the pin shapes and the pin order to
+the derivative's placed DEF, and ``FAST_BUMP_SHIFT`` takes the derivative's setting. The floorplan check runs
+with the derivative's rules and cases (every macro upright with its pins towards the core's centre, no pin
+in front of a macro, the chains and the top signal layer).
+
+Macro sites are free within those rules. The grade keeps the derivative's: each lane's X pair at the north
+corner and Y pair at the south corner of its side edge, and the central column of delay line and count
+stores. No worst path at 833 ps calls for a macro to move. At placement and after routing they are the
+scale's product into S3 and S3 into count select, register to register inside the lane logic and the
+column's channel, and the paths into the count stores, which the macro branch's lead shortens (Clock tree
+below). Standing a table pair elsewhere would put side pins in front of it or lengthen the lane sum's wire,
+and it would move the largest loads away from the corners that the grid below is built for.
+
+Stage budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay the requirements' figures in picoseconds (design review F2), so the inside budgets
+shrink by the whole 108 ps: 380 ps from ``cr_*`` to S1, 430 ps from ``dec_bits`` to its register, 335 ps
+from S8 to ``llr_*`` and 475 ps from the neighbor receive pins to S2, each before derates and setup. The
+transmit side keeps 302 ps inside: its output delay is the period less 330 ps, 503 ps. The macros' access of
+218 ps (240 ps derated) and their setup of 55 ps do not scale, so the read cycle keeps 833 - 28 - 240 =
+565 ps for the even/odd select, the register's setup and the skew, and the count-store update keeps
+833 - 28 - 240 - 55 = 510 ps. Every other stage loses 108 ps against the derivative.
+
+``make fast-stage-slack`` gives the worst setup slack of each class at SS on the extracted layout, with the
+clock tree's latency and the macro branch's lead included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Class of path
+     - Budget inside the slice
+     - Worst slack at SS
+   * - ``cr_*`` to S1
+     - 380 ps
+     - +82.4 ps
+   * - ``dec_bits`` to its register
+     - 430 ps
+     - +203.5 ps
+   * - ``nbw_rx``, ``nbe_rx`` to S2
+     - 475 ps
+     - +202.9 ps
+   * - S8 to ``llr_*``
+     - 335 ps
+     - +78.7 ps
+   * - to ``nbw_tx``, ``nbe_tx``
+     - 302 ps
+     - +100.4 ps
+   * - the scale, into S3
+     - 805 ps
+     - +35.9 ps
+   * - S3 to count select
+     - 805 ps
+     - +36.3 ps
+   * - table read cycle (S6), after the access
+     - 565 ps
+     - +502.1 ps
+   * - into the tables
+     - 805 ps less the macro's setup
+     - +241.9 ps
+   * - count-store update, after the access
+     - 510 ps
+     - +85.7 ps
+   * - into the count stores
+     - 805 ps less the macro's setup
+     - +31.0 ps
+   * - delay line read, after the access
+     - 565 ps
+     - +477.1 ps
+   * - into the delay line
+     - 805 ps less the macro's setup
+     - +94.7 ps
+   * - every ``core_clk`` path
+     - 805 ps
+     - +31.0 ps
+
+These are the layout tool's figures; the sign-off reads the worst path 13 ps better (+44.0 ps at SS). The
+table read cycle and the delay line's read have hundreds of picoseconds to spare because the macros are
+clocked up to 218 ps ahead of the registers that take their data. The same lead is taken from the paths that
+end at a macro, and the paths into the count stores, whose macros sit nearest the clock root, are the worst
+of the grade.
+
+Synthesis and the Vt plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps synthesis gives 19,712 standard cells and the 13 macros (4,289 registers, 11,645.5 um²) against
+19,410 at 941 ps, and
+estimates the clock missed by 9 ps before placement, on a register to ``llr_data`` path that the layout's
+port buffers take over. The share of SLVT cells, measured by the project's own check (``make fast-checks``),
+is spent where the timing reports show it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - SLVT in synthesis
+     - SLVT routed
+     - share of the unit, routed
+   * - the scale (``u_scale``)
+     - 553
+     - 266
+     - 7.7%
+   * - the refresh engine (``u_refresh``)
+     - 102
+     - 139
+     - 4.3%
+   * - the four count stores' logic
+     - 76
+     - 91
+     - 8.1%
+   * - count select
+     - 17
+     - 18
+     - 22.0%
+   * - cells at the top (synthesis glue; the layout's repair, tree and port buffers)
+     - 744
+     - 692
+     - 7.4%
+   * - the rest
+     - 44
+     - 10
+     -
+   * - all standard cells
+     - 1,536 of 19,712 (7.8%)
+     - 1,216 of 25,531 (4.8%)
+     - cap 32%
+
+In synthesis the SLVT cells go to the scale's products, the refresh engine, the count select's record
+address and the cells between the units, which the check counts at the top. On the routed netlist most of
+the top's are the layout's own repair buffers and resized gates on the same paths. The share stays far below the 32% cap, so no further Vt lever was needed.
+
+Clock tree and the macro branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock root stays at the north centre, and the register tree and the macro branch are built by the same
+scripts as the derivative's, with the branch buffers on core M5 straps. On the extracted layout
+(``make clock-report`` on ``build/fast``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - insertion of ``core_clk`` at the registers, mean
+     - 315.6 ps
+     - 189.4 ps
+   * - register skew of ``core_clk``
+     - 12.2 ps
+     - 15.8 ps
+   * - macro lead over the registers that feed it
+     - 139 to 218 ps
+     - 63 to 134 ps
+   * - ``apb_pclk`` insertion, skew
+     - 145.6 ps, 3.9 ps
+     - 88.8 ps, 4.6 ps
+
+The Y tables at the south corners, farthest from the root, have the smallest lead; the count stores and the
+delay line near the root the largest. A lead of 200 ps at SS is a quarter of the period, which the paths into
+the count stores (31 ps of slack, the worst class above) and into the delay line pay for. The clock report
+holds every macro at least 45 ps ahead at FF for hold, and the register skew within 30 ps.
+
+Power grid at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts 65.3 mW at 833 ps in the typical corner (58.7 mW for the derivative): each macro's own
+power view plus the scaled estimate of the limits, which is conservative, and the cells at the workload's
+activity. At SS (0.63 V, 100 C) the same workload gives 64.7 mW, of which 1.96 mW is leakage (1.71 mW at
+TT): SLVT cells raise the leakage there, but at 4.8% of the cells they add little, and the lower supply
+takes more from the dynamic power than the leakage adds.
+
+On the first layout, with the derivative's grid (run fast-1), the sign-off's drop check read 13.7 mV on VDD at a shift of (18.8, 37.5) um, 13.7 mV at (18.8, 12.5) um and 13.1 mV at (25,
+37.5) um, over the power plan's 12.6 mV (2% of 0.63 V), always at a lane 1 table. Grid trials on the same
+netlist, each run to the ECO stage and through the sign-off's power and drop checks (mV on the worse rail,
+and gcells over capacity in the final global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 12 12 12
+
+   * - Trial
+     - Change from the derivative's grid
+     - (18.8, 37.5)
+     - (68.8, 37.5)
+     - (18.8, 12.5)
+     - overflow
+   * - fast-1
+     - none
+     - 13.7
+     -
+     - 13.7
+     - 1
+   * - fast-g1
+     - M7 at 1.8 um in place of 2.7 um
+     - 12.8
+     - 12.9
+     -
+     - 7
+   * - fast-g2
+     - M5 over the macros at 1.35 um in place of 2.7 um
+     - 13.2
+     - 13.4
+     -
+     - 1
+   * - fast-g3
+     - both
+     - 12.2
+     - 12.5
+     - 12.2
+     - 1
+   * - fast-g4
+     - fast-g3 and M6 over every macro at 1.35 um
+     - 11.3
+     - 11.7
+     - 11.3
+     - 503
+   * - fast-g5
+     - fast-g3 and M6 over the tables alone at 1.35 um
+     - 11.8
+     - 12.1
+     - 11.7
+     - 3
+
+Denser M6 over the central column blocks the wiring between the lanes, which crosses the column on M6, and
+the global route overflowed; over the tables, which stand against the side edges with nothing to cross them,
+it costs nothing. The grade takes fast-g5: M7 straps of 0.544 um at 1.8 um, M5 straps of 0.216 um at 1.35 um
+over every macro, M6 straps of 0.288 um at 1.35 um over the eight tables (``FLOW_PDN_TABLE_M6``, a grid of
+their own), and the derivative's M6 over the other macros, M8 and M9. ``make fast-grid-share`` gives the
+share of each layer that the straps take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Derivative, core
+     - Grade, core
+     - Grade, macros
+     - Grade, cells
+   * - M5
+     - 8.6%
+     - 14.6%
+     - 27.0%
+     - 4.7%
+   * - M6
+     - 13.3%
+     - 16.1%
+     - 23.3%
+     - 10.4%
+   * - M7
+     - 40.0%
+     - 60.0%
+     - 60.8%
+     - 59.4%
+
+Held against the global route: the router's resources on M7 fall from 227,084 to 117,995 tracks by gcell
+edge, and its use from 13.1% to 6.7% (the flow routes little on M7), M5 loses 13% of its resources and M6 6%,
+and the final global route leaves 3 gcell edges over capacity (1 with the derivative's grid), which detailed
+routing clears with no marker.
+
+The drop on the final layout at the signed-off phase and the derivative's worst phases, and at every other
+phase of the derivative's sweep, in mV on the worse rail (run fast-2 and its sweep):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - x shift
+     - y 0
+     - y 12.5
+     - y 25
+     - y 37.5
+   * - 0
+     - 7.24, 6.84
+     - 7.19, 8.99
+     - 7.48, 8.14
+     - 7.93, 9.1
+   * - 12.5
+     - 7.33, 6.91
+     - 7.26, 8.89
+     - 7.53, 8.36
+     - 8.2, 8.87
+   * - 18.8
+     -
+     - 11.7, 9.31
+     - 10.6, 8.82
+     - 11.8, 9.3
+   * - 25
+     - 8.12, 8.31
+     - 11.2, 9.57
+     - 10.2, 9.18
+     - 11.2, 9.55
+   * - 31.2
+     -
+     - 10.6, 9.6
+     - 9.71, 9.33
+     - 10.6, 9.58
+   * - 37.5
+     - 7.57, 7.02
+     - 10.0, 7.22
+     - 9.15, 6.83
+     - 10.0, 6.97
+   * - 68.8
+     -
+     - 9.28, 11.9
+     -
+     - 9.2, 12.1
+
+Each cell gives VDD, then VSS, in mV (estimates). The rows at 68.8 um are the sites of 18.8 um with the rails
+swapped. The worst is the signed-off phase itself, 12.1 mV on VSS (1.72% of 0.70 V) at
+``g_lane[1].u_table_y_i``, and every phase swept stays under the power plan's 12.6 mV on both rails. At the
+phases with more bumps the worst node moves from the tables to a leaf clock buffer near the column (6.8 to
+8.2 mV). The sign-off's 2% at 0.70 V (14.0 mV) thus leaves at least 1.9 mV (0.27%) to the chip's grid and
+bumps, and the power plan's 12.6 mV at least 0.5 mV.
+
 Results
 -------
 

@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Faster grade
+------------
+
+**Signed off (SIGNOFF PASS).** The faster grade ``sdm_slice_tall_fast`` is release 1.1's function with the
+core clock at 833 ps (1.2 GHz, 153.6 GBd over 64 slices), synthesized again from release 1.1's sources by
+the same script with the clock as its only changed setting, and laid out in the tall derivative's slot: the
+same die, core, pins, pin order and bump phase, which its sign-off holds to the derivative's placed DEF, so
+that a chip floorplan can take either. Releases 1.0, 1.1 and the derivative stay as they are, and
+``make signoff`` rebuilds them byte for byte beside it. The same stage scripts build it
+(``make fast-layout``), driven by the settings in ``flow/fast.mk`` (Physical design, Faster grade). No RTL
+change was needed.
+
+The grade is commit 765f00d. Its release run fastrel-1 (run record Faster grade release run) started from a
+clean checkout of that commit and ran ``make signoff THREADS=8``, which rebuilt and signed off release 1.0,
+ECO 1, the derivative and the grade with the own checks of each, then the hand-off views and checks of all
+four, the hand-off fault checks of the derivative and the grade, ``make checks-faults``, the grade's sign-off
+with ``--record`` and four more DRC draws of the derivative and the grade. Every command ended with exit
+status 0. The sign-off of ``sdm_slice_tall_fast`` gives SIGNOFF PASS with 31 checks passed, the record check
+among them, and nothing pending. Releases 1.0, 1.1 and the derivative were rebuilt byte for byte and gave their recorded figures. The
+figures below are those of fastrel-1, equal to those of the closure run fast-2 (run record Faster grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Faster grade (fastrel-1)
+   * - setup at SS, func at 833 ps; shift
+     - >= 0
+     - +44.0 ps; +136.1 ps
+   * - hold at SS and FF (est. through the macros)
+     - >= 0
+     - +33.8 ps, +12.2 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 12.2 ps, 63 to 134 ps
+   * - static drop at the signed-off bump phase (68.8, 37.5) um; worst of the phases swept (est.)
+     - 2% (the power plan: 12.6 mV)
+     - 1.72% (12.1 mV, VSS); the same, 24 phases swept
+   * - power, workload at 833 ps (est.)
+     -
+     - 65.3 mW at TT, 64.7 mW at SS
+   * - core area; utilization at the floorplan, placed
+     - 23,200 to 23,800 um²; 52%
+     - 23,402.6 um²; 52.1%, 54.4%
+   * - synthesized cells; placed standard cells
+     - 44,000 planned
+     - 19,712; 25,531
+   * - SLVT share of placed cells; in synthesis
+     - 32%
+     - 4.8%; 7.8%
+   * - router markers
+     - 0
+     - 0
+   * - DRC (51 of 252 windows, and four more draws), LVS
+     - pass
+     - pass, pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 29/30, 19/20
+
+Its hand-off views are in ``build/handoff/sdm_slice_tall_fast/`` (``make handoff RELEASE=fast``), each under
+the cell name ``sdm_slice_tall_fast``. The Integration notes give its port budgets at 833 ps, the neighbor
+link's 28 ps, and its drop at each bump phase with the share left to the chip's grid. The function, and so
+every weakness of the verification, is release 1.1's; the bench runs at 941 ps, and only the workload that
+gives power runs at the grade's clock. The drop is an estimate and holds at the phases swept.
+
 Tall derivative
 ---------------
 

@@ -613,6 +613,27 @@ ran on the derivative's layout: scan shift through its eight chains, which are s
 placement, the four-state reset check, the SLVT share and the table map. What the layout adds is checked by
 the sign-off's layout and timing checks, and the derivative shares the weaknesses below.
 
+Faster grade
+------------
+
+The faster grade ``sdm_slice_tall_fast`` has release 1.1's RTL, bench and cases; only its netlist is new,
+synthesized at 833 ps by the same script. Its sign-off (run fast-2, and again in the release run fastrel-1)
+ran the twelve runs on the RTL (bench 16 of 16 items, at release 1.1's 941 ps, the design description's
+clock), coverage (99.7% of lines, 99.0% of branches), mutants (29 of 30 and 19 of 20 caught, the same two
+survivors as release 1.1), the gate-level simulation of the grade's synthesized and routed netlists, and
+proved the routed netlist equal to the synthesized one and to the RTL (87 of 14,055 compare points rest on
+random cycles). The project's own checks ran on its layout: scan shift through its eight chains, the
+four-state reset check, the SLVT share and the table map.
+
+The bench and its runs are unchanged, and the testbench is locked for this grade. The one run at the grade's
+clock is the workload that gives the sign-off's power: the model writes its vectors with only its core period
+changed to 833 ps (``scripts/cases_at_period.py``, which gives the bench's own workload vectors byte for
+byte at 941 ps), so that its APB transfers fall at the grade's 12.0 core cycles to each APB cycle, and the
+power check runs it on the routed netlist at 833 ps, where it passes with every output cycle-exact. The
+function is cycle-based, so the period changes no result of the other runs; the clock ratio does, on the APB
+side, and the reset sweeps and the window of edge C are run at release 1.1's ratio of 10.6 alone. The grade
+shares the weaknesses below.
+
 Known weaknesses
 ----------------
 

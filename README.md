@@ -5,17 +5,29 @@ dual-polarization PS-64QAM symbols per core cycle from carrier recovery, forms a
 each, scales and quantizes it into two table addresses, and returns six 6-bit LLRs per symbol to the FEC
 decoder eight cycles later. Its eight LLR tables, each on a 128x64 SRAM that holds an even and an odd entry
 per row, adapt from the decoder's decided bits through a 2048x39 delay line, four 256x64 count stores and a
-refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps (1.0625 GHz) at SS.
+refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps (1.0625 GHz) at SS, and as a
+faster grade at 833 ps (1.2 GHz).
 
-![Left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Right: the tall derivative, 137.6 x 175.0 um, at the same scale](doc/layouts.png)
+![Left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Middle: the tall derivative, 137.6 x 175.0 um. Right: the faster grade in the same slot. All at one scale](doc/layouts.png)
 
-`make tall-picture` drew it from release 1.1's routed DEF (`make eco1-picture`, byte for byte that of run
-rel11-1) and the derivative's routed DEF, which is byte for byte that of run tallrel-1. Release 1.0's picture is `doc/layout.png`
+`make fast-picture` drew it from release 1.1's routed DEF (`make eco1-picture`, byte for byte that of run
+rel11-1), the derivative's routed DEF, byte for byte that of run tallrel-1, and the faster grade's routed DEF
+of run fast-2, byte for byte that of its release run fastrel-1. Release 1.0's picture is `doc/layout.png`
 (`make layout-picture`).
+
+**The faster grade `sdm_slice_tall_fast` is commit 765f00d, signed off: SIGNOFF PASS**, 31 checks passed and
+nothing pending, in its release run fastrel-1 from a clean checkout (run record Faster grade release run),
+which also rebuilt releases 1.0 and 1.1 and the tall derivative byte for byte with their recorded figures. It
+is release 1.1's function synthesized again and closed with the core clock at 833 ps, in the tall
+derivative's slot: the same outline, pins and bump phase, which its sign-off holds to the derivative's
+placed DEF. `make fast-layout` builds it with the flow's own stage scripts; its grid was derived again at its
+power (design review F1), and its hand-off views carry the cell name `sdm_slice_tall_fast`. Its own checks
+pass.
 
 **The tall derivative `sdm_slice_tall` is commit 6533921, signed off: SIGNOFF PASS**, 30 checks passed and
 nothing pending, in its release run tallrel-1 from a clean checkout (run record Tall derivative release run),
-which also rebuilt releases 1.0 and 1.1 byte for byte with their recorded figures. It is release 1.1's function in a
+which also rebuilt releases 1.0 and 1.1 byte for byte with their recorded figures. Run fastrel-1 rebuilt it
+byte for byte and gave the same figures. It is release 1.1's function in a
 core of 135.4 x 172.8 um with every macro upright, for a chip floorplan that can give the slice a taller slot,
 and its own checks pass. `make tall-layout` builds it with the flow's own stage scripts, and its hand-off
 views carry the cell name `sdm_slice_tall`.
@@ -48,28 +60,30 @@ for both releases), unless the row names another run. Release 1.0's figures in t
 release run rel-1, and its layout is byte for byte rel-1's. Figures marked (est.) rest on the SRAMs'
 typical-only timing views (derated by 10%) or on their abstract power views, to which the specification's
 macro estimates are added, and are estimates. The derivative's figures are from its release run tallrel-1
-of commit 6533921, which gave the strip's figures above again.
+of commit 6533921, which gave the strip's figures above again. The faster grade's figures are from its release
+run fastrel-1 of commit 765f00d, which gave every other column's figures again; its core clock is 833 ps,
+and every other requirement stands as written.
 
-| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) |
-|---|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps |
-| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF |
-| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps | +189.9 ps |
-| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 | 8, every run cycle-exact |
-| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 | 2 |
-| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% | 2.8% placed, 4.7% in synthesis |
-| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% | 52.0% at its floorplan, 55.0% routed |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same | core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800), every macro upright |
-| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same | 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.) |
-| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps |
-| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes |
-| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
-| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same |
-| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | |
-| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 |
+| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps | +44.0 ps at 833 ps |
+| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF | +33.8 ps SS, +12.2 ps FF |
+| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps | +189.9 ps | +136.1 ps |
+| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 | 8, every run cycle-exact | 8, every run cycle-exact |
+| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 | 2 | 2 |
+| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% | 2.8% placed, 4.7% in synthesis | 4.8% placed, 7.8% in synthesis |
+| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% | 52.0% at its floorplan, 55.0% routed | 52.1% at its floorplan, 54.4% routed |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same | core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800), every macro upright | the derivative's core, outline, pins and pin order, held by the frozen check against its placed DEF |
+| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same | 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.) | 1.72% VSS, 1.31% VDD at the signed-off phase; the same 12.1 mV is the worst of 24 phases swept (est.) |
+| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) | 65.3 mW at 833 ps, macros 61.2 mW (est.); 64.7 mW at SS |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps | 12.2 ps; 63 to 134 ps |
+| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers | clean, 0 markers |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes | DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes |
+| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
+| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros | 25,531 placed standard cells and 13 macros (19,712 in synthesis) |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same | the same |
+| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | | |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 | release 1.1's, 18.6 s in fastrel-1 |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
@@ -81,20 +95,28 @@ Release 1.1's bench is release 1.0's with the model, cases and self-test patched
 
 ## Closed and open
 
-Closed in the last work: the tall derivative `sdm_slice_tall`, from its physical plan and two reviews (design
-review T1 to T8) through the flow's settings for the second outline, a sweep of the bump phase over 22
+Closed in the last work: the faster grade `sdm_slice_tall_fast`, release 1.1's function at 833 ps in the
+tall derivative's slot, from the plan's review (design review F1 to F5) through constraints whose core clock
+is a setting, synthesis at 833 ps by the same script, a grid derived again at the grade's power before timing
+work (trials fast-g1 to fast-g5: M7 at 1.8 um, M5 over the macros and M6 over the tables at 1.35 um, the
+column's M6 left for the wiring between the lanes), the workload for power placed for the grade's clock, to
+SIGNOFF PASS with nothing pending, with its own checks, hand-off views under its own cell name, a phase sweep
+of its drop and four more DRC draws of the derivative and the grade. No RTL change was needed. Before that:
+the tall derivative `sdm_slice_tall`, from its physical plan and two reviews (design review T1 to T8) through the flow's settings for the second outline, a sweep of the bump phase over 22
 phases with the grid strengthened until the worst phase meets the power plan, output buffers at logic-driven
-pins, to SIGNOFF PASS with nothing pending, its own checks and hand-off views under its own cell name. On the
+pins, to SIGNOFF PASS with nothing pending, its own checks and hand-off views under its own cell name. On that
 way: the ECO planner's proof moved to the equivalence tool (tools/README.rst), the integration notes give the
 channel between slices and the neighbor link's 28 ps for both outlines, and make now sees the routed and ECO
 views change. Before that: release 1.1, functional ECO 1 (LLR enable), to its release run rel11-1.
 
 Open: routing at the strip's delay line pins (above), so releases 1.0 and 1.1 stay not signed off; the size
 against the requirements' figure; and the weaknesses that the Verification document lists, which the
-derivative shares with release 1.1 (among them: the restart of start-up from the loads after a core reset is a
+derivative and the faster grade share with release 1.1 (among them: the restart of start-up from the loads after a core reset is a
 rule for software and is not tested, and the thresholds that the resend carries after a core reset no longer
-show at the ports). The derivative leaves 0.24% of the supply to the chip's grid at its worst bump phase. The
-items of signoff/pending and the release notes (doc/release.rst) give the rest.
+show at the ports). The derivative leaves 0.24% of the supply to the chip's grid at its worst bump phase, and
+the faster grade leaves at least 0.5 mV of the power plan's 12.6 mV per rail (0.27% of the sign-off's 2%) at every phase swept. The bench runs at 941 ps for every release; only the workload that gives the grade's
+power runs at 833 ps, so the APB side is exercised at the grade's clock ratio by that one run. The items of
+signoff/pending and the release notes (doc/release.rst) give the rest.
 
 ## RTL freeze
 
@@ -118,17 +140,22 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 | `make synth` | synthesis into `build/synth/`, with the cell count by unit |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/layout/` |
 | `make route eco gds` | clock tree, routing and fill, the ECO stage, and the GDS of its output |
-| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0, then for ECO 1, then for the tall derivative |
+| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0, then for ECO 1, then for the tall derivative, then for the faster grade |
 | `make eco1-layout` | ECO 1: the patched copy, its synthesis, the cones patched into release 1.0's routed database, repair and GDS into `build/eco1/` |
 | `make eco1-picture` | the picture above, from ECO 1's routed DEF with the cells it added ringed |
 | `make tall-layout` | the tall derivative: release 1.1's netlist through every layout stage into `build/tall/`, with its floorplan check |
 | `make signoff-tall` | the sign-off of `sdm_slice_tall`, then the own checks on its layout (`make tall-checks`) |
 | `make tall-sources` | writes `signoff/tall.toml`, the derivative's bump feed points at its worst phase, from the power grid stage |
-| `make tall-picture` | the picture above, the strip of release 1.1 and the derivative side by side |
+| `make fast-layout` | the faster grade: release 1.1's sources synthesized at 833 ps (`make fast-synth`, `build/fast/synth/`) through every layout stage into `build/fast/`, in the derivative's slot, with its floorplan check |
+| `make signoff-fast` | the sign-off of `sdm_slice_tall_fast`, then the own checks on its layout (`make fast-checks`) |
+| `make fast-sources` | writes `signoff/fast.toml`, the grade's bump feed points at the derivative's phase |
+| `make fast-stage-slack`, `make fast-grid-share` | the worst setup slack of each budgeted class of path, and the share of M5 to M7 that the grid takes (reports; `tall-` for the derivative) |
+| `make tall-drc-draws`, `make fast-drc-draws` | the sign-off's drc check on four more draws of windows (seeds 1 to 4), each in its own folder |
+| `make fast-picture` | the picture above, the strip of release 1.1, the derivative and the grade side by side |
 | `make checks` | scan shift through all eight chains, four-state reset check, SLVT share, table map against the RTL |
 | `make checks-faults` | each of the project's own checks on a bad input, including the withdrawn macro planted in the layout |
 | `make clock-report` | insertion, skew and the macro lead at SS and FF |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's, and `RELEASE=tall` the derivative's into `build/handoff/sdm_slice_tall/` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's, and `RELEASE=tall` the derivative's into `build/handoff/sdm_slice_tall/`, and `RELEASE=fast` the grade's into `build/handoff/sdm_slice_tall_fast/` |
 | `make cases` | regenerates the bench vectors from the reference model |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and each layout stage
@@ -141,11 +168,13 @@ The documents are in doc/, in reStructuredText:
 - Rosalind-SDM slice specification: the pipeline, the adaptation rules, resets and clocking.
 - Rosalind-SDM slice interface: ports, registers, errors and the outcome wherever requests meet.
 - Physical design: floorplan, pins, the power plan with its hand IR-drop calculation, scan, clock tree,
-  routing and the ECO stage, and the tall derivative's outline, grid and bump phases.
+  routing and the ECO stage, the tall derivative's outline, grid and bump phases, and the faster grade's
+  stage budgets, Vt plan, clock tree and grid at 833 ps.
 - Verification: the reference model, the bench runs and what each covers, and the known weaknesses.
 - Design review: the review cases, their fixes and the runs that cover them.
 - Integration notes and Table map: notes for chip integration and the map from table entries to macros.
-- Release notes: what releases 1.0 and 1.1 and the tall derivative sign off and what they leave open.
+- Release notes: what releases 1.0 and 1.1, the tall derivative and the faster grade sign off and what they
+  leave open.
 
 runs/ holds the table of runs, the sign-off command's recorded figures and a record of each run that decided
 something.
