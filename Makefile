@@ -27,6 +27,7 @@ include model/model.mk
 -include flow/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
+-include split/unit.mk
 
 synth: $(SYNTH_NETLIST)
 
