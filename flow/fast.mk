@@ -38,10 +38,95 @@ fast-synth: $(ECO1_SRC)/stamp
 	$(MAKE) --no-print-directory $(FAST_NETLIST) SYNTH_DIR=$(FAST_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
 	  SYNTH_SDC=$(FAST_CONSTRAINTS).flow.sdc
 
+# the workload alone first, as power reads it. a test that the model cannot place at 833 ps is named in
+# unplaced.txt, and its run in the extra bench then fails for want of vectors
+FAST_BENCH_TESTS = startup reset_core reset_apb reset_both delay pilots saturation load_refresh neighbor retune
+
 $(FAST_CASES)/stamp: scripts/cases_at_period.py $(ECO1_SRC)/stamp
 	rm -rf $(@D)
 	$(PYTHON) scripts/cases_at_period.py --model $(ECO1_SRC)/model --core-ns 0.833 -- --out $(@D) workload
+	$(PYTHON) scripts/cases_at_period.py --model $(ECO1_SRC)/model --core-ns 0.833 --unplaced $(@D)/unplaced.txt -- \
+	  --out $(@D) $(FAST_BENCH_TESTS)
 	@touch $@
+
+# the locked bench's twelve runs at 833 ps from one build: the extra bench's eight, then the three reset sweeps,
+# which have no vectors, and the self-test, whose hand-written case is timed for 941 ps. The target fails while
+# those four miss, so it stays out of make ci.
+FAST_BENCH_DIR = build/fast833
+FAST_BENCH_TOP = sdm_slice_tb
+FAST_BENCH = $(ECO1_SRC)/tb/sdm_slice_tb.sv
+FAST_BENCH_JUDGE = scripts/bench_runs.py
+# the macros' models that the sign-off names, and the clock gate's model of the reset check in place of the kit's
+FAST_BENCH_MODELS = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(model for macro in \
+  tomllib.load(open("signoff/sdm_slice.common.toml", "rb"))["macro"] for model in macro["model"]))')
+FAST_BENCH_FILES = tb/xcheck/ICGx1_ASAP7_75t_L.sv $(FAST_BENCH_MODELS) $(ECO1_RTL_FILES) $(FAST_BENCH)
+
+.PHONY: fast-bench-833 fast-bench-833-faults
+
+$(FAST_BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FAST_BENCH_FILES) > $@
+
+fast-bench-833: $(FAST_CASES)/stamp $(ECO1_SRC)/stamp $(FAST_BENCH_DIR)/files.f
+	@printf '%s\n' \
+	  '+test=workload +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=delay +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=pilots +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=saturation +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=load_refresh +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=neighbor +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=retune +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=startup +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=reset_core +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=reset_apb +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=reset_both +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=bench_selftest +cases=$(ECO1_SRC)/tb/cases +period_ns=0.833' \
+	  > $(FAST_BENCH_DIR)/plusargs.txt
+	$(call sim_rtl_runs,$(FAST_BENCH_DIR)/files.f,$(FAST_BENCH_TOP),$(FAST_BENCH_DIR)/plusargs.txt,$(FAST_BENCH_DIR)/sim)
+	$(PYTHON) $(FAST_BENCH_JUDGE) --runs $(FAST_BENCH_DIR)/plusargs.txt --results $(FAST_BENCH_DIR)/sim \
+	  --logs $(FAST_BENCH_DIR)/runs --unplaced $(FAST_CASES)/unplaced.txt --title "fast bench 833" \
+	  > $(FAST_BENCH_DIR)/verdict.txt; status=$$?; cat $(FAST_BENCH_DIR)/verdict.txt; exit $$status
+
+# the judge on bad input. One build runs neighbor on the real vectors, pilots on a copy with one expected output
+# changed and delay on an empty folder; the judge then reads copies of the neighbor log without its BENCH PASS,
+# with an error line ahead of it and with an exit status of 1. Only the neighbor run may pass.
+FAST_BENCH_FAULTS = $(FAST_BENCH_DIR)/faults
+
+fast-bench-833-faults: $(FAST_CASES)/stamp $(ECO1_SRC)/stamp $(FAST_BENCH_DIR)/files.f
+	rm -rf $(FAST_BENCH_FAULTS)
+	@mkdir -p $(FAST_BENCH_FAULTS)/changed $(FAST_BENCH_FAULTS)/empty $(FAST_BENCH_FAULTS)/judge
+	cp $(FAST_CASES)/pilots.apb $(FAST_BENCH_FAULTS)/changed/
+	awk '$$1 == "X" && ++seen == 100 { $$3 = ($$3 == "00000000") ? "00000001" : "00000000" } 1' \
+	  $(FAST_CASES)/pilots.core > $(FAST_BENCH_FAULTS)/changed/pilots.core
+	! cmp -s $(FAST_CASES)/pilots.core $(FAST_BENCH_FAULTS)/changed/pilots.core
+	@printf '%s\n' \
+	  '+test=neighbor +cases=$(FAST_CASES) +period_ns=0.833' \
+	  '+test=pilots +cases=$(FAST_BENCH_FAULTS)/changed +period_ns=0.833' \
+	  '+test=delay +cases=$(FAST_BENCH_FAULTS)/empty +period_ns=0.833' \
+	  > $(FAST_BENCH_FAULTS)/plusargs.txt
+	$(call sim_rtl_runs,$(FAST_BENCH_DIR)/files.f,$(FAST_BENCH_TOP),$(FAST_BENCH_FAULTS)/plusargs.txt,$(FAST_BENCH_FAULTS)/sim)
+	$(PYTHON) $(FAST_BENCH_JUDGE) --runs $(FAST_BENCH_FAULTS)/plusargs.txt --results $(FAST_BENCH_FAULTS)/sim \
+	  --logs $(FAST_BENCH_FAULTS)/runs --title "fast bench faults" > $(FAST_BENCH_FAULTS)/verdict.txt; \
+	  status=$$?; cat $(FAST_BENCH_FAULTS)/verdict.txt; test $$status -ne 0
+	grep -q '^neighbor  *PASS  checked ' $(FAST_BENCH_FAULTS)/verdict.txt
+	grep -q '^pilots  *FAIL  mismatch: ' $(FAST_BENCH_FAULTS)/verdict.txt
+	grep -q '^delay  *FAIL  error: cannot open ' $(FAST_BENCH_FAULTS)/verdict.txt
+	grep -q '^fast bench faults: 1 of 3 pass; misses: pilots, delay$$' $(FAST_BENCH_FAULTS)/verdict.txt
+	grep -vx 'BENCH PASS' $(FAST_BENCH_FAULTS)/sim/1.log > $(FAST_BENCH_FAULTS)/judge/1.log
+	sed '$$i error: a line ahead of the verdict' $(FAST_BENCH_FAULTS)/sim/1.log > $(FAST_BENCH_FAULTS)/judge/2.log
+	cp $(FAST_BENCH_FAULTS)/sim/1.log $(FAST_BENCH_FAULTS)/judge/3.log
+	echo 0 > $(FAST_BENCH_FAULTS)/judge/1.status
+	echo 0 > $(FAST_BENCH_FAULTS)/judge/2.status
+	echo 1 > $(FAST_BENCH_FAULTS)/judge/3.status
+	@printf '%s\n' '+test=no_pass_line' '+test=error_line' '+test=exit_status' > $(FAST_BENCH_FAULTS)/judge/plusargs.txt
+	$(PYTHON) $(FAST_BENCH_JUDGE) --runs $(FAST_BENCH_FAULTS)/judge/plusargs.txt --results $(FAST_BENCH_FAULTS)/judge \
+	  --logs $(FAST_BENCH_FAULTS)/judge/runs --title "fast bench judge faults" > $(FAST_BENCH_FAULTS)/judge.txt; \
+	  status=$$?; cat $(FAST_BENCH_FAULTS)/judge.txt; test $$status -ne 0
+	grep -q '^no_pass_line  *FAIL  the log ends without BENCH PASS: checked ' $(FAST_BENCH_FAULTS)/judge.txt
+	grep -q '^error_line  *FAIL  error: a line ahead of the verdict$$' $(FAST_BENCH_FAULTS)/judge.txt
+	grep -q '^exit_status  *FAIL  simulator exit 1$$' $(FAST_BENCH_FAULTS)/judge.txt
+	grep -q '^fast bench judge faults: 0 of 3 pass; ' $(FAST_BENCH_FAULTS)/judge.txt
+	@echo "fast-bench-833-faults: the judge failed every bad run and passed the good one"
 
 $(eval $(call variant_rules,fast,FAST))
 
