@@ -47,6 +47,11 @@ set_design_rules -same_polarity
 # units keep their names in the flat netlist, for the cell count by unit
 set_keep_hierarchy -all -across
 
+# modules that keep their borders, named by SYNTH_KEEP_MODULES
+if {[info exists env(SYNTH_KEEP_MODULES)] && $env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
+}
+
 link_design
 
 # instantiated clock gates stay, also those that are always enabled

@@ -6,8 +6,10 @@ SYNTH_SDC := constraints/sdm_slice.flow.sdc
 SYNTH_TIMEOUT ?= 3600
 # pinned, so that the netlist does not follow the thread count of the make call
 SYNTH_THREADS ?= 8
+# modules whose borders synthesis keeps, where logic may not be optimized across them
+SYNTH_KEEP_MODULES ?=
 
-export SYNTH_DIR SYNTH_SDC KIT_PLATFORM_DIR KIT_MACRO_LIBS_SS
+export SYNTH_DIR SYNTH_SDC SYNTH_KEEP_MODULES KIT_PLATFORM_DIR KIT_MACRO_LIBS_SS
 
 # the source list is rewritten only when it changes, so that an unchanged list rebuilds nothing
 $(SYNTH_DIR)/sources.f: FORCE
@@ -15,7 +17,14 @@ $(SYNTH_DIR)/sources.f: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/sources.f $(RTL_FILES) $(wildcard constraints/*) build/kit/kit.mk
+# and so are the settings that the script reads
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'constraints %s\nkept modules %s\n' '$(SYNTH_SDC)' '$(SYNTH_KEEP_MODULES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/sources.f $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(wildcard constraints/*) \
+                  build/kit/kit.mk
 	SYNTH_FILES=$(SYNTH_DIR)/sources.f SYNTH_THREADS=$(SYNTH_THREADS) \
 	  timeout $(SYNTH_TIMEOUT) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
