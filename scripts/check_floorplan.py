@@ -17,6 +17,15 @@ SYNC_FIRST_STAGE = "*.stage1*"
 SHOWN_FAULTS = 40
 # a halo, a pin channel and the die margin: the depth within which a macro blocks a pin's way in
 MACRO_REACH_UM = 8.0
+STRIP_MACROS = 13
+# the split delay line: 20 upright bank macros in place of the turned delay line, pins across channels no
+# narrower than the flow's own pin channel
+BANKED_MACROS = {"fakeram7_128x64": 8, "fakeram_256x64": 4, "fakeram_512x8": 20, "fakeram7_2048x39": 0}
+BANK_MASTER = "fakeram_512x8"
+BANK_NAME = re.compile(r"u_delay\.u_ram\.g_bank\\?\[(\d+)\\?\]\.g_macro\\?\[(\d+)\\?\]\.u_macro")
+BANKS = 4
+BANK_SLOTS = 5
+FLOW_CHANNEL_UM = 4.0
 
 EDGES = [
     ("north", ["cr_*", "core_clk", "core_rst_n"]),
@@ -80,7 +89,8 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "routed_layers": set(), "units": 1000}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "routed_layers": set(), "units": 1000,
+              "rows": [], "tracks": {}}
     text = Path(path).read_text()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
@@ -89,6 +99,10 @@ def read_def(path):
     if not match:
         raise SystemExit(f"check_floorplan: no DIEAREA in {path}")
     design["die"] = tuple(int(value) for value in match.groups())
+    for row in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
+        design["rows"].append(tuple(int(value) for value in row))
+    for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
+        design["tracks"].setdefault((axis, layer), (int(start), int(step)))
 
     def section(name):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -197,6 +211,10 @@ def outline_kind(outline):
     return outline.get("outline", ["strip"])[0]
 
 
+def banked(outline):
+    return outline.get("delay_line", [""])[0] == "banks"
+
+
 def check_outline(design, outline, failures):
     for key in ("utilization_pct", "die_width_um", "die_height_um", "core_width_um", "core_height_um"):
         if key not in outline:
@@ -290,8 +308,9 @@ def check_macros(design, masters, outline, failures):
     die = design["die"]
     centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
     units = design["units"]
-    turned_stores = outline.get("count_stores_turned", ["0"])[0] == "1"
+    turned_stores = outline.get("count_stores_turned", ["0"])[0] == "1" and not banked(outline)
     count = 0
+    counts = {}
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -300,6 +319,7 @@ def check_macros(design, masters, outline, failures):
         if not master["class"].startswith("BLOCK"):
             continue
         count += 1
+        counts[component["master"]] = counts.get(component["master"], 0) + 1
         if component["location"] is None or component["status"] not in ("FIXED", "FIRM", "COVER"):
             failures.add(f"macro {name} is not fixed in place")
             continue
@@ -319,11 +339,13 @@ def check_macros(design, masters, outline, failures):
             turned = ORIENTATIONS[component["orientation"]][2] % 2 == 1
             if turned and not (turned_stores and component["master"] == "fakeram_256x64" and outline_kind(outline) == "strip"):
                 failures.add(f"macro {name} is turned ({component['orientation']})")
-            macro_centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-            normal = NORMALS[side]
-            towards = (centre[0] - macro_centre[0]) * normal[0] + (centre[1] - macro_centre[1]) * normal[1]
-            if towards <= 0:
-                failures.add(f"macro {name}: pins face {side}, away from the centre")
+            # bank macros face one another across their own channels rather than the centre
+            if not (banked(outline) and component["master"] == BANK_MASTER):
+                macro_centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                normal = NORMALS[side]
+                towards = (centre[0] - macro_centre[0]) * normal[0] + (centre[1] - macro_centre[1]) * normal[1]
+                if towards <= 0:
+                    failures.add(f"macro {name}: pins face {side}, away from the centre")
         if side in ("east", "west"):
             edge = box[2] if side == "east" else box[0]
             channel = [b for b in design["blockages"] if (b[0] == edge or b[2] == edge) and b[1] < box[3] and b[3] > box[1]]
@@ -332,8 +354,197 @@ def check_macros(design, masters, outline, failures):
             channel = [b for b in design["blockages"] if (b[1] == edge or b[3] == edge) and b[0] < box[2] and b[2] > box[0]]
         if not channel:
             failures.add(f"macro {name}: no keep-out channel on its {side} pin side")
-    if count != 13:
-        failures.add(f"{count} macros in the DEF, not 13")
+    if banked(outline):
+        total = sum(BANKED_MACROS.values())
+        if count != total:
+            failures.add(f"{count} macros in the DEF, not {total}")
+        for master, wanted in BANKED_MACROS.items():
+            if counts.get(master, 0) != wanted:
+                failures.add(f"{counts.get(master, 0)} {master} macros, not {wanted}")
+    elif count != STRIP_MACROS:
+        failures.add(f"{count} macros in the DEF, not {STRIP_MACROS}")
+
+
+def m4_rows(component, master, units):
+    # die y of the master's M4 pin centres, for an upright macro
+    _, y = component["location"]
+    _, mirror_y, turns = ORIENTATIONS[component["orientation"]]
+    flipped = mirror_y != (turns == 2)
+    height = master["size"][1]
+    rows = set()
+    for shapes in master["pins"].values():
+        for layer, (_, y1, _, y2) in shapes:
+            if layer == "M4":
+                centre = (y1 + y2) / 2
+                rows.add(y + round((height - centre if flipped else centre) * units))
+    return rows
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def manufacturing_grid(paths):
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MANUFACTURINGGRID":
+                return float(words[1])
+    return None
+
+
+def check_banks(design, masters, outline, failures, grid_um):
+    # the split delay line's bank row, and the grid and spacing rules that hold for every macro beside it
+    if "bank_channel_um" not in outline:
+        failures.add("outline: no bank_channel_um for the delay line banks")
+        return
+    if "core_width_um" not in outline or "core_height_um" not in outline:
+        return
+    units = design["units"]
+    die = design["die"]
+    core_width = round(float(outline["core_width_um"][0]) * units)
+    core_height = round(float(outline["core_height_um"][0]) * units)
+    core = ((die[0] + die[2] - core_width) // 2, (die[1] + die[3] - core_height) // 2)
+    core = core + (core[0] + core_width, core[1] + core_height)
+
+    # grids. At the DEF's 1000 units per um the kit's 1 nm manufacturing grid is every unit.
+    grid = round(grid_um * units) if grid_um else None
+    if not grid:
+        failures.add("no manufacturing grid in the LEFs")
+    sites = {step for _, _, _, step in design["rows"]}
+    site = sites.pop() if len(sites) == 1 else None
+    if site is None:
+        failures.add(f"rows: {len(sites)} site widths in the DEF, not one")
+    track = design["tracks"].get(("Y", "M4"))
+    if track is None:
+        failures.add("no horizontal M4 tracks in the DEF")
+    flow_channel = round(FLOW_CHANNEL_UM * units / site) * site if site else round(FLOW_CHANNEL_UM * units)
+    bank_channel = round(float(outline["bank_channel_um"][0]) * units)
+    if bank_channel < flow_channel:
+        failures.add(f"outline: bank_channel_um {outline['bank_channel_um'][0]} is under the flow's channel of "
+                     f"{flow_channel / units:.3f} um")
+    least = max(flow_channel, bank_channel)
+
+    macros = []
+    fixed_cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or master["size"] is None or component["location"] is None:
+            continue
+        box = footprint(component, master, units)
+        if not master["class"].startswith("BLOCK"):
+            if component["status"] in ("FIXED", "FIRM", "COVER"):
+                fixed_cells.append((name, box))
+            continue
+        upright = ORIENTATIONS[component["orientation"]][2] % 2 == 0
+        sides = pin_side(master)
+        macros.append({"name": name, "master": component["master"], "box": box, "upright": upright,
+                       "halo": component["halo"] or (0, 0, 0, 0),
+                       "side": turned_side(next(iter(sides)), component["orientation"]) if len(sides) == 1 else None})
+        x, y = component["location"]
+        if grid is None or x % grid or y % grid:
+            failures.add(f"macro {name}: origin {x / units:.3f} {y / units:.3f} um is off the manufacturing grid")
+        if track and upright and any((row - track[0]) % track[1] for row in m4_rows(component, master, units)):
+            failures.add(f"macro {name}: origin y {y / units:.3f} um puts its M4 pins off the M4 tracks")
+
+    # macros in the south and north halves that overlap in x must leave a halo each and a pin channel between
+    # them, which two of 42 um never do in this core
+    middle = (core[1] + core[3]) / 2
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            lower, upper = sorted((first, second), key=lambda macro: macro["box"][1] + macro["box"][3])
+            if not (lower["box"][1] + lower["box"][3]) / 2 < middle <= (upper["box"][1] + upper["box"][3]) / 2:
+                continue
+            west = max(first["box"][0] - first["halo"][0], second["box"][0] - second["halo"][0])
+            east = min(first["box"][2] + first["halo"][2], second["box"][2] + second["halo"][2])
+            room = (core_height - (lower["box"][3] - lower["box"][1]) - (upper["box"][3] - upper["box"][1])
+                    - lower["halo"][3] - upper["halo"][1])
+            if west < east and room < flow_channel:
+                failures.add(f"macros {first['name']} and {second['name']} face each other across the strip")
+
+    # banks and slots
+    banks = {}
+    for macro in macros:
+        if macro["master"] != BANK_MASTER:
+            continue
+        match = BANK_NAME.fullmatch(macro["name"])
+        if not match or int(match.group(1)) >= BANKS or int(match.group(2)) >= BANK_SLOTS:
+            failures.add(f"bank macro {macro['name']} is not one of {BANKS} banks of {BANK_SLOTS}")
+            continue
+        banks.setdefault(int(match.group(1)), {})[int(match.group(2))] = macro
+    for bank in range(BANKS):
+        for slot in range(BANK_SLOTS):
+            if slot not in banks.get(bank, {}):
+                failures.add(f"bank {bank} has no macro {slot}")
+
+    # one row at the north edge, each bank's macros side by side in slot order
+    members = [macro for slots in banks.values() for macro in slots.values() if macro["upright"]]
+    if not members:
+        return
+    spans = [(macro["box"][1], macro["box"][3]) for macro in members]
+    row = max(set(spans), key=spans.count)
+    for macro, span in zip(members, spans):
+        if span != row:
+            failures.add(f"bank macro {macro['name']} is out of the bank row "
+                         f"(y {span[0] / units:.3f} um, not {row[0] / units:.3f} um)")
+    pitch = track[1] if track else 1
+    if not 0 <= core[3] - row[1] < pitch:
+        failures.add(f"bank row ends at y {row[1] / units:.3f} um, not at the core's north edge ({core[3] / units:.3f} um)")
+    in_row = sorted((macro for macro, span in zip(members, spans) if span == row), key=lambda macro: macro["box"][0])
+    position = {macro["name"]: index for index, macro in enumerate(in_row)}
+    for bank, slots in sorted(banks.items()):
+        places = [position.get(slots[slot]["name"]) for slot in sorted(slots)]
+        if None in places or places != list(range(places[0], places[0] + len(places))):
+            order = sorted((place, slot) for slot, place in zip(sorted(slots), places) if place is not None)
+            failures.add(f"bank {bank}'s macros are not side by side in slot order "
+                         f"(west to east: {' '.join(str(slot) for _, slot in order)})")
+
+    # every pin edge faces another bank macro's across a clear channel
+    opposite = {"east": "west", "west": "east"}
+    for macro in members:
+        side = macro["side"]
+        if side not in opposite:
+            continue
+        name = macro["name"]
+        box = macro["box"]
+        if any(overlaps(blockage, box) for blockage in design["blockages"]):
+            failures.add(f"bank macro {name} stands in another macro's pin channel")
+        edge = box[2] if side == "east" else box[0]
+        nearest = None
+        distance = None
+        for other in macros:
+            other_box = other["box"]
+            if other is macro or other_box[1] >= box[3] or other_box[3] <= box[1]:
+                continue
+            if side == "east" and other_box[2] > edge and other_box[0] > box[0]:
+                gap = other_box[0] - edge
+            elif side == "west" and other_box[0] < edge and other_box[2] < box[2]:
+                gap = edge - other_box[2]
+            else:
+                continue
+            if nearest is None or gap < distance:
+                nearest, distance = other, gap
+        if nearest is None or nearest["box"][1] > box[1] or nearest["box"][3] < box[3]:
+            failures.add(f"bank macro {name}: pins face {side} into the open core")
+            continue
+        other = nearest["name"]
+        channel = (edge, box[1], edge + distance, box[3]) if side == "east" else (edge - distance, box[1], edge, box[3])
+        if nearest["side"] != opposite[side]:
+            failures.add(f"bank macro {name}: pins face the back of macro {other}")
+        elif nearest["master"] != BANK_MASTER:
+            failures.add(f"bank macro {name}: pins face macro {other}, not another bank macro")
+        elif distance < least:
+            failures.add(f"bank macro {name}: channel of {distance / units:.3f} um to {other}, under {least / units:.3f} um")
+        else:
+            # placed cells are checked through the rows that legalization can put them on, since global placement
+            # leaves some of them between rows
+            through = next((piece for piece in design["rows"] if piece[0] < channel[2]
+                            and piece[0] + piece[2] * piece[3] > channel[0] and channel[1] <= piece[1] < channel[3]), None)
+            cell = next((cell for cell, cell_box in fixed_cells if overlaps(cell_box, channel)), None)
+            if through:
+                failures.add(f"bank macro {name}: a row at y {through[1] / units:.3f} um runs through the pin channel to {other}")
+            if cell:
+                failures.add(f"bank macro {name}: cell {cell} in the pin channel to {other}")
 
 
 def check_layers(design, flow_settings, failures):
@@ -457,6 +668,8 @@ def check(def_path, outline_path, chains_path, flow_path, lef_paths):
     check_pins(design, failures)
     check_pins_clear(design, masters, outline, failures)
     check_macros(design, masters, outline, failures)
+    if banked(outline):
+        check_banks(design, masters, outline, failures, manufacturing_grid(lef_paths))
     check_layers(design, read_flow_settings(flow_path), failures)
     check_chains(design, masters, read_chains(chains_path), failures)
     return design, failures
