@@ -76,4 +76,42 @@ Examples:
      - 29:0
 
 The count store of (*p*, *s*) is ``u_count_P_S.u_ram.u_macro`` (``fakeram_256x64``), one entry per row, and the
-delay line is ``u_delay.u_ram.u_macro`` (``fakeram7_2048x39``).
+delay line is ``u_delay.u_ram.u_macro`` (``fakeram7_2048x39``) in every derivative except the split one.
+
+Split derivative delay line
+---------------------------
+
+In the split derivative (``sdm_slice_split``) the delay line's 2048 x 39 memory is built from 20 ``fakeram_512x8``
+macros in four banks of five. Delay line row *r* (0 to 2047) lies in bank ``r[1:0]`` (*r* mod 4), at row
+``r[10:2]`` (*r* div 4) of the bank's five macros ``u_delay.u_ram.g_bank[b].g_macro[0..4].u_macro``. Macro *m*
+holds bits 8m+7 : 8m of the 40-bit word ``{1'b0, write_data}``, whose bit 39 is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay line row
+     - Bank
+     - Macro row
+     - Macro instances
+   * - 0
+     - 0
+     - 0
+     - ``u_delay.u_ram.g_bank[0].g_macro[0..4].u_macro``
+   * - 1
+     - 1
+     - 0
+     - ``u_delay.u_ram.g_bank[1].g_macro[0..4].u_macro``
+   * - 4
+     - 0
+     - 1
+     - ``u_delay.u_ram.g_bank[0].g_macro[0..4].u_macro``
+   * - 511
+     - 3
+     - 127
+     - ``u_delay.u_ram.g_bank[3].g_macro[0..4].u_macro``
+   * - 2047
+     - 3
+     - 511
+     - ``u_delay.u_ram.g_bank[3].g_macro[0..4].u_macro``
+
+The five macros of a bank share one clock gate, which is enabled only for an access to that bank.

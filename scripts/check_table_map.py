@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the table map to the RTL: each table's macro instance and load mask bit, and each entry's row and half."""
+"""Hold the table map to the RTL: each table's macro instance and load mask bit, each entry's row and half, and
+the delay line's macros, with the split derivative's banks where the RTL has them."""
 
 import argparse
 import re
@@ -10,6 +11,7 @@ TOP = "sdm_slice"
 KEYWORDS = {"if", "else", "for", "while", "case", "return", "assign", "begin", "end", "module", "function"}
 INSTANCE = re.compile(r"\b([A-Za-z_]\w*)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\b([A-Za-z_]\w*)\s*\(")
 GENERATE = re.compile(r"for\s*\(\s*genvar\s+(\w+)\s*=\s*0\s*;\s*\1\s*<\s*(\w+)\s*;[^)]*\)\s*begin\s*:\s*(\w+)")
+NUMBERS = {"two": 2, "three": 3, "four": 4, "five": 5, "six": 6, "seven": 7, "eight": 8}
 
 
 class Failure(Exception):
@@ -58,7 +60,8 @@ def generate_spans(body):
 
 
 def instances(body):
-    """Instances of a module body by name, each as (master, connections, (loop variable, bound) or None)."""
+    """Instances of a module body by name, each as (master, connections, loops), where loops lists the enclosing
+    generate loops from the outside in as (label, loop variable, bound)."""
     found = {}
     spans = generate_spans(body)
     position = 0
@@ -75,18 +78,16 @@ def instances(body):
             continue
         connections = {port: net.strip() for port, net in
                        re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body[match.end():end])}
-        variable = None
-        for start, stop, loop_variable, bound, label in spans:
-            if start < match.start() < stop:
-                name = f"{label}[*].{name}"
-                variable = (loop_variable, bound)
-        found[name] = (master, connections, variable)
+        loops = [(label, loop_variable, bound) for start, stop, loop_variable, bound, label in spans
+                 if start < match.start() < stop]
+        name = ".".join([f"{label}[*]" for label, _, _ in loops] + [name])
+        found[name] = (master, connections, loops)
         position = end
     return found
 
 
 def parameter(body, name):
-    match = re.search(rf"\bparameter\s+(?:int\s+)?{name}\s*=\s*(\d+)", body)
+    match = re.search(rf"\b(?:parameter|localparam)\s+(?:int\s+)?{name}\s*=\s*(\d+)", body)
     if not match:
         raise Failure(f"no default for parameter {name}")
     return int(match.group(1))
@@ -95,24 +96,23 @@ def parameter(body, name):
 def resolve(modules, path):
     """Master of a hierarchical instance path below the top, where label[n] names one pass of a generate loop."""
     module = TOP
-    loop = None
+    loops = []
     for part in path.split("."):
         if module not in modules:
             raise Failure(f"{path}: module {module} is not in the RTL")
         iteration = re.fullmatch(r"(\w+)\[(\d+)\]", part)
         if iteration:
-            loop = (iteration.group(1), int(iteration.group(2)))
+            loops.append((iteration.group(1), int(iteration.group(2))))
             continue
         found = instances(modules[module])
-        key = f"{loop[0]}[*].{part}" if loop else part
+        key = ".".join([f"{label}[*]" for label, _ in loops] + [part])
         if key not in found:
             raise Failure(f"{path}: no instance {key} in {module}")
-        if loop:
-            bound = found[key][2][1]
-            if loop[1] >= parameter(modules[module], bound):
-                raise Failure(f"{path}: {loop[0]}[{loop[1]}] is beyond {bound}")
+        for (label, index), (_, _, bound) in zip(loops, found[key][2]):
+            if index >= parameter(modules[module], bound):
+                raise Failure(f"{path}: {label}[{index}] is beyond {bound}")
         module = found[key][0]
-        loop = None
+        loops = []
     return module
 
 
@@ -237,7 +237,7 @@ def check_tables(modules, tables, prose, failures):
             failures.append(f"{label}: no sdm_table {key} in {TOP}")
             continue
         connections = top[key][1]
-        loop_variable = top[key][2][0]
+        loop_variable = top[key][2][-1][1]
         write = re.fullmatch(rf"{enable}\[(\d)\]\[(\d)\]", connections.get("write_enable", ""))
         read = re.fullmatch(rf"\w+\[(\d)\]\[{loop_variable}\]\[(\d)\]", connections.get("read_address", ""))
         if not write or not read or write.groups() != read.groups():
@@ -262,11 +262,14 @@ def check_tables(modules, tables, prose, failures):
     return len(rows)
 
 
-def check_other_macros(modules, prose, failures):
+def check_other_macros(modules, prose, failures, banked=None):
+    """The count store and delay line instances, leaving out the single delay line macro where the RTL has banks."""
     named = re.findall(r"(u_\w+(?:\.\w+)+) \((\w+)\)", prose)
     if len(named) != 2:
         raise Failure("cannot read the count store and delay line instances of the map")
     for path, master in named:
+        if banked and path.startswith(banked + "."):
+            continue
         paths = [path.replace("P_S", f"{p}_{s}") for p in "xy" for s in "iq"] if "P_S" in path else [path]
         for instance in paths:
             try:
@@ -276,6 +279,157 @@ def check_other_macros(modules, prose, failures):
                 continue
             if found != master:
                 failures.append(f"{instance}: {master} in the map, the RTL gives {found}")
+
+
+def number(word, what):
+    if word not in NUMBERS:
+        raise Failure(f"cannot read {what} '{word}' of the map")
+    return NUMBERS[word]
+
+
+def stated_banks(prose):
+    """The split derivative's delay line as the map states it, with its own rule checked for consistency."""
+    text = prose.replace("*", "")
+    built = need(r"memory is built from (\d+) (\w+) macros in (\w+) banks of (\w+)\.", text,
+                 "the split delay line macros of the map")
+    rule = need(r"Delay line row r \(0 to (\d+)\) lies in bank r\[(\d+):(\d+)\] \(r mod (\d+)\), at row "
+                r"r\[(\d+):(\d+)\] \(r div (\d+)\) of the bank's (\w+) macros "
+                r"(u_\w+(?:\.u_\w+)*)\.(\w+)\[b\]\.(\w+)\[0\.\.(\d+)\]\.(\w+)\.", text,
+                "the split delay line row rule of the map")
+    data = need(r"Macro m holds bits (\d+)m\+(\d+) : (\d+)m of the (\d+)-bit word \{(\d+)'b0, (\w+)\}, "
+                r"whose bit (\d+) is unused", text, "the split delay line data bits of the map")
+    gate = need(r"The (\w+) macros of a bank share one clock gate", text, "the split delay line clock gate of the map")
+    stated = {
+        "master": built.group(2),
+        "banks": number(built.group(3), "the bank count"),
+        "macros": number(built.group(4), "the macros per bank"),
+        "rows": int(rule.group(1)) + 1,
+        "bank": (int(rule.group(2)), int(rule.group(3))),
+        "row": (int(rule.group(5)), int(rule.group(6))),
+        "byte": (int(data.group(1)), int(data.group(2)) + 1),
+        "word": int(data.group(4)),
+        "pad": int(data.group(5)),
+        "data": data.group(6),
+        "prefix": rule.group(9),
+        "labels": (rule.group(10), rule.group(11)),
+        "leaf": rule.group(13),
+    }
+    modulus, divisor = int(rule.group(4)), int(rule.group(7))
+    bank_high, bank_low = stated["bank"]
+    row_high, row_low = stated["row"]
+    wrong = []
+    if int(built.group(1)) != stated["banks"] * stated["macros"]:
+        wrong.append(f"{built.group(1)} macros in {stated['banks']} banks of {stated['macros']}")
+    if {number(rule.group(8), "the macros per bank"), int(rule.group(12)) + 1,
+            number(gate.group(1), "the macros per clock gate")} != {stated["macros"]}:
+        wrong.append(f"banks of {stated['macros']} against macros 0..{rule.group(12)}")
+    if bank_low != 0 or modulus != stated["banks"] or 1 << (bank_high + 1) != modulus:
+        wrong.append(f"bank r[{bank_high}:{bank_low}] as r mod {modulus} in {stated['banks']} banks")
+    if 1 << row_low != divisor or 1 << (row_high + 1) != stated["rows"]:
+        wrong.append(f"row r[{row_high}:{row_low}] as r div {divisor} of rows 0 to {stated['rows'] - 1}")
+    if int(data.group(3)) != stated["byte"][0] or int(data.group(7)) != stated["word"] - stated["pad"] \
+            or stated["macros"] * stated["byte"][1] != stated["word"]:
+        wrong.append(f"bits {data.group(1)}m+{data.group(2)} : {data.group(3)}m with bit {data.group(7)} unused")
+    return stated, wrong
+
+
+def banked_wrapper(modules, stated):
+    """The delay line RAM wrapper where its memory is in banks, else None."""
+    wrapper = resolve(modules, stated["prefix"])
+    key = f"{stated['labels'][0]}[*].{stated['labels'][1]}[*].{stated['leaf']}"
+    return wrapper if key in instances(modules[wrapper]) else None
+
+
+def rtl_banks(modules, wrapper, stated):
+    """The split derivative's delay line as the banked wrapper builds it."""
+    body = modules[wrapper]
+    found = instances(body)
+    key = f"{stated['labels'][0]}[*].{stated['labels'][1]}[*].{stated['leaf']}"
+    master, connections, loops = found[key]
+    (_, bank_variable, bank_bound), (_, macro_variable, macro_bound) = loops
+
+    def source(expression):
+        while re.fullmatch(r"\w+", expression):
+            assigned = re.search(rf"\bassign\s+{expression}\s*=\s*([^;]+);", body)
+            if not assigned:
+                break
+            expression = assigned.group(1).strip()
+        return expression
+
+    def width(net):
+        return int(need(rf"\[(\d+):0\]\s+{net}\b", body, f"the width of {net} in {wrapper}").group(1)) + 1
+
+    select = need(rf"\(\s*(\w+(?:\[\d+:\d+\])?)\s*==\s*{bank_variable}\s*\)", source(connections.get("ce_in", "")),
+                  f"the bank select of {wrapper}")
+    bank = need(r"^address\[(\d+):(\d+)\]$", source(select.group(1)), f"the bank bits of {wrapper}")
+    row = need(r"^address\[(\d+):(\d+)\]$", source(connections.get("addr_in", "")), f"the macro row bits of {wrapper}")
+    byte = need(rf"^(\w+)\[\s*(\d+)\s*\*\s*{macro_variable}\s*\+:\s*(\d+)\s*\]$", connections.get("wd_in", ""),
+                f"the macro data bits of {wrapper}")
+    word = need(r"^\{\s*(\d+)'b0+\s*,\s*(\w+)\s*\}$", source(byte.group(1)), f"the word of {wrapper}")
+    gates = [name for name, (gate_master, gate_connections, gate_loops) in found.items()
+             if gate_master == "sdm_clock_gate" and len(gate_loops) == 1 and gate_loops[0][0] == stated["labels"][0]
+             and gate_connections.get("gated_clk") == connections.get("clk")]
+    return {
+        "master": master,
+        "banks": parameter(body, bank_bound),
+        "macros": parameter(body, macro_bound),
+        "rows": 1 << width("address"),
+        "bank": (int(bank.group(1)), int(bank.group(2))),
+        "row": (int(row.group(1)), int(row.group(2))),
+        "byte": (int(byte.group(2)), int(byte.group(3))),
+        "word": width(byte.group(1)),
+        "pad": int(word.group(1)),
+        "data": word.group(2),
+        "gated": len(gates) == 1,
+    }
+
+
+def check_banks(modules, tables, stated, wrong, wrapper, failures):
+    failures.extend(f"split delay line: {item} in the map" for item in wrong)
+    rule = stated
+    if wrapper:
+        rule = rtl_banks(modules, wrapper, stated)
+        shown = {
+            "bank": lambda value: "r[%d:%d]" % value,
+            "row": lambda value: "r[%d:%d]" % value,
+            "byte": lambda value: "bits %dm+%d : %dm" % (value[0], value[1] - 1, value[0]),
+        }
+        for field in ("master", "banks", "macros", "rows", "bank", "row", "byte", "word", "pad", "data"):
+            if stated[field] != rule[field]:
+                form = shown.get(field, str)
+                failures.append(f"split delay line {field}: {form(stated[field])} in the map, "
+                                f"the RTL gives {form(rule[field])}")
+        if not rule["gated"]:
+            failures.append(f"split delay line: the macros of a bank are not on one clock gate in {wrapper}")
+        bank_label, macro_label = stated["labels"]
+        others = []
+        for bank in range(rule["banks"]):
+            for macro in range(rule["macros"]):
+                path = f"{stated['prefix']}.{bank_label}[{bank}].{macro_label}[{macro}].{stated['leaf']}"
+                found = resolve(modules, path)
+                if found != stated["master"]:
+                    others.append(f"{path} is a {found}")
+        if others:
+            failures.append(f"{len(others)} split delay line macros are not {stated['master']}, first {others[0]}")
+
+    header, rows = find_table(tables, "Delay line row")
+    if header != ["Delay line row", "Bank", "Macro row", "Macro instances"] or not rows:
+        raise Failure("the split delay line example table has other columns or no rows")
+    (bank_high, bank_low), (row_high, row_low) = rule["bank"], rule["row"]
+    for cells in rows:
+        if len(cells) != 4 or not cells[0].isdigit():
+            raise Failure(f"unparsed split delay line example row: {' | '.join(cells)}")
+        line = int(cells[0])
+        bank = (line >> bank_low) & ((1 << (bank_high - bank_low + 1)) - 1)
+        row = (line >> row_low) & ((1 << (row_high - row_low + 1)) - 1)
+        macros = (f"{stated['prefix']}.{stated['labels'][0]}[{bank}].{stated['labels'][1]}[0..{rule['macros'] - 1}]."
+                  f"{stated['leaf']}")
+        if line >= rule["rows"]:
+            failures.append(f"delay line row {line}: beyond row {rule['rows'] - 1}")
+        elif cells[1:] != [str(bank), str(row), macros]:
+            failures.append(f"delay line row {line}: bank {cells[1]}, macro row {cells[2]}, {cells[3]}; "
+                            f"the {'RTL' if wrapper else 'rule'} gives bank {bank}, macro row {row}, {macros}")
+    return rule
 
 
 def main():
@@ -295,7 +449,10 @@ def main():
         check_rules(rule, prose, failures)
         check_examples(rule, tables, failures)
         count = check_tables(modules, tables, prose, failures)
-        check_other_macros(modules, prose, failures)
+        stated, wrong = stated_banks(prose)
+        wrapper = banked_wrapper(modules, stated)
+        check_other_macros(modules, prose, failures, stated["prefix"] if wrapper else None)
+        banks = check_banks(modules, tables, stated, wrong, wrapper, failures)
     except (Failure, OSError, KeyError, ValueError, SyntaxError, NameError) as error:
         print(f"table map: FAIL {arguments.map}: {error}")
         return 1
@@ -305,7 +462,11 @@ def main():
     if failures:
         print(f"table map: FAIL, {len(failures)} wrong in {arguments.map}")
         return 1
-    print(f"table map: PASS, {count} tables, row a[{rule['row'][0]}:{rule['row'][1]}], half a[{rule['half']}]")
+    summary = f"table map: PASS, {count} tables, row a[{rule['row'][0]}:{rule['row'][1]}], half a[{rule['half']}]"
+    if wrapper:
+        summary += (f", delay line in {banks['banks']} banks r[%d:%d] of {banks['macros']} {banks['master']}, "
+                    f"macro row r[%d:%d]" % (banks["bank"] + banks["row"]))
+    print(summary)
     return 0
 
 

@@ -17,7 +17,7 @@ TABLE_MAP = doc/table_map.rst
 TABLE_MAP_FAULTS = $(CHECKS_DIR)/faults/table_map
 
 .PHONY: checks scan-shift reset-xcheck check-vt check-table-map checks-faults check-table-map-faults \
-  check-withdrawn-faults
+  check-withdrawn-faults split-table-map split-table-map-faults
 
 checks: scan-shift reset-xcheck check-vt check-table-map
 
@@ -94,6 +94,29 @@ check-table-map-faults: $(TABLE_MAP) $(RTL_FILES)
 	grep -q '^table map: FAIL entry 0x5B (91): row 44' $(TABLE_MAP_FAULTS)/entry_row.txt
 	grep -q '^table map: FAIL table (Y, 1, q): load mask bit 2' $(TABLE_MAP_FAULTS)/mask_bit.txt
 	@echo "check-table-map-faults: the check failed on each wrong entry"
+
+# the map on the split derivative's RTL, where the delay line is in banks
+SPLIT_TABLE_MAP_FAULTS = $(CHECKS_DIR)/faults/split_table_map
+
+split-table-map:
+	$(MAKE) --no-print-directory eco1-sources
+	$(PYTHON) scripts/check_table_map.py --map $(TABLE_MAP) $(SPLIT_RTL)
+
+# a wrong bank rule and a wrong example row of the split delay line, each in a copy of the map
+split-table-map-faults:
+	$(MAKE) --no-print-directory eco1-sources
+	@mkdir -p $(SPLIT_TABLE_MAP_FAULTS)
+	sed 's/lies in bank ``r\[1:0\]``/lies in bank ``r[2:1]``/' $(TABLE_MAP) > $(SPLIT_TABLE_MAP_FAULTS)/bank_rule.rst
+	sed '/^   \* - 511$$/{n;n;s/- 127$$/- 128/}' $(TABLE_MAP) > $(SPLIT_TABLE_MAP_FAULTS)/example_row.rst
+	for fault in bank_rule example_row; do \
+	  $(PYTHON) scripts/check_table_map.py --map $(SPLIT_TABLE_MAP_FAULTS)/$$fault.rst $(SPLIT_RTL) \
+	    > $(SPLIT_TABLE_MAP_FAULTS)/$$fault.txt; \
+	  status=$$?; cat $(SPLIT_TABLE_MAP_FAULTS)/$$fault.txt; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^table map: FAIL split delay line bank: r\[2:1\] in the map, the RTL gives r\[1:0\]' \
+	  $(SPLIT_TABLE_MAP_FAULTS)/bank_rule.txt
+	grep -q '^table map: FAIL delay line row 511: bank 3, macro row 128' $(SPLIT_TABLE_MAP_FAULTS)/example_row.txt
+	@echo "split-table-map-faults: the check failed on each wrong entry of the split delay line"
 
 # one planted instance of the withdrawn macro in a copy of the layout's DEF and of its GDS (a GDS of one top
 # cell where the layout has none yet), each of which must stop the build
