@@ -46,7 +46,9 @@ signoff-function:
 	signoff run signoff/sdm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the checks that CI runs on every landing; see the README
-CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci place equivalence early tall-early fast-early checks checks-faults
+CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci split-ram-test split-ram-test-faults \
+  split-table-map-faults place equivalence early \
+  tall-early fast-early split-early checks checks-faults
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -59,3 +61,4 @@ ci:
 -include flow/variant.mk
 -include flow/tall.mk
 -include flow/fast.mk
+-include flow/split.mk

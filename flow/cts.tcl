@@ -77,15 +77,66 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 
-# macro clock pins wait off the tree and join their own early branch afterwards
+# macro clock pins wait off the tree and join their own early branch afterwards. A macro behind a clock gate
+# stays on the gate's output, and the gate's clock pin joins the branch in its place.
 set macro_clock_pins {}
+set branch_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
   lappend macro_clock_pins $pin
-  $pin disconnect
+  set gate ""
+  set buffered 0
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isOutputSignal] && [string match macro_clock_gate_buffer_* [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  } elseif {$gate eq ""} {
+    lappend branch_pins $pin
+    $pin disconnect
+  } else {
+    # the macros' clock pins behind a gate load it with over 100 fF, above any gate's limit, so a buffer
+    # drives them. Gate and buffer stand under the middle of those pins, in the first rows below their halo.
+    $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    lappend branch_pins [$gate findITerm CLK]
+    [$gate findITerm CLK] disconnect
+    set gated_net [$pin getNet]
+    set macro_pins {}
+    set xs {}
+    set bottom ""
+    foreach iterm [$gated_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        set macro_bottom [[[$iterm getInst] getBBox] yMin]
+        set bottom [expr {$bottom eq "" ? $macro_bottom : min($bottom, $macro_bottom)}]
+      }
+    }
+    set middle [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    $gate setLocation [expr {$middle - [[$gate getMaster] getWidth] / 2}] [expr {$bottom - 6 * $row_height}]
+
+    set buffer_name macro_clock_gate_buffer_[llength $branch_pins]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $buffer_name]
+    $buffer setLocation [expr {$middle - [[$buffer getMaster] getWidth] / 2}] [expr {$bottom - 5 * $row_height}]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $buffered_net
+    foreach iterm $macro_pins {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  }
 }
 
 # register tree, LVT buffers, clock wires priced on M5

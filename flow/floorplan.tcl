@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 set tables {}
 set stores {}
 set delay_line ""
+set banks {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
@@ -74,13 +75,21 @@ foreach inst [$block getInsts] {
     dict set stores $store $inst
   } elseif {$master_name eq "fakeram7_2048x39" && $name eq "u_delay.u_ram.u_macro"} {
     set delay_line $inst
+  } elseif {$master_name eq "fakeram_512x8" &&
+            [regexp {^u_delay\.u_ram\.g_bank\\?\[([0-9])\\?\]\.g_macro\\?\[([0-9])\\?\]\.u_macro$} $name -> bank slice]} {
+    dict set banks $bank $slice $inst
   } elseif {[[$inst getMaster] isBlock]} {
     error "macro $name ($master_name) has no place in the floorplan"
   }
 }
 set lanes [llength [dict keys $tables]]
-if {$delay_line eq "" || [dict size $stores] != 4 || $lanes < 1 || $lanes > 2} {
-  error "expected the delay line, 4 count stores and the tables of 1 or 2 lanes"
+if {($delay_line eq "") == ([dict size $banks] == 0) || [dict size $stores] != 4 || $lanes < 1 || $lanes > 2} {
+  error "expected the delay line or its banks, 4 count stores and the tables of 1 or 2 lanes"
+}
+foreach bank [dict keys $banks] {
+  if {[dict size $banks] != 4 || [dict size [dict get $banks $bank]] != 5} {
+    error "expected 4 banks of 5 delay line macros"
+  }
 }
 foreach lane [dict keys $tables] {
   if {[dict size [dict get $tables $lane]] != 4} {
@@ -220,20 +229,63 @@ if {$outline eq "strip"} {
     set east_south_start $x
   }
 
-  set delay_master [$delay_line getMaster]
-  set delay_length [$delay_master getHeight]
-  set delay_depth [$delay_master getWidth]
   set delay_arrangement turned
   if {[info exists ::env(FLOW_DELAY_LINE)] && $::env(FLOW_DELAY_LINE) ne ""} {
     set delay_arrangement $::env(FLOW_DELAY_LINE)
   }
+  if {$delay_arrangement eq "banks"} {
+    set delay_master [[ord::get_db] findMaster fakeram7_2048x39]
+    if {$delay_master eq "NULL"} {
+      error "the banks keep the pin spans of the turned delay line's slot, which needs the fakeram7_2048x39 view"
+    }
+  } else {
+    set delay_master [$delay_line getMaster]
+  }
+  set delay_length [$delay_master getHeight]
+  set delay_depth [$delay_master getWidth]
+
+  # slot of the delay line turned with its pins south, centred, pins on M5 tracks
+  set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
+  set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
+  set delay_slot [list $delay_x [expr {$delay_x + $delay_length}]]
+
   switch $delay_arrangement {
     turned {
-      # delay line turned with its pins south, centred, pins on M5 tracks
-      set pin_offset [expr {($delay_length - 12) % $m5_pitch}]
-      set delay_x [snap_down [expr {$core_centre - $delay_length / 2}] $m5_pitch [expr {($m5_offset - $pin_offset + $m5_pitch) % $m5_pitch}]]
       set delay_y [snap_down [expr {$core_ury - $delay_depth}] $m4_pitch 0]
       place_at $delay_line $delay_x $delay_y R90
+    }
+    banks {
+      # one row of 20 upright macros at the north edge, in the span between the south rows' pin channels, so
+      # that no 42 um macro faces another across the strip. Each bank's five stand side by side. The row begins
+      # with a macro whose pins face east (R180) and ends with one whose pins face west (MX), with back-to-back
+      # pairs between them, so that every pin edge faces another across one of ten equal channels and no pin
+      # faces the open core. Flipped, the macros have their clock, enable and address pins at the south end,
+      # next to the bank gates and the rows under the row of macros.
+      set bank_master [[dict get $banks 0 0] getMaster]
+      set bank_width [$bank_master getWidth]
+      set bank_count [expr {4 * 5}]
+      set bank_channels [expr {$bank_count / 2}]
+      set bank_span [expr {$east_south_start - $channel - $west_south_end}]
+      set bank_channel [expr {int(floor(double($bank_span - $bank_count * $bank_width) / $bank_channels / $site_width)) * $site_width}]
+      if {$bank_channel < $channel} {
+        error "the bank row leaves channels of [um $bank_channel] um, under [um $channel] um"
+      }
+      set x [snap [expr {$west_south_end + ($bank_span - $bank_count * $bank_width - $bank_channels * $bank_channel) / 2}] $site_width]
+      set bank_height [$bank_master getHeight]
+      set bank_y [snap_down [expr {$core_ury - $bank_height}] $m4_pitch [expr {($bank_height - 12 - 12 + $m4_pitch) % $m4_pitch}]]
+      set index 0
+      foreach bank {0 1 2 3} {
+        foreach slice {0 1 2 3 4} {
+          if {$index % 2 == 0} {
+            place_at [dict get $banks $bank $slice] $x $bank_y R180
+          } else {
+            set x [expr {$x + $bank_channel}]
+            place_at [dict get $banks $bank $slice] $x $bank_y MX
+          }
+          set x [expr {$x + $bank_width}]
+          incr index
+        }
+      }
     }
     upright {
       # delay line standing in a trial core, centred at the north edge, pins west on M4 tracks. The core must be
@@ -244,9 +296,10 @@ if {$outline eq "strip"} {
         error "core height [um $core_height] um leaves no channel under the upright delay line"
       }
       place_at $delay_line $delay_x $delay_y R0
+      set delay_slot [list $delay_x [expr {$delay_x + $delay_depth}]]
     }
     default {
-      error "FLOW_DELAY_LINE is $delay_arrangement, not turned or upright"
+      error "FLOW_DELAY_LINE is $delay_arrangement, not turned, upright or banks"
     }
   }
 } else {
@@ -313,11 +366,17 @@ foreach inst [$block getInsts] {
 }
 
 # rows, end caps and taps
+# the power grid keeps the banks' pin channels free of straps, so no row piece as narrow as a channel is kept
+set row_options {}
+if {[info exists bank_channel]} {
+  set row_options [list -row_min_width [um [expr {$bank_channel - 2 * $halo + $site_width}]]]
+}
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [um $halo] \
-  -halo_width_y [um $halo]
+  -halo_width_y [um $halo] \
+  {*}$row_options
 
 # routing channels on the pin sides keep room for wires and a few buffers
 set channel_density 50
@@ -328,10 +387,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set orientation [$inst getOrient]
   switch $orientation {
-    MY {
+    MY -
+    R180 {
       set region [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
     }
-    R0 {
+    R0 -
+    MX {
       set region [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
     }
     R90 {
@@ -348,7 +409,7 @@ foreach inst [$block getInsts] {
 
 # corridor between the inner count stores and the ends of the delay line
 set corridor ""
-foreach store {x_q y_q} {
+foreach store [expr {$delay_line eq "" ? {} : {x_q y_q}}] {
   set box [[dict get $stores $store] getBBox]
   set delay_box [$delay_line getBBox]
   if {[$box xMax] > [$delay_box xMin] && [$box xMin] < [$delay_box xMax]} {
@@ -374,6 +435,9 @@ set figures [list \
   "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]" \
   "count_stores_turned $turn_stores" \
   "corridor_um [join $corridor { }]"]
+if {[info exists bank_channel]} {
+  lappend figures "delay_line banks" "bank_channel_um [format %.3f [um $bank_channel]]"
+}
 set stream [open $out/outline.txt w]
 puts $stream [join $figures \n]
 close $stream

@@ -29,13 +29,15 @@ FLOW_PDN_MACRO_M5 ?=
 FLOW_PDN_MACRO_M6 ?=
 # M6 straps over the tables alone; empty gives them those of the other macros
 FLOW_PDN_TABLE_M6 ?=
+# the M5 strap pair inside each delay line bank macro (width, spacing, pitch and offset in um)
+FLOW_PDN_BANK_M5 ?=
 
 FLOW_CELL_LEFS = $(foreach vt,L R SL,$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
                $(KIT_MACRO_LIBS_SS)
 FLOW_KIT_STAMP = build/kit/stamp.json
 
-export FLOW_OUT FLOW_OUTLINE FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_OUT FLOW_OUTLINE FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_PDN_BANK_M5 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
 export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
 
 $(FLOW_KIT_STAMP): build/kit/kit.mk ;
@@ -74,9 +76,9 @@ $(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.inputs
 	$(call layout_run,flow/scan_swap.tcl,$(FLOW_OUT)/swapped.log)
 
 # power grid
-$(FLOW_OUT)/pdn.inputs: flow/pdn.tcl $(FLOW_OUT)/swapped.odb FORCE
+$(FLOW_OUT)/pdn.inputs: flow/pdn.tcl flow/bumps.tcl $(FLOW_OUT)/swapped.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_BUMP_SHIFT) $(FLOW_PDN_M7) $(FLOW_PDN_M8_M9) \
-	  $(FLOW_PDN_MACRO_M5) $(FLOW_PDN_MACRO_M6)$(if $(FLOW_PDN_TABLE_M6), tables $(FLOW_PDN_TABLE_M6)))
+	  $(FLOW_PDN_MACRO_M5) $(FLOW_PDN_MACRO_M6)$(if $(FLOW_PDN_TABLE_M6), tables $(FLOW_PDN_TABLE_M6))$(if $(FLOW_PDN_BANK_M5), banks $(FLOW_PDN_BANK_M5)))
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs
 	@rm -f $@ $(@:.odb=.def)

@@ -30,9 +30,9 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# macro clock pins within reach of each other share a branch buffer
+# macro clock pins, or the clock pins of the gates in front of them, share a branch buffer within reach
 set branch_groups {}
-foreach pin $macro_clock_pins {
+foreach pin $branch_pins {
   lassign [centre $pin] x y
   set joined 0
   for {set index 0} {$index < [llength $branch_groups]} {incr index} {

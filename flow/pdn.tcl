@@ -67,6 +67,36 @@ if {$table_m6 ne ""} {
   upright_macro_straps tables $table_m6
 }
 
+# the delay line's bank macros have their supply on M4 stripes across their 4.18 um width only, so each gets one
+# VDD and one VSS M5 strap of its own inside that span, whatever the core straps' phase. On its pin side the
+# grid's halo reaches half across the channel, which keeps the core's M5 straps out of the channels. On its back
+# it has none, because a halo over the macro behind it would cut that macro's own strap.
+set bank_m5 [strap_setting FLOW_PDN_BANK_M5 {}]
+if {$bank_m5 ne ""} {
+  set bank_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_512x8"} {
+      set box [$inst getBBox]
+      lappend bank_boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+  set bank_boxes [lsort -integer -index 0 $bank_boxes]
+  set widest_gap 0
+  foreach left [lrange $bank_boxes 0 end-1] right [lrange $bank_boxes 1 end] {
+    set widest_gap [expr {max($widest_gap, [lindex $right 0] - [lindex $left 1])}]
+  }
+  set channel_halo [expr {double($widest_gap / 2) / $dbu}]
+  lassign $bank_m5 m5_width m5_spacing m5_pitch m5_offset
+  foreach {orientation halo} [list MX [list $channel_halo 1.0 0 1.0] R180 [list 0 1.0 $channel_halo 1.0]] {
+    define_pdn_grid -name banks_$orientation -voltage_domains CORE -macro -cells fakeram_512x8 \
+      -orient $orientation -halo $halo
+    add_pdn_stripe -grid banks_$orientation -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+      -offset $m5_offset -number_of_straps 1
+    add_pdn_connect -grid banks_$orientation -layers {M4 M5}
+    add_pdn_connect -grid banks_$orientation -layers {M5 M6}
+  }
+}
+
 define_pdn_grid -name macros_upright -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 upright_macro_straps macros_upright [strap_setting FLOW_PDN_MACRO_M6 {}]
@@ -94,108 +124,9 @@ if {$open_pins > 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# micro-bump sites: a 50 um array, rails alternating in both directions. Each axis takes the symmetric phase,
-# a site or a gap on the die's centre line, that puts more sites inside the die. Along the strip that stands
-# the outer columns just inside the east and west edges, over the end clusters, with pads that reach over to
-# the neighbours. Only the straps inside the die are fed.
-set bump_pitch [expr {50 * $dbu}]
-set pad_half [expr {8 * $dbu}]
-set die [$block getDieArea]
-
-proc bump_sites {low high pitch} {
-  set centre [expr {($low + $high) / 2.0}]
-  set reach [expr {($centre - $low) / $pitch}]
-  set on_site [expr {2 * int(floor($reach)) + 1}]
-  set on_gap [expr {2 * int(floor($reach + 0.5))}]
-  set count [expr {max($on_site, $on_gap)}]
-  return [list [expr {round($centre - ($count - 1) * $pitch / 2.0)}] $count]
-}
-
-lassign [bump_sites [$die xMin] [$die xMax] $bump_pitch] first_x columns
-lassign [bump_sites [$die yMin] [$die yMax] $bump_pitch] first_y rows
-
-# a slice whose pitch on the chip is no whole number of bump pitches meets the array at another phase in each
-# place. FLOW_BUMP_SHIFT moves the array by x and y um from the symmetric phase, to feed the grid at a chosen
-# phase; sites move in or out at the edges, and each site keeps its rail.
-set rail_parity ""
-if {[info exists ::env(FLOW_BUMP_SHIFT)] && $::env(FLOW_BUMP_SHIFT) ne ""} {
-  lassign $::env(FLOW_BUMP_SHIFT) shift_x shift_y
-  set steps {}
-  foreach first [list $first_x $first_y] shift [list $shift_x $shift_y] low [list [$die xMin] [$die yMin]] \
-          high [list [$die xMax] [$die yMax]] {
-    set origin [expr {$first + round($shift * $dbu)}]
-    set back [expr {int(floor(double($origin - $low) / $bump_pitch))}]
-    set start [expr {$origin - $back * $bump_pitch}]
-    lappend steps $back $start [expr {int(floor(double($high - $start) / $bump_pitch)) + 1}]
-  }
-  lassign $steps back_x first_x columns back_y first_y rows
-  set rail_parity [expr {($back_x + $back_y) % 2}]
-}
-
-# feed points: crossings of the rail's M8 and M9 straps under each pad
-proc strap_boxes {net_name layer_name} {
-  set boxes {}
-  foreach swire [[$::block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      if {[[$box getTechLayer] getName] eq $layer_name} {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $boxes
-}
-
-set sources {}
-set bump_list {}
-foreach net_name {VDD VSS} {
-  set m8_boxes($net_name) [strap_boxes $net_name M8]
-  set m9_boxes($net_name) [strap_boxes $net_name M9]
-}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$first_x + $column * $bump_pitch}]
-    set y [expr {$first_y + $row * $bump_pitch}]
-    set net_name [expr {($row + $column + ($rail_parity eq "" ? 0 : $rail_parity)) % 2 ? "VSS" : "VDD"}]
-    set points 0
-    foreach m9 $m9_boxes($net_name) {
-      lassign $m9 m9_x1 m9_y1 m9_x2 m9_y2
-      set centre_x [expr {($m9_x1 + $m9_x2) / 2}]
-      if {abs($centre_x - $x) > $pad_half} {
-        continue
-      }
-      foreach m8 $m8_boxes($net_name) {
-        lassign $m8 m8_x1 m8_y1 m8_x2 m8_y2
-        set centre_y [expr {($m8_y1 + $m8_y2) / 2}]
-        if {abs($centre_y - $y) > $pad_half || $centre_x < $m8_x1 || $centre_x > $m8_x2 || $centre_y < $m9_y1 || $centre_y > $m9_y2} {
-          continue
-        }
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
-        incr points
-      }
-    }
-    if {$points == 0 && $rail_parity eq ""} {
-      error "no $net_name strap crossing under the bump at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
-    }
-    if {$points > 0} {
-      lappend bump_list [format "%s %.3f %.3f" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
-}
-
-set stream [open $out/bumps.txt w]
-puts $stream [join $bump_list \n]
-close $stream
-set stream [open $out/power_sources.toml w]
-puts $stream "# generated by flow/pdn.tcl: feed points under the micro-bumps"
-puts $stream {[power]}
-foreach net_name {VDD VSS} {
-  puts $stream "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
-}
-close $stream
-puts "bumps: [llength $bump_list] in $rows rows of $columns"
+# bump sites and their feed points
+set sources_generator flow/pdn.tcl
+source [file join [file dirname [info script]] bumps.tcl]
 
 write_db $out/pdn.odb
 write_def $out/pdn.def

@@ -92,8 +92,8 @@ if {$outline eq "strip"} {
   spread $east_neighbor east M4 $free_bottom $free_top
 
   # north: samples of each lane beside its end of the delay line, clock and reset at the centre
-  set delay_box [$delay_line getBBox]
-  set quarter [expr {([$delay_box xMax] - [$delay_box xMin]) / 4}]
+  lassign $delay_slot delay_low delay_high
+  set quarter [expr {($delay_high - $delay_low) / 4}]
   set lane_samples 32
   set west_samples {}
   set east_samples {}
@@ -105,9 +105,9 @@ if {$outline eq "strip"} {
       lappend east_samples $name
     }
   }
-  spread $west_samples north M5 $west_north_end [expr {[$delay_box xMin] + $quarter}]
+  spread $west_samples north M5 $west_north_end [expr {$delay_low + $quarter}]
   if {$east_samples ne ""} {
-    spread $east_samples north M5 [expr {[$delay_box xMax] - $quarter}] $east_north_start
+    spread $east_samples north M5 [expr {$delay_high - $quarter}] $east_north_start
   }
   set centre_pitch [expr {8 * $m5_pitch}]
   spread [ports_matching {cr_valid cr_pilot core_clk core_rst_n}] north M5 \

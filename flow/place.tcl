@@ -198,6 +198,9 @@ foreach inst $macros {
 
 # wires crossing the middle of each corridor, against the tracks there
 set stream [open $out/corridor.txt w]
+if {$delay_box eq ""} {
+  set stores {}
+}
 foreach store $stores {
   set box [$store getBBox]
   set x1 [expr {max([$box xMin], [$delay_box xMin])}]
