@@ -2,7 +2,7 @@
 # own, driven by settings. A derivative's file sets NAME_OUT, NAME_NETLIST, NAME_SYNTH (the target that makes the
 # netlist), NAME_SETTINGS, NAME_BUMP_SHIFT, NAME_SOURCES (the sign-off's feed points), NAME_CONFIG (its
 # sign-off configuration) and NAME_SIGNOFF_NEEDS (further inputs of that configuration, if any), and NAME_RTL
-# and NAME_DESIGN where its sources are not release 1.1's, then calls
+# and NAME_DESIGN where its sources are not release 1.1's, and NAME_KIT where its macros' views differ, then calls
 #   $(eval $(call variant_rules,name,NAME))
 # NAME_PHASES (bump shifts x:y in um) and NAME_SWEEP (its folder) may be set to narrow or move the phase sweep.
 
@@ -47,7 +47,7 @@ $(1)-early: $(1)-place
 
 # the project's own checks on the netlist and layout
 $(1)-checks: $$(ECO1_SRC)/stamp
-	$$(MAKE) --no-print-directory checks FLOW_OUT=$$($(2)_OUT) CHECKS_DIR=$$($(2)_OUT)/checks \
+	$$(MAKE) --no-print-directory checks FLOW_OUT=$$($(2)_OUT) CHECKS_DIR=$$($(2)_OUT)/checks $$($(2)_KIT) \
 	  SYNTH_NETLIST=$$($(2)_NETLIST) RTL_FILES="$$(or $$($(2)_RTL),$$(ECO1_RTL_FILES))" \
 	  XCHECK_DESIGN=$$(or $$($(2)_DESIGN),$$(ECO1_DESIGN))
 
