@@ -1,7 +1,8 @@
 # views of the routed slice for chip integration
 
 # release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, RELEASE=tall those of the
-# tall derivative and RELEASE=fast those of the faster grade, each under its own cell name
+# tall derivative, RELEASE=fast those of the faster grade and RELEASE=split those of the split derivative, each
+# under its own cell name
 RELEASE ?= 1.1
 HANDOFF_CELL = sdm_slice
 ifeq ($(RELEASE),1.0)
@@ -21,8 +22,16 @@ HANDOFF_LAYOUT ?= build/fast
 HANDOFF_NETLIST ?= build/fast/synth/sdm_slice.synth.v
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
 HANDOFF_CONSTRAINTS_TOP = constraints/sdm_slice_tall_fast
+else ifeq ($(RELEASE),split)
+HANDOFF_CELL = sdm_slice_split
+HANDOFF_LAYOUT ?= build/split
+HANDOFF_NETLIST ?= build/split/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+# the timing views read the bank macros' Liberty too
+KIT_MACRO_LIBS_SS := $(KIT_MACRO_LIBS_SS) $(KIT_LIB_SS_fakeram_512x8)
+KIT_MACRO_LIBS_FF := $(KIT_MACRO_LIBS_FF) $(KIT_LIB_FF_fakeram_512x8)
 else
-$(error RELEASE is 1.0, 1.1, tall or fast)
+$(error RELEASE is 1.0, 1.1, tall, fast or split)
 endif
 # the top constraint files of each mode: the faster grade has its own clock
 HANDOFF_CONSTRAINTS_TOP ?= constraints/sdm_slice
