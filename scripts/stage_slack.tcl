@@ -54,6 +54,12 @@ set classes [list \
   "into the delay line" [list -to $delay_in] \
   "all core_clk paths" [list -from [get_clocks core_clk] -to [get_clocks core_clk]] \
 ]
+
+# the split delay line's bank gates, whose clock pins lead on the macro branch
+set bank_gates [get_pins -quiet {u_delay.u_ram.g_bank*.u_gate.u_icg/ENA}]
+if {[llength $bank_gates]} {
+  lappend classes "bank gate enables" [list -to $bank_gates]
+}
 set lines [list "worst setup slack at SS, functional mode, of $::env(STAGE_SLACK_DB) (extracted)" ""]
 foreach {name arguments} $classes {
   lappend lines [format "%-34s %8.1f ps" $name [worst {*}$arguments]]
