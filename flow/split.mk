@@ -28,8 +28,9 @@ split-synth: $(ECO1_SRC)/stamp
 	$(MAKE) --no-print-directory $(SPLIT_NETLIST) SYNTH_DIR=$(SPLIT_SYNTH_DIR) RTL_FILES="$(SPLIT_RTL)" $(SPLIT_KIT) \
 	  SYNTH_KEEP_MODULES="$(SPLIT_KEEP_MODULES)"
 
-# the worst phase that the sweep found at release 1.1's row of bumps: 37.5 um east of the symmetric phase
-SPLIT_BUMP_SHIFT = 37.5 0
+# the worst phase that the sweep found at release 1.1's row of bumps: 46 um east of the symmetric phase, where the
+# west column is about to enter the die
+SPLIT_BUMP_SHIFT = 46 0
 # one VDD and one VSS M5 strap inside each bank macro's 4.18 um span, 0.9 um from either side (a pitch of
 # 4.4 um draws the pair once)
 SPLIT_PDN_BANK_M5 = 0.216 1.948 4.4 0.9
