@@ -130,17 +130,6 @@ fast-bench-833-faults: $(FAST_CASES)/stamp $(ECO1_SRC)/stamp $(FAST_BENCH_DIR)/f
 
 $(eval $(call variant_rules,fast,FAST))
 
-.PHONY: tall-picture fast-picture
-
-# the README's picture: release 1.1's routed strip with ECO 1's cells ringed, then the routed derivative and the
-# routed grade beside it at the same scale (the strip's picture is 1000 pixels for its 307.584 um die)
-tall-picture fast-picture: doc/layouts.png
-
-doc/layouts.png: doc/layout_eco1.png $(TALL_OUT)/eco.png $(FAST_OUT)/eco.png
-	width=$$(python3 -c 'print(round(1000 / 307.584 * 137.592))'); \
-	convert $< -size 40x1 xc:black \( $(TALL_OUT)/eco.png -resize $${width}x \) -size 40x1 xc:black \
-	  \( $(FAST_OUT)/eco.png -resize $${width}x \) -background black -gravity south +append -resize 1000x -depth 8 -strip $@
-
 # the run record's picture of the grade's routed layout
 runs/fast_layout.png: $(FAST_OUT)/eco.png
 	convert $< -resize 400x -colors 64 -depth 8 -strip $@

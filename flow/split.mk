@@ -55,3 +55,21 @@ SPLIT_CONFIG = signoff/sdm_slice_split.toml
 SPLIT_SIGNOFF_NEEDS = place
 
 $(eval $(call variant_rules,split,SPLIT))
+
+.PHONY: tall-picture fast-picture split-picture
+
+# the README's picture, every outline at one scale (the strip's picture is 1000 pixels for its 307.584 um die):
+# release 1.1's routed strip with ECO 1's cells ringed over the routed split derivative, then the routed tall
+# derivative and the routed faster grade
+tall-picture fast-picture split-picture: doc/layouts.png
+
+doc/layouts.png: doc/layout_eco1.png $(SPLIT_OUT)/eco.png $(TALL_OUT)/eco.png $(FAST_OUT)/eco.png
+	width=$$(python3 -c 'print(round(1000 / 307.584 * 137.592))'); \
+	convert \( $< -size 1x40 xc:black \( $(SPLIT_OUT)/eco.png -resize 1000x \) -background black -append \) \
+	  -size 40x1 xc:black \( $(TALL_OUT)/eco.png -resize $${width}x \) -size 40x1 xc:black \
+	  \( $(FAST_OUT)/eco.png -resize $${width}x \) -background black -gravity south +append -resize 1400x -depth 8 \
+	  -strip $@
+
+# the run record's picture of the split derivative's routed layout
+runs/split_layout.png: $(SPLIT_OUT)/eco.png
+	convert $< -resize 1000x -colors 64 -depth 8 -strip $@
