@@ -50,3 +50,10 @@ fast-g4,eco,34.8,0.0,12.4,503,0,23402.6,grid trial: fast-g3 and M6 at 1.35 um ov
 fast-g5,eco,31.0,0.0,12.3,3,0,23402.6,grid trial: fast-g3 and M6 at 1.35 um over the tables alone; 11.8 12.1 11.7 11.2 mV; a first attempt with the count stores' master gave 384 gcells over
 fast-2,signoff,44.0,0.0,12.2,3,0,23402.6,grade flow of commit 4db8af3 (fast-g5 grid); sign-off of sdm_slice_tall_fast with --record: SIGNOFF PASS 30 checks; drop 12.1 mV VSS at (68.8 37.5); 65.3 mW; own checks pass
 fastrel-1,signoff,44.0,0.0,12.2,,0,23402.6,release run at commit 765f00d from a clean checkout: make signoff (release 1.0 then ECO 1 then the tall derivative then the faster grade); make handoff for all four; handoff faults of tall and fast; make checks-faults; --record on sdm_slice_tall_fast; drc draws seeds 1 to 4 on tall and fast all pass; SIGNOFF PASS sdm_slice_tall_fast (31 checks) and sdm_slice_tall (30) and OPEN for the strip; record checks 18/18 in all four; layouts identical to tallrel-1 and fast-2
+split-0,cts,,,,,,23337.4,split derivative first floorplan: banks R0/MY with clock pins at the north end; RTL ICGx1 gates where placement put them; clock tree stage stopped: macro clock offset -254.8 ps at FF after 6 delay buffers
+split-1,signoff,44.4,0.0,12.2,469,0,23337.4,macros flipped (R180/MX); gates sized to ICGx5 under their banks; 28 checks passed; failed electrical (gate output 129.7 fF over 92.16) and sdc (512x8 derated 5%); 76.37 mW; 10.7 mV at release 1.1's phase
+split-2,eco,,,,,0,23337.4,buffer behind each bank gate; register tree built to 15 ps (skew 15.3 ps); sign-off stopped after crossings failed: 761 raw reset crossings (reset bypass merged into APB registers); strip grid drop 10.0 10.3 15.6 mV at (0 0) (0 12.5) (0 25)
+split-g1,eco,45.0,0.0,12.4,25,0,23337.4,grid trial on the netlist with sdm_reset_sync kept: M7 0.544 at 2.7 um; M8/M9 0.48 at 1.04 um; worst 12.2 mV at (37.5 0); 23.2 mV at (12.5 25)
+split-g2,eco,40.0,0.0,12.3,27,0,23337.4,grid trial: split-g1 and M7 at 1.8 um; M5 over macros and M6 over tables at 1.35 um; worst 10.5 mV at (37.5 0); 21.4 mV at (12.5 25); layout identical to split-3
+split-3,signoff,50.6,0.0,11.3,27,0,23337.4,split flow (split-g2 grid); sign-off at (37.5 0): 30 checks passed; record had no row; own checks pass; sweep of release 1.1's row of bumps worst 11.4 mV at (46 0); 76.44 mW TT
+split-4,signoff,50.6,0.0,11.3,27,0,23337.4,split-3's layout signed off at (46 0) with --record: SIGNOFF PASS 30 checks; drop 11.4 mV VDD (1.63%); 75.74 mW and 11.3 mV at SS in a trial configuration

@@ -31,6 +31,22 @@ sdm_slice_eco1,setup_slack_ns,0.04691
 sdm_slice_eco1,synth_cells,19410
 sdm_slice_eco1,timed_endpoints,19544
 sdm_slice_eco1,wire_length_um,280834
+sdm_slice_split,bench_cycles,24832
+sdm_slice_split,bench_latency_cycles,8
+sdm_slice_split,bench_symbols_per_cycle,2
+sdm_slice_split,cell_area_um2,3711.72
+sdm_slice_split,core_area_um2,23337.4
+sdm_slice_split,die_area_um2,24166.9
+sdm_slice_split,excepted_endpoints,10760
+sdm_slice_split,exceptions,14
+sdm_slice_split,hold_slack_ns,0.011274
+sdm_slice_split,max_delays_ns,0.941
+sdm_slice_split,period_ns,0.941
+sdm_slice_split,power_mw,76.4374
+sdm_slice_split,setup_slack_ns,0.050554
+sdm_slice_split,synth_cells,19023
+sdm_slice_split,timed_endpoints,20188
+sdm_slice_split,wire_length_um,327180
 sdm_slice_tall,bench_cycles,24832
 sdm_slice_tall,bench_latency_cycles,8
 sdm_slice_tall,bench_symbols_per_cycle,2
