@@ -434,3 +434,56 @@ budgets at 833 ps and the scaled drop were found right; five findings follow.
        first three to the derivative's placed DEF, and the bump phase is a setting of the grade's flow; macro
        sites are free within the derivative's floorplan rules, which the floorplan check holds.
      - the sign-off's frozen check and the floorplan check of the grade
+
+Review of the split delay line derivative
+-----------------------------------------
+
+The plan of the split derivative ``sdm_slice_split`` (release 1.1's function with the delay line on 20
+``fakeram_512x8`` macros in four clock-gated banks, in release 1.1's slot) was reviewed before design work.
+Its findings are S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the bank taken from ``address[10:9]``, the write pointer would stay 1,024 cycles in one bank, and
+       the delay line's writes and their power would sit in that bank's five macros for as long.
+     - serious
+     - The bank is ``address[1:0]`` and the macro row ``address[10:2]``, so consecutive rows fall in different
+       banks and each bank is accessed in two cycles of every eight.
+     - the gate assertion of the unit test (``make split-ram-test``) and its ``bank_high_bits`` fault, the
+       locked bench on the split RTL, the drop at the worst phase (run split-3)
+   * - S2
+     - A bank macro's supply stripes run across its 4.18 um width only, so it is reached only by an M5 strap
+       inside its span, which the core's straps do not give every macro.
+     - serious
+     - Each bank macro has a macro grid of its own, with one VDD and one VSS M5 strap inside its span, and the
+       pin channels are kept free of M5 straps.
+     - the power grid stage's connectivity check on the first floorplan, and the sign-off's grid check
+   * - S3
+     - The plan's power left out the leakage of the idle macros.
+     - minor
+     - The plan counts it, 75.5 mW. The sign-off's power analysis reads 76.4 mW.
+     - the sign-off's power analysis (run split-3)
+   * - S4
+     - The reset term of the clock-gate wrapper would open every bank gate in reset.
+     - minor
+     - The bank gates have no reset term. The delay line holds enable low in reset, so every gate stays
+       closed.
+     - the unit test's assertion that no gate is enabled and no macro clock pulses while enable is low, and
+       its ``gate_in_reset`` fault
+
+Two points of the plan are not followed, both found in the work. The plan has the bank gates take
+``scan_en`` like every other gate. Their test enable is tied low instead, because the wrapper keeps the
+2048x39 wrapper's module name and ports, which carry no scan enable, and the gates clock no flop, so no scan
+chain needs them open in shift. The plan also keeps release 1.1's synthesis settings, but the split's
+synthesis keeps the borders of the reset synchronizers (``sdm_reset_sync``). Without them synthesis merged
+the synchronizers' test-mode bypass into the APB registers' logic as ``(test_mode | sync) & presetn``, where
+``test_mode`` held at 0 no longer cut ``apb_presetn`` from the registers, and the sign-off's crossings check
+found the raw reset at 761 APB registers (run split-2).

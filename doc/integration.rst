@@ -507,6 +507,123 @@ Each cell gives VDD, then VSS. The worst, 12.1 mV, is at the signed-off phase; a
 leaves at least 0.5 mV of the power plan's 12.6 mV, and 1.9 mV (0.27% of 0.70 V) of the sign-off's 2%, to
 the chip's grid and bumps (run fast-2 and its sweep; the sign-off of fastrel-1 at the signed-off phase).
 
+Split delay line derivative
+---------------------------
+
+``sdm_slice_split`` is release 1.1's function with the delay line's 2048 x 39 memory built from 20
+``fakeram_512x8`` macros in four clock-gated banks, laid out in release 1.1's slot. Its die, core, pins, pin
+order and bump phase are release 1.1's, and the sign-off's frozen check holds its outline, pins and pin order to
+release 1.0's placed DEF, which release 1.1 keeps, so a chip floorplan can take either in the same slot. Its
+ports, registers, port budgets, clocks, resets, start-up sequence and slice chain are those of release 1.1
+above. ``make handoff RELEASE=split`` writes its views into ``build/handoff/sdm_slice_split/``, under the cell
+name ``sdm_slice_split`` in every view and file name. The layout is described in the Physical design document,
+section Split delay line derivative.
+
+The derivative has 32 macros. The tables and count stores keep release 1.1's instance names and places, and
+the Table map gives the delay line's rows on the bank macros in its section Split derivative delay line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 40 24
+
+   * - Macros
+     - Master
+     - Instances
+     - Placement
+   * - 8 tables
+     - ``fakeram7_128x64``
+     - ``g_lane[l].u_table_P_S.u_ram.u_macro`` (*l* 0 and 1, *P* ``x`` and ``y``, *S* ``i`` and ``q``)
+     - release 1.1's
+   * - 4 count stores
+     - ``fakeram_256x64``
+     - ``u_count_P_S.u_ram.u_macro``
+     - release 1.1's
+   * - 20 bank macros
+     - ``fakeram_512x8``
+     - ``u_delay.u_ram.g_bank[b].g_macro[m].u_macro`` (*b* 0 to 3, *m* 0 to 4)
+     - one row at the north edge, x 84.186 to 223.406 um, y 35.448 to 77.448 um
+
+``fakeram_512x8`` is not on the memory list, and the derivative does not use the list's ``fakeram7_2048x39``.
+The chip needs the 512x8's views from the same SRAM release as the other macros, and the derivative's GDS holds
+it as an empty cell, like the other fakeram masters, until the SRAM layouts are merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - insertion of ``core_clk`` at SS
+     - 343.8 ps mean, 330.9 to 355.1 ps over the registers (clock report of ``build/split``, run split-3)
+   * - power, workload at TT
+     - 76.4 mW, 71.8 mW of it in the macros (estimates, sign-off power check); 75.7 mW at SS
+   * - static drop at the signed-off bump phase (46, 0) um
+     - 11.4 mV on VDD (1.63% of 0.70 V), 10.3 mV on VSS (estimates); at SS, 11.2 mV on VDD and 11.3 mV on VSS
+   * - static drop at release 1.1's bump phase (0, 0) um
+     - 7.64 mV on VDD, 7.75 mV on VSS (estimates)
+
+The mean insertion is 49 ps longer than release 1.1's 295 ps, so where a derivative neighbors a release 1.1
+slice the chip's clock tree must take up the difference to fit the 28 ps of Slice chain.
+
+The drop was swept at release 1.1's row phase, the rows of the bump table in Power above, over x shifts of 0 to
+96 um, in steps of 12.5 um and at the shifts where a column of bumps just leaves or is about to enter the die,
+and the derivative is signed off at the worst of them, 46 um. There it leaves 2.6 mV (0.37% of 0.70 V) of the
+sign-off's 2%, and 1.2 mV of the power plan's 12.6 mV, to the chip's grid and bumps. Each cell below gives
+VDD, then VSS, in mV (the layout of run split-3 and its sweeps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - x shift
+     - y 0
+     - y 25
+   * - 0
+     - 7.64, 7.75
+     - 11.9, 9.69
+   * - 4
+     - 10.5, 9.37
+     -
+   * - 12.5
+     - 8.62, 7.84
+     - 21.4, 12.4
+   * - 25
+     - 9.71, 6.75
+     - 16.7, 16.1
+   * - 37.5
+     - 10.5, 8.44
+     - 12.9, 20.8
+   * - 46
+     - 11.4, 10.3
+     -
+   * - 50
+     - 8.77, 7.09
+     -
+   * - 54
+     - 9.67, 10.8
+     -
+   * - 62.5
+     - 8.35, 8.86
+     -
+   * - 75
+     - 7.81, 8.88
+     -
+   * - 87.5
+     - 8.56, 9.63
+     -
+   * - 96
+     - 10.5, 10.5
+     -
+
+Where the lower row of bumps lies about 28.6 to 50 um above the south edge, as at a y shift of 25 um, the 78.6
+um die holds one row of the 50 um array, only seven bumps, three of them of one rail. At three of the four
+phases swept there the drop exceeds both the power plan's 12.6 mV and the sign-off's 14.0 mV, and it reaches
+21.4 mV on VDD and 20.8 mV on VSS. M8 and M9 already fill 92% of their tracks, and the far tables lie 80 um
+from their rail's nearest bump. The chip must therefore place the derivative at release 1.1's row phase, which
+release 1.1 needs as well, and the pitch of 350 um (Pins above) keeps every slice of the row at one phase.
+
+The derivative has no open routing item: no macro stands turned, and the router leaves no marker.
+
 Open routing item
 -----------------
 

@@ -1118,6 +1118,419 @@ phases with more bumps the worst node moves from the tables to a leaf clock buff
 8.2 mV). The sign-off's 2% at 0.70 V (14.0 mV) thus leaves at least 1.9 mV (0.27%) to the chip's grid and
 bumps, and the power plan's 12.6 mV at least 0.5 mV.
 
+Split delay line derivative
+---------------------------
+
+The derivative ``sdm_slice_split`` is release 1.1's function in release 1.1's strip slot, with the delay line's
+2048 x 39 memory built from 20 ``fakeram_512x8`` macros in four clock-gated banks of five. The wrapper
+``split/rtl/sdm_ram_2048x39.sv`` keeps the module name and ports of the 2048x39 wrapper, and the Table map gives
+each delay line row's bank, macro row and macros (Table map, Split derivative delay line). A ``fakeram_512x8`` is
+4.18 x 42.00 um, with its signal pins on M4 along one long edge and its supply on M4 stripes across the 4.18 um
+width, under an M1 to M4 obstruction. The same stage scripts lay the derivative out, driven by the settings in
+``flow/split.mk`` (``FLOW_DELAY_LINE=banks`` and the settings below), and ``make split-layout`` takes it to GDS
+in ``build/split``. The figures in this section come from run split-3 unless another run is named, and split
+review S1 to S4 are the findings of the Design review, section Review of the split delay line derivative.
+
+What the derivative shares with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a drop-in for release 1.1's slot. It has the same die (307.584 x 78.570 um) and core (305.424 x
+76.410 um), the same pins on the same edges in the same order, and the same tables and count stores at the same
+positions. The north sample pins keep the spans that the turned 2048x39 sets in the strip, so the floorplan reads
+that macro's view for its slot and makes no instance of it. The grid is fed at release 1.1's row of bumps, the
+array moved along the strip only (see Power grid below). The sign-off's ``[frozen]`` table holds the outline, the
+pin shapes and the pin order to release 1.0's placed DEF, which release 1.1 keeps.
+
+Synthesis runs release 1.1's script and settings on the patched sources with the banked wrapper and the
+``fakeram_512x8`` view. The reset synchronizers (``sdm_reset_sync``) keep their borders (``SPLIT_KEEP_MODULES``),
+for the reason given in that review. The result is 19,055 cells and 4,291 registers, and the synthesis estimate
+misses the clock by 8 ps before placement. The scan chains are stitched by location as in the strip: seven of 503
+or 504 flops on ``core_clk`` and one of 768 on ``apb_pclk``. SLVT cells are 3.0% of the standard cells in
+synthesis and 1.9% routed.
+
+Macros
+~~~~~~
+
+The banks take the turned delay line's place at the north centre. A macro 42 um tall cannot stand across the
+strip from another, because two of them with their halos exceed the 76.41 um core. The count stores stand on the
+south edge at x = 42.512 to 79.948 um and 227.636 to 265.072 um, so the bank row is confined to the span between
+their pin channels. That span runs from 83.944 um (the east edge of ``u_count_x_q`` and a channel of 3.996 um) to
+223.640 um (``u_count_y_q`` less the same channel), 139.696 um. The 20 macros fill it in one row at the north
+edge, each bank's five side by side in slot order, and the ten channels share what the macros leave:
+
+.. math::
+
+   w_{channel} = \frac{139.696 - 20 \times 4.18}{10} = \frac{56.096}{10} = 5.6096\ \mathrm{um}
+
+rounded down to whole sites of 0.054 um, 103 sites or 5.562 um. The ten channels leave 0.476 um, and the row's
+start, snapped to a site, puts 0.242 um of it at the west end and 0.234 um at the east end.
+
+The row begins with a macro whose pins face east (R180) and ends with one whose pins face west (MX), with
+back-to-back pairs (MX, R180) between them. Every pin edge thus faces another macro's pin edge across one of the
+ten channels, and none faces the open core. Both orientations turn the macro upside down. In R0 the ``clk``,
+``ce_in``, ``we_in`` and ``addr_in`` pins lie 23.9 to 40.4 um up the pin edge and ``rd_out`` at its lower end.
+Flipped, the control and address pins lie 1.6 to 18.1 um above the macro's lower edge, next to the bank gates and
+the rows under the row of macros, and ``rd_out`` lies at the north end.
+
+In R0 the pins lie at 12 nm modulo the 48 nm M4 pitch. Flipped, they stay on M4 tracks only if the macro's lower
+edge is at 24 nm modulo 48 nm, so the row stands at y = 35.448 um and ends at 77.448 um, 0.042 um under the
+core's north edge. Every x origin is on the 1 nm manufacturing grid. Scanned cells of 3,057.1 um² and macros of
+9,209.4 um² give a utilization of 52.56% at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 12 18
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation, pins
+   * - bank 0, slots 0 to 4
+     - 84.186, 93.928, 98.108, 107.850, 112.030
+     - 35.448
+     - R180, MX, R180, MX, R180
+   * - bank 1, slots 0 to 4
+     - 121.772, 125.952, 135.694, 139.874, 149.616
+     - 35.448
+     - MX, R180, MX, R180, MX
+   * - bank 2, slots 0 to 4
+     - 153.796, 163.538, 167.718, 177.460, 181.640
+     - 35.448
+     - R180, MX, R180, MX, R180
+   * - bank 3, slots 0 to 4
+     - 191.382, 195.562, 205.304, 209.484, 219.226
+     - 35.448
+     - MX, R180, MX, R180, MX
+   * - lane 0 tables ``x_i``, ``x_q``
+     - 1.080, 21.796
+     - 55.872
+     - MY, east
+   * - lane 0 tables ``y_i``, ``y_q``
+     - 1.080, 21.796
+     - 1.104
+     - MY, east
+   * - count stores ``x_i``, ``x_q``
+     - 42.512, 63.228
+     - 1.104
+     - MY, east
+   * - count stores ``y_q``, ``y_i``
+     - 227.636, 248.352
+     - 1.104
+     - R0, west
+   * - lane 1 tables ``y_q``, ``y_i``
+     - 269.068, 289.784
+     - 1.104
+     - R0, west
+   * - lane 1 tables ``x_q``, ``x_i``
+     - 269.068, 289.784
+     - 55.872
+     - R0, west
+
+An R180 macro has its pins east and an MX macro west. Bank *b*, slot *m* is
+``u_delay.u_ram.g_bank[b].g_macro[m].u_macro``.
+
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+Halos, the pin-side channels with their 50% partial blockages, the rows and the taps are made as in the strip.
+Between two facing bank macros the halos leave a row piece of 5.562 - 2 x 1.08 = 3.402 um. Row pieces narrower
+than the channel less two halos plus a site (3.456 um) are dropped, so no row, tap or cell stands in a channel.
+The power grid keeps the channels free of M5 straps, and a cell there would have none to feed its rails.
+
+Power grid
+~~~~~~~~~~
+
+A bank macro's supply stripes run only across its 4.18 um width, so it is reached only by an M5 strap inside its
+span (split review S2). Each bank macro therefore has a grid of its own, with one VSS and one VDD M5 strap of
+0.216 um, centred 0.900 um and 3.064 um from its west edge in either orientation, V4 cuts to its M4 stripes and
+V5 cuts to the core's M6. On the pin side that grid's halo reaches half across the channel (2.781 um), which
+keeps the core's M5 straps out of the channels. It has none on the back, because a halo over the macro behind
+would cut that macro's own strap. The power grid stage's connectivity check found every supply pin of both nets
+connected on the first floorplan.
+
+The sign-off's power analysis gives 76.4 mW at TT, against 58.4 mW for release 1.0 (run back-2) and the plan's
+75.5 mW (split review S3). The macros draw 71.8 mW of it, their Liberty power plus the limits' macro estimate.
+Scaled by the power, release 1.0's worst drop of 8.96 mV becomes 8.96 x 76.4 / 58.4 = 11.7 mV, within 0.9 mV of
+the 12.6 mV (2% of 0.63 V) that the power plan holds each rail to. With the strip's grid the first layout (run
+split-2) read 10.0 mV at release 1.1's phase (0, 0) um, 10.3 mV at a shift of (0, 12.5) um and 15.6 mV (2.23%) at
+(0, 25) um. Two grids were tried on the final netlist, each taken through the ECO stage and swept at release
+1.1's row of bumps in steps of 12.5 um and at y = 25 um (worst in mV on either rail, setup slack after the ECO
+stage and gcells over capacity in the final global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Trial
+     - Change from the strip's grid
+     - y 0
+     - y 25
+     - setup at SS
+     - overflow
+   * - split-g1
+     - M7 of 0.544 um at 2.7 um, M8 and M9 in 0.48 um straps at 1.04 um (the tall derivative's)
+     - 12.2
+     - 23.2
+     - +45.0 ps
+     - 25
+   * - split-g2
+     - split-g1 with M7 at 1.8 um, M5 over the tables and count stores at 1.35 um and M6 over the tables at
+       1.35 um (the faster grade's structure)
+     - 10.5
+     - 21.4
+     - +40.0 ps
+     - 27
+
+Both routed with no router marker. At the worst phase of that sweep, (37.5, 0) um, split-g1 left 0.4 mV under
+12.6 mV at the branch buffer ``macro_clock_branch_0`` near the north-west tables, and split-g2 2.1 mV, so the
+derivative takes split-g2. Its layout is run split-3's byte for byte. The settings in ``flow/split.mk`` (width,
+spacing, pitch and offset in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Setting
+     - Value
+     - Straps
+   * - ``SPLIT_PDN_BANK_M5``
+     - 0.216 1.948 4.4 0.9
+     - one VDD and one VSS on M5 over each bank macro
+   * - ``SPLIT_PDN_MACRO_M5``
+     - 0.216 0.459 1.35 0.6
+     - M5 over the tables and count stores
+   * - ``SPLIT_PDN_TABLE_M6``
+     - 0.288 0.387 1.35 0.513
+     - M6 over the tables
+   * - ``SPLIT_PDN_M7``
+     - 0.544 0.096 1.8 0.9
+     - M7
+   * - ``SPLIT_PDN_M8_M9``
+     - 0.48 0.04 1.04 0.3
+     - M8 and M9
+
+A pitch of 4.4 um, wider than the macro, draws the bank pair once per macro. ``make split-grid-share`` gives the
+straps 11.0% of M5 over the core (18.3% over the macros), 14.2% of M6 and 60.0% of M7.
+
+The drop on split-3's layout at release 1.1's row of bumps (y 0) and at the other y phases swept, in mV (VDD,
+then VSS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - x shift
+     - y 0
+     - y 12.5
+     - y 25
+     - y 37.5
+   * - 0
+     - 7.64, 7.75
+     - 8.0, 7.79
+     - 11.9, 9.69
+     - 9.22, 7.43
+   * - 4
+     - 10.5, 9.37
+     -
+     -
+     -
+   * - 12.5
+     - 8.62, 7.84
+     -
+     - 21.4, 12.4
+     -
+   * - 25
+     - 9.71, 6.75
+     -
+     - 16.7, 16.1
+     -
+   * - 37.5
+     - 10.5, 8.44
+     - 9.97, 9.96
+     - 12.9, 20.8
+     - 8.08, 10.7
+   * - 46
+     - 11.4, 10.3
+     -
+     -
+     -
+   * - 50
+     - 8.77, 7.09
+     -
+     -
+     -
+   * - 54
+     - 9.67, 10.8
+     -
+     -
+     -
+   * - 62.5
+     - 8.35, 8.86
+     -
+     -
+     -
+   * - 75
+     - 7.81, 8.88
+     -
+     -
+     -
+   * - 87.5
+     - 8.56, 9.63
+     -
+     -
+     -
+   * - 96
+     - 10.5, 10.5
+     -
+     -
+     -
+
+At shifts of 4 and 46 um a column of bumps has just left the die at one end, and 54 and 96 um are the same sites
+with the rails swapped. The worst of the row is (46, 0) um, 11.4 mV on VDD (1.63%) at ``macro_clock_branch_0``,
+where the die holds six columns and two rows, six bumps of each rail. The derivative is signed off there
+(``SPLIT_BUMP_SHIFT``, written into ``signoff/split.toml`` by ``make split-sources``). Every phase of the row
+stays under 12.6 mV on both rails.
+
+The y phases that leave one row of bumps on the die are a miss. The 78.6 um die holds one row of the 50 um array
+where the lower row lies about 28.6 to 50 um above the south edge, at y shifts of about 14.3 to 35.7 um. At
+(0, 25) um that is seven bumps, three of one rail. At these phases the drop reaches 21.4 mV at (12.5, 25) um with
+split-g2 (23.2 mV with split-g1, and 15.6 mV at (0, 25) um with the strip's grid), over both the power plan's
+12.6 mV and the sign-off's 2% (14.0 mV at 0.70 V). The far tables are then 80 um from the nearest bump of their
+rail, and M8 and M9 already fill 92% of their tracks, which leaves the top of the grid no room to widen. Release
+1.1 has the same outline and so the same one-row phases. The derivative is fit only for slice placements that
+keep it at release 1.1's row of bumps, which the 350 um slice pitch of the Integration notes (Power) does for
+every slice.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north centre, as in the strip. The early macro branch (Clock tree and routing) feeds
+the 12 clock pins of the tables and count stores and the clock pins of the four bank gates, not the 20 macros.
+Each bank gate is an ``sdm_clock_gate`` whose enable is the access to its bank, with no reset term (split review
+S4) and its test enable tied low (see the same review). Five clock pins of 25 fF make 125 fF, over the 92.16 fF
+that every ICG of the library may drive, so the clock-tree stage sizes each gate from ICGx1 to ICGx5 and adds a
+BUFx16f on its output to drive its five macros. Gate and buffer stand under the middle of their bank, in the
+first rows below the halo.
+
+The register tree is built to a skew of 15 ps (``SPLIT_CLOCK_SKEW``), not 25 ps. Around the bank row the routing
+added 10 ps to a 20 ps tree, and the clock report read 30.3 ps against its 30 ps limit (run split-1). Four delay
+buffers stand at the register tree's root, as in the strip. ``make clock-report`` on ``build/split``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - insertion of ``core_clk`` at the registers
+     - 330.9 to 355.1 ps
+     - 191.4 to 205.8 ps
+   * - register skew of ``core_clk``
+     - 24.2 ps
+     - 14.4 ps
+   * - macro lead, bank macros
+     - 124.3 to 140.9 ps
+     - 69.9 to 86.6 ps
+   * - macro lead, tables and count stores
+     - 144.3 to 167.6 ps
+     - 72.5 to 94.9 ps
+   * - ``apb_pclk`` skew
+     - 3.9 ps
+     - 6.2 ps
+
+The report passes, with the register skew within 30 ps and every macro at least 45 ps ahead at FF. The bank
+macros lead least, because their clock runs through the gate and the buffer. The gate's clock pin is on the early
+branch, so its enable has less time than a register's, and the bank gate enables still keep +188.1 ps of setup
+slack at SS.
+
+Stage slacks
+~~~~~~~~~~~~
+
+``make split-stage-slack`` gives the worst setup slack of each class at SS on the extracted layout, at release
+1.1's period of 941 ps, with the clock tree's latency and the macro branch's lead included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Class of path
+     - Worst slack at SS
+   * - ``cr_*`` to S1
+     - +108.3 ps
+   * - ``dec_bits`` to its register
+     - +295.2 ps
+   * - ``nbw_rx``, ``nbe_rx`` to S2
+     - +326.2 ps
+   * - S8 to ``llr_*``
+     - +137.0 ps
+   * - to ``nbw_tx``, ``nbe_tx``
+     - +112.4 ps
+   * - the scale, into S3
+     - +54.8 ps
+   * - S3 to count select
+     - +40.0 ps
+   * - table read cycle (S6)
+     - +614.0 ps
+   * - into the tables
+     - +246.6 ps
+   * - count-store update
+     - +141.7 ps
+   * - into the count stores
+     - +66.0 ps
+   * - delay line read, through the bank select
+     - +253.5 ps
+   * - into the delay line
+     - +180.0 ps
+   * - every ``core_clk`` path
+     - +40.0 ps
+   * - bank gate enables
+     - +188.1 ps
+
+The worst path runs from the scale's S3 registers into count select's record address. The delay line's read takes
+the registered bank of the access to select among the four banks' outputs and keeps 253.5 ps.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` holds the derivative to the strip's rules (utilization, aspect, halos and pin-side
+channels, the edges and halves of the pins, the chains and the top signal layer) and to this section:
+
+- 8 tables, 4 count stores and 20 bank macros in four banks of five, and no ``fakeram7_2048x39``,
+- no two macros facing each other across the strip with less than a pin channel between them,
+- one bank row at the core's north edge, each bank's macros side by side in slot order,
+- every origin on the manufacturing grid and every bank macro's pins on M4 tracks,
+- every bank macro's pin edge facing another bank macro's pin edge across a channel no narrower than the
+  outline's bank channel, which must be at least the flow's 4 um, with no row or fixed cell in it.
+
+The 12 cases in ``tests/cases/floorplan_split/`` each break one of these (an outline channel under 4 um, a narrow
+channel, a missing, turned or 2048x39 bank macro, a bank macro over a count store, pins off track, swapped slots,
+a first macro facing the core, a row or a tap in a channel, a pin on the wrong edge), and each must be caught.
+``make split-place`` and CI run the check, which finds no fault on the derivative's floorplan.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Layout and outcome
+   * - split-0
+     - First layout, with the bank gates where placement put them. The macro clocks arrived more than 600 ps
+       late, and the clock-tree stage stopped.
+   * - split-1
+     - Gates under their banks and sized up. The electrical check failed at the gates' GCLK outputs (129.7 fF,
+       338 ps slew), and the register skew read 30.3 ps after routing.
+   * - split-2
+     - A BUFx16f behind each gate and the 15 ps register tree. The sign-off's crossings check found the raw
+       ``apb_presetn`` at 761 APB registers through the merged reset bypass. Drop sweep on the strip's grid.
+   * - split-g1, split-g2
+     - Grid trials on the final netlist (Power grid above).
+   * - split-3
+     - Final layout, the committed flow with split-g2's grid.
+
 Results
 -------
 

@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Split delay line derivative
+---------------------------
+
+**Signed off: SIGNOFF PASS in run split-4, 30 checks passed and nothing pending; its release run from a clean
+checkout is splitrel-1.** The
+derivative ``sdm_slice_split`` is release 1.1's function with the delay line's memory on 20 ``fakeram_512x8``
+in four clock-gated banks, laid out in release 1.1's slot: the same die, core, pins, pin order and bump phase,
+which its sign-off holds to release 1.0's placed DEF, so that a chip floorplan can take either. No macro stands
+turned, so the router leaves no marker, and the open routing item of releases 1.0 and 1.1 does not arise.
+Releases 1.0 and 1.1, the tall derivative and the faster grade stay as they are. The same stage scripts build
+it (``make split-layout``), driven by the settings in ``flow/split.mk`` (Physical design, Split delay line
+derivative). Run split-3 passed every check of the sign-off but the record check, which had no row yet; run
+split-4, the same layout signed off at the worst phase of release 1.1's row of bumps with ``--record``, wrote
+that row.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the delay line's implementation changes. The function, ports, registers and the Table map's tables and
+count stores are release 1.1's.
+
+- RTL: one file replaces release 1.1's 2048x39 wrapper, with the same module name and ports. It places the
+  2048 x 39 memory on 20 ``fakeram_512x8`` in four banks of five, the bank on ``address[1:0]`` and the macro
+  row on ``address[10:2]``, with bit 39 written 0. Each bank has a clock gate enabled only for an access to it,
+  with ``test_enable`` tied low, and the registered bank of the last access selects ``read_data``.
+- Synthesis: the same script and settings with the 512x8's views, and the reset synchronizers keep their
+  borders. Optimized into the APB registers' logic, their test-mode bypass no longer cut ``apb_presetn`` from
+  the registers with ``test_mode`` held low, and the sign-off's crossings check found the raw reset at 761 of
+  them (run split-2).
+- Layout: the 20 macros stand in one row at the north edge in place of the turned ``fakeram7_2048x39``. Each
+  bank gate is sized up and drives a buffer to its five macros, the register clock tree is built to 15 ps, and
+  the grid is made denser for the derivative's power. The drop is signed off at the bump shift (46, 0) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Split derivative (split-3)
+   * - setup at SS, func; shift
+     - >= 0
+     - +50.6 ps; +238.4 ps
+   * - hold at SS and FF (est. through the macros)
+     - >= 0
+     - +36.2 ps, +11.3 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 24.2 ps, 70 to 95 ps
+   * - static drop at the signed-off bump phase (46, 0) um; at release 1.1's phase (est.)
+     - 2% (the power plan: 12.6 mV)
+     - 1.63% (11.4 mV, VDD); 1.11% (7.75 mV, VSS)
+   * - power, workload at TT; at SS (est.)
+     -
+     - 76.4 mW; 75.7 mW
+   * - core area; utilization at the floorplan, placed
+     - 23,200 to 23,800 um²; 52%
+     - 23,337.4 um²; 52.6%, 55.6%
+   * - synthesized cells; placed standard cells
+     -
+     - 19,023; 25,766
+   * - SLVT share of placed cells; in synthesis
+     - 32%
+     - 1.9%; 3.0%
+   * - router markers
+     - 0
+     - 0
+   * - DRC (50 of 248 windows), LVS
+     - pass
+     - pass, pass
+   * - own checks (scan shift, reset xcheck, SLVT, table map), hand-off check
+     - pass
+     - pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 30/30, 19/20
+
+Its hand-off views are in ``build/handoff/sdm_slice_split/`` (``make handoff RELEASE=split``), each under the
+cell name ``sdm_slice_split``, and ``make handoff-check RELEASE=split`` passes on its eight views. Besides the
+memory list the chip needs the SRAM release's ``fakeram_512x8``. The Integration notes give its macros, its
+drop at each bump phase swept and the share left to the chip's grid.
+
+Open points:
+
+- Bump phases with one row: where the 78.6 um die holds one row of the 50 um array, the drop reaches 21.4 mV,
+  over 12.6 mV and the sign-off's 2%, so the chip must keep release 1.1's row phase, as release 1.1 must.
+- Size: 25,766 placed standard cells and 32 macros, against the requirements' figure of about 50,000 placed
+  instances.
+- The known weaknesses of the verification are release 1.1's, and the derivative adds three (Verification,
+  Split delay line derivative). The unit test reproduces the delay line's pointers rather than instantiating
+  the delay line, only two of the sign-off's mutant draws fell in the wrapper, and no scan check tests the bank
+  gates' ``test_enable``.
+- The bank gates' ``test_enable`` is tied low rather than taking ``scan_en`` like the slice's other clock
+  gates, because the wrapper keeps the ports of the 2048x39, which carry no scan enable, and the gates clock no
+  flops.
+
 Faster grade
 ------------
 
@@ -68,8 +166,11 @@ figures below are those of fastrel-1, equal to those of the closure run fast-2 (
 Its hand-off views are in ``build/handoff/sdm_slice_tall_fast/`` (``make handoff RELEASE=fast``), each under
 the cell name ``sdm_slice_tall_fast``. The Integration notes give its port budgets at 833 ps, the neighbor
 link's 28 ps, and its drop at each bump phase with the share left to the chip's grid. The function, and so
-every weakness of the verification, is release 1.1's; the bench runs at 941 ps, and only the workload that
-gives power runs at the grade's clock. The drop is an estimate and holds at the phases swept.
+every weakness of the verification, is release 1.1's. In fastrel-1 the bench ran at 941 ps, and only the
+workload that gives power ran at the grade's clock. The grade's bench now also runs at 833 ps: eight runs
+form the extra bench of its sign-off, and ``make fast-bench-833`` runs all twelve with four listed misses, the
+three reset sweeps and ``bench_selftest`` (Verification, Faster grade). The drop is an estimate and holds at
+the phases swept.
 
 Tall derivative
 ---------------

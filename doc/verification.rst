@@ -625,14 +625,92 @@ proved the routed netlist equal to the synthesized one and to the RTL (87 of 14,
 random cycles). The project's own checks ran on its layout: scan shift through its eight chains, the
 four-state reset check, the SLVT share and the table map.
 
-The bench and its runs are unchanged, and the testbench is locked for this grade. The one run at the grade's
-clock is the workload that gives the sign-off's power: the model writes its vectors with only its core period
-changed to 833 ps (``scripts/cases_at_period.py``, which gives the bench's own workload vectors byte for
-byte at 941 ps), so that its APB transfers fall at the grade's 12.0 core cycles to each APB cycle, and the
-power check runs it on the routed netlist at 833 ps, where it passes with every output cycle-exact. The
-function is cycle-based, so the period changes no result of the other runs; the clock ratio does, on the APB
-side, and the reset sweeps and the window of edge C are run at release 1.1's ratio of 10.6 alone. The grade
-shares the weaknesses below.
+The bench and its runs are unchanged, and the testbench is locked for this grade. The model writes the
+vectors of the generated runs again with only its core period changed to 833 ps (``scripts/cases_at_period.py``,
+which gives the bench's own workload vectors byte for byte at 941 ps), so that their APB transfers fall at the
+grade's 12.0 core cycles to each APB cycle. The power check runs the workload of these vectors on the routed
+netlist at 833 ps, where it passes with every output cycle-exact. Eight runs on these vectors also form the
+extra bench of the grade's sign-off configuration: ``workload``, ``delay``, ``pilots``, ``saturation``,
+``load_refresh``, ``neighbor``, ``retune`` and ``startup``. The sign-off runs an extra bench only in its
+coverage and mutant checks, and both pass with the eight runs (``build/fast833/function``: coverage 3 of 3
+items, mutants 2 of 2, with release 1.1's two survivors).
+
+``make fast-bench-833`` runs the grade's bench at its own clock. The locked testbench is built once with release
+1.1's RTL, and its twelve runs take a core period of 0.833 ns: the eight of the extra bench, on the vectors
+that the model places for 833 ps, and four that cannot pass at this clock. A run passes when the simulator
+exits with 0 and its log ends with ``BENCH PASS`` and holds no error, mismatch or failed assertion. Eight runs
+pass. The reset sweeps ``reset_core``, ``reset_apb`` and ``reset_both`` have no vectors, because the model
+cannot place them at 12.0 core cycles per APB cycle. ``bench_selftest`` fails with six errors, because its
+hand-written case is timed for 941 ps. Its write meant for A2 has its setup phase at A3 and is accepted, as the
+Rosalind-SDM slice interface allows, and its later accesses fall behind into the APB reset of the test-mode
+step. These four are listed misses, so the target fails and is not part of ``make ci``. ``make
+fast-bench-833-faults`` shows the verdict failing on a changed expected output, an empty vectors folder, a log
+without ``BENCH PASS``, an error line ahead of ``BENCH PASS`` and a nonzero exit status.
+
+The function is cycle-based, so the period alone changes no result of a run. The clock ratio does, on the APB
+side, and the reset sweeps and the window of edge C thus remain verified at 10.6 core cycles per APB cycle
+only. The grade shares the weaknesses below.
+
+Split delay line derivative
+---------------------------
+
+The derivative ``sdm_slice_split`` has release 1.1's RTL, bench and cases with one source replaced: the delay
+line's memory ``sdm_ram_2048x39`` (``split/rtl``), with the same module name and ports, builds the 2048 x 39
+memory from 20 ``fakeram_512x8`` in four clock-gated banks (Table map, Split derivative delay line). The
+locked bench passes unchanged on its RTL, 16 of 16 items with a latency of 8 cycles and 2 symbols per cycle
+(``build/split_fn1``). Its sign-off (run split-3) ran the twelve runs on the RTL, coverage (99.7% of lines,
+99.0% of branches), mutants (30 of 30 and 19 of 20 caught) and the gate-level simulation of the synthesized
+and routed netlists, and proved the routed netlist equal to the synthesized one and to the RTL (90 of 14,412
+compare points rest on random cycles). Two of the mutants drawn lie in the new wrapper, ``bank == b`` inverted
+in a bank's gate enable and ``bank == b`` stuck at 1, and the bench catches both. The one survivor, ``!hold``
+stuck at 1 in the clear's handshake receiver, is release 1.1's class "clear accept without its hold".
+
+The sign-off simulates the banks with the project's behavioral model of ``fakeram_512x8``, which is read-first
+like the project's other macro models. At a clock edge with ``ce_in`` asserted it returns the addressed word
+on ``rd_out`` and, if ``we_in`` is asserted, then replaces that word with ``wd_in``. ``rd_out`` holds while
+``ce_in`` is low. The kit's own model is not used, because it ORs a written word into the old one and makes
+``rd_out`` unknown after a deselected edge.
+
+The unit test of ``sdm_ram_2048x39`` (``make split-ram-test``) drives the split wrapper and the
+``fakeram7_2048x39`` model with the same inputs. From the end of the initial fill on, it compares
+``read_data`` by four-state equality twice in every cycle, once after the edge and once after the inputs
+change. The stimulus covers the bank and macro-row boundaries near addresses 0, 512, 1024, 1536 and 2047, a
+write followed by a read of the same row, 8,000 random cycles, and the delay line's pointer sequence for *D* of
+16, 511, 512, 513, 1024 and 2040. Stretches with ``enable`` low stand for reset. At every edge the test asserts
+that only the gate and macros of bank ``address[1:0]`` are enabled, and none while ``enable`` is low. Each
+gated clock must pulse once for each access and never otherwise. Unknown inputs, ``test_enable``, timing and
+the synthesized netlist are not covered. The test passes with 38,185 cycles, 738 of them with ``enable`` low,
+72,240 compares of ``read_data``, 152,740 gate checks and 152,736 clock checks.
+
+``make split-ram-test-faults`` runs the test on four wrong copies of the wrapper, and each fails for its own
+reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Wrong copy
+     - Failure
+   * - bank taken from ``address[10:9]``
+     - a gate enabled for another bank
+   * - gate open in reset
+     - a gate open while ``enable`` is low, and its clock pulsing
+   * - read bank taken from the current address
+     - ``read_data`` differs with ``enable`` high
+   * - read bank registered also while ``enable`` is low
+     - ``read_data`` differs with ``enable`` low
+
+Both targets are in ``make ci``. The project's own checks ran on the derivative (``make split-checks``): the
+four-state reset check on its RTL, which sees no output unknown in 1,024 core cycles after both resets, scan
+shift through its eight chains (503, 503, 503, 504, 503, 503, 504 and 768 flops), the SLVT share and the table
+map with the delay line's row map. The derivative shares the weaknesses below, and adds three:
+
+- The unit test reproduces the delay line's pointer sequence in its stimulus and does not instantiate the
+  delay line, so it would not follow a change there. The locked bench runs the wrapper inside the slice.
+- The bank gates' ``test_enable`` is tied low, and no scan check tests it, because the gates clock no flop of
+  the chains.
+- Only two of the sign-off's mutant draws fell in the wrapper, both in the gate enables. The read bank
+  register drew none, and two of the unit test's faults change it instead.
 
 Known weaknesses
 ----------------

@@ -8,49 +8,30 @@ per row, adapt from the decoder's decided bits through a 2048x39 delay line, fou
 refresh engine. The block is built on ASAP7 with the new SRAM release at 941 ps (1.0625 GHz) at SS, and as a
 faster grade at 833 ps (1.2 GHz).
 
-![Left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Middle: the tall derivative, 137.6 x 175.0 um. Right: the faster grade in the same slot. All at one scale](doc/layouts.png)
+![Top left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Bottom left: the split derivative in the same slot, its delay line in a row of 20 macros at the north edge. Right: the tall derivative, 137.6 x 175.0 um, and the faster grade in the same slot. All at one scale](doc/layouts.png)
 
-`make fast-picture` drew it from release 1.1's routed DEF (`make eco1-picture`, byte for byte that of run
-rel11-1), the derivative's routed DEF, byte for byte that of run tallrel-1, and the faster grade's routed DEF
-of run fast-2, byte for byte that of its release run fastrel-1. Release 1.0's picture is `doc/layout.png`
-(`make layout-picture`).
+`make split-picture` drew it from the routed DEFs of release 1.1 (`make eco1-picture`, byte for byte that of
+run rel11-1), the split derivative (run split-3), the tall derivative (tallrel-1) and the faster grade
+(fastrel-1). Release 1.0's picture is `doc/layout.png` (`make layout-picture`).
 
-**The faster grade `sdm_slice_tall_fast` is commit 765f00d, signed off: SIGNOFF PASS**, 31 checks passed and
-nothing pending, in its release run fastrel-1 from a clean checkout (run record Faster grade release run),
-which also rebuilt releases 1.0 and 1.1 and the tall derivative byte for byte with their recorded figures. It
-is release 1.1's function synthesized again and closed with the core clock at 833 ps, in the tall
-derivative's slot: the same outline, pins and bump phase, which its sign-off holds to the derivative's
-placed DEF. `make fast-layout` builds it with the flow's own stage scripts; its grid was derived again at its
-power (design review F1), and its hand-off views carry the cell name `sdm_slice_tall_fast`. Its own checks
-pass.
+## Releases
 
-**The tall derivative `sdm_slice_tall` is commit 6533921, signed off: SIGNOFF PASS**, 30 checks passed and
-nothing pending, in its release run tallrel-1 from a clean checkout (run record Tall derivative release run),
-which also rebuilt releases 1.0 and 1.1 byte for byte with their recorded figures. Run fastrel-1 rebuilt it
-byte for byte and gave the same figures. It is release 1.1's function in a
-core of 135.4 x 172.8 um with every macro upright, for a chip floorplan that can give the slice a taller slot,
-and its own checks pass. `make tall-layout` builds it with the flow's own stage scripts, and its hand-off
-views carry the cell name `sdm_slice_tall`.
+| Release | Level | Commit | Verdict | Release run |
+|---|---|---|---|---|---|
+| 1.0 | `sdm_slice` | c887d85 | SIGNOFF OPEN: routing at the turned delay line's pins | rel-1 (Release 1.0 run) |
+| 1.1, functional ECO 1 (LLR enable) | `sdm_slice_eco1` | 0b3e74d | SIGNOFF OPEN: the same routing item | rel11-1 (Release 1.1 run) |
+| Tall derivative, release 1.1 upright in a tall slot | `sdm_slice_tall` | 6533921 | SIGNOFF PASS | tallrel-1 (Tall derivative release run) |
+| Faster grade, release 1.1 at 833 ps in the tall slot | `sdm_slice_tall_fast` | 765f00d | SIGNOFF PASS | fastrel-1 (Faster grade release run) |
+| Split derivative, release 1.1 in its own strip slot with the delay line on 20 `fakeram_512x8` | `sdm_slice_split` | 5759d41 | SIGNOFF PASS in run split-4 (working tree) | splitrel-1 (Split derivative release run), running |
 
-**Release 1.1 is commit 0b3e74d, not signed off.** It is functional ECO 1 on release 1.0: LLR enable,
-`CONTROL` bit 2, keeps `llr_valid` low until software has loaded the tables and committed it, and `ID` gives
-version 2. Its patches are in `eco/llr_enable`, and its layout is release 1.0's routed database with the
-changed registers' cones patched in (329 cells added, 33 removed, none moved, 837 nets rerouted). Its release
-run rel11-1 (run record Release 1.1 run) rebuilt both releases from a clean checkout. The sign-off of
-`sdm_slice_eco1` gives SIGNOFF OPEN: frozen, equivalence, crossings, the ECO's goals and every other check
-pass, and routing is the one open item. The sign-off of `sdm_slice` on release 1.0's layout in the same run
-still gives rel-1's figures, record check 18 of 18.
-
-**Release 1.0 is commit c887d85, not signed off.** Its release run rel-1 (run record Release 1.0 run) gives
-SIGNOFF OPEN with the same single open item.
-
-The open item, in both strip releases, is routing at the pins of the delay line. It must stand turned in the 76 um
-strip, and its 24 nm M4 pins then cannot be reached within the kit's technology LEF and deck. In a FinFET kit
-a memory's gates and fins run one way, so a real macro stands only in R0, MX, MY or R180. The kit's abstract
-declares R90 symmetry, but its pins under a blanket M4 obstruction then admit no access. Upright in a trial
-core (run pins-7, not the design) the same netlist routes with no marker. The item closes only with a view of
-the 2048x39 from the SRAM release with its long side horizontal and its pins on that edge (run record Pin
-access of the turned delay line). The release bars of the sign-off command are not claimed.
+Each release run started from a clean checkout and rebuilt every level before it byte for byte with its
+recorded figures. Releases 1.0 and 1.1 stay open on one item: the 2048x39 delay line must stand turned in the
+76 um strip, and its 24 nm M4 pins then admit no legal access within the kit's technology LEF and deck. It
+closes only with a view of that memory from the SRAM release with its pins on its long edge (run record Pin
+access of the turned delay line). The split derivative is the strip's drop-in that signs off now: the same
+die, pins, pin order and bump phase as release 1.1, with the delay line built from macros that stand upright
+in the strip. The tall derivative and the faster grade need a taller slot. The release bars of the sign-off
+command are not claimed for any level.
 
 ## Targets and results
 
@@ -64,26 +45,26 @@ of commit 6533921, which gave the strip's figures above again. The faster grade'
 run fastrel-1 of commit 765f00d, which gave every other column's figures again; its core clock is 833 ps,
 and every other requirement stands as written.
 
-| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps | +44.0 ps at 833 ps |
-| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF | +33.8 ps SS, +12.2 ps FF |
-| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps | +189.9 ps | +136.1 ps |
-| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 | 8, every run cycle-exact | 8, every run cycle-exact |
-| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 | 2 | 2 |
-| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% | 2.8% placed, 4.7% in synthesis | 4.8% placed, 7.8% in synthesis |
-| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% | 52.0% at its floorplan, 55.0% routed | 52.1% at its floorplan, 54.4% routed |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same | core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800), every macro upright | the derivative's core, outline, pins and pin order, held by the frozen check against its placed DEF |
-| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same | 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.) | 1.72% VSS, 1.31% VDD at the signed-off phase; the same 12.1 mV is the worst of 24 phases swept (est.) |
-| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) | 65.3 mW at 833 ps, macros 61.2 mW (est.); 64.7 mW at SS |
-| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps | 12.2 ps; 63 to 134 ps |
-| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers | clean, 0 markers |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes | DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes |
-| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
-| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros | 25,531 placed standard cells and 13 macros (19,712 in synthesis) |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same | the same |
-| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | | |
-| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 | release 1.1's, 18.6 s in fastrel-1 |
+| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) | Split derivative (split-4) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps | +44.0 ps at 833 ps | +50.6 ps |
+| Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF | +33.8 ps SS, +12.2 ps FF | +36.2 ps SS, +11.3 ps FF |
+| APB clock and scan shift | 10 ns | +242.1 ps (shift, SS) | +242.9 ps | +189.9 ps | +136.1 ps | +238.4 ps |
+| Latency, symbol in to LLRs out | 8 cycles, cycle-exact against the reference model | 8 (`bench_latency_cycles`), every run cycle-exact | 8 | 8, every run cycle-exact | 8, every run cycle-exact | 8, every run cycle-exact |
+| Throughput | 2 symbols per cycle | 2 (`bench_symbols_per_cycle`, bench run `workload`) | 2 | 2 | 2 | 2 |
+| SLVT share of cells | at most 32% | 0.8% placed, 4.7% in synthesis (`make checks`) | 0.8%, 2.9% | 2.8% placed, 4.7% in synthesis | 4.8% placed, 7.8% in synthesis | 1.9% placed, 3.0% in synthesis |
+| Starting utilization | 52% | 52.0% at release 1.0's floorplan, 54.8% routed | 52.0%, 54.7% | 52.0% at its floorplan, 55.0% routed | 52.1% at its floorplan, 54.4% routed | 52.6% at its floorplan, 55.6% routed |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), held by the frozen check | the same | core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800), every macro upright | the derivative's core, outline, pins and pin order, held by the frozen check against its placed DEF | release 1.1's die, core, pins and pin order, held by the frozen check; 32 macros upright |
+| Static IR drop | at most 2% per rail | 1.28% VSS, 1.23% VDD (est.) | the same | 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.) | 1.72% VSS, 1.31% VDD at the signed-off phase; the same 12.1 mV is the worst of 24 phases swept (est.) | 1.63% VDD at the signed-off phase (46, 0) um, the worst of release 1.1's row of bumps (est.); over 2% at phases with one row of bumps on the die (open) |
+| Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) | 65.3 mW at 833 ps, macros 61.2 mW (est.); 64.7 mW at SS | 76.4 mW, macros 71.8 mW (est.); 75.7 mW at SS |
+| Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps | 12.2 ps; 63 to 134 ps | 24.2 ps; 70 to 95 ps at all 32 macros |
+| Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers | clean, 0 markers | clean, 0 markers |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes | DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes | DRC passes in the drawn windows (243,421 stock markers not judged) and in four more draws; LVS passes |
+| Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
+| Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros | 25,531 placed standard cells and 13 macros (19,712 in synthesis) | 25,766 placed standard cells and 32 macros (19,023 in synthesis) |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same | the same | 99.7% lines, 99.0% branches; 30 of 30, 19 of 20 |
+| ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | | |  |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 | release 1.1's, 18.6 s in fastrel-1 | release 1.1's on its RTL, 20.9 s |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
@@ -95,28 +76,28 @@ Release 1.1's bench is release 1.0's with the model, cases and self-test patched
 
 ## Closed and open
 
-Closed in the last work: the faster grade `sdm_slice_tall_fast`, release 1.1's function at 833 ps in the
-tall derivative's slot, from the plan's review (design review F1 to F5) through constraints whose core clock
-is a setting, synthesis at 833 ps by the same script, a grid derived again at the grade's power before timing
-work (trials fast-g1 to fast-g5: M7 at 1.8 um, M5 over the macros and M6 over the tables at 1.35 um, the
-column's M6 left for the wiring between the lanes), the workload for power placed for the grade's clock, to
-SIGNOFF PASS with nothing pending, with its own checks, hand-off views under its own cell name, a phase sweep
-of its drop and four more DRC draws of the derivative and the grade. No RTL change was needed. Before that:
-the tall derivative `sdm_slice_tall`, from its physical plan and two reviews (design review T1 to T8) through the flow's settings for the second outline, a sweep of the bump phase over 22
-phases with the grid strengthened until the worst phase meets the power plan, output buffers at logic-driven
-pins, to SIGNOFF PASS with nothing pending, its own checks and hand-off views under its own cell name. On that
-way: the ECO planner's proof moved to the equivalence tool (tools/README.rst), the integration notes give the
-channel between slices and the neighbor link's 28 ps for both outlines, and make now sees the routed and ECO
-views change. Before that: release 1.1, functional ECO 1 (LLR enable), to its release run rel11-1.
+Closed in the last work: the split derivative `sdm_slice_split`, release 1.1's function in release 1.1's own
+strip slot with the delay line on 20 `fakeram_512x8` in four clock-gated banks (design review S1 to S4). Its
+wrapper has a unit test against a plain 2048x39 (`make split-ram-test`), the locked bench passes unchanged on
+its RTL, and its floorplan, grid, clock tree and hand-off views are its own (Physical design, section Split
+delay line derivative). The faster grade's twelve bench runs also run at 833 ps: eight as an extra bench of its
+sign-off configuration, and all twelve in `make fast-bench-833`, where the three reset sweeps and the bench
+self-test are listed misses (Verification).
 
-Open: routing at the strip's delay line pins (above), so releases 1.0 and 1.1 stay not signed off; the size
-against the requirements' figure; and the weaknesses that the Verification document lists, which the
-derivative and the faster grade share with release 1.1 (among them: the restart of start-up from the loads after a core reset is a
-rule for software and is not tested, and the thresholds that the resend carries after a core reset no longer
-show at the ports). The derivative leaves 0.24% of the supply to the chip's grid at its worst bump phase, and
-the faster grade leaves at least 0.5 mV of the power plan's 12.6 mV per rail (0.27% of the sign-off's 2%) at every phase swept. The bench runs at 941 ps for every release; only the workload that gives the grade's
-power runs at 833 ps, so the APB side is exercised at the grade's clock ratio by that one run. The items of
-signoff/pending and the release notes (doc/release.rst) give the rest.
+Open:
+
+- Releases 1.0 and 1.1 are not signed off (routing at the turned delay line's pins, above).
+- The split derivative's drop is over the power plan's 12.6 mV and the sign-off's 2% at bump phases that leave
+  one row of the 50 um array on its 78.6 um die (21.4 mV at best, after three grids); it meets both at every
+  phase of release 1.1's row of bumps, which a slice pitch of seven bump pitches keeps (Integration notes).
+  Release 1.1's outline is the same.
+- The split derivative's bank gates have their test enable tied low, since the wrapper keeps the 2048x39's
+  ports; the plan had them take `scan_en`.
+- Size: every level has about 25,000 placed standard cells against the requirements' 50,000 placed instances.
+- The weaknesses that the Verification document lists, among them the faster grade's reset sweeps, which are
+  verified at release 1.1's clock ratio only.
+
+The items of signoff/pending and the release notes (doc/release.rst) give the rest.
 
 ## RTL freeze
 
@@ -135,12 +116,12 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 'tool:' says so; there is none at present.
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make ci` | the checks of every landing; this is the test command, and `.ci/run` calls it |
 | `make synth` | synthesis into `build/synth/`, with the cell count by unit |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching into `build/layout/` |
 | `make route eco gds` | clock tree, routing and fill, the ECO stage, and the GDS of its output |
-| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0, then for ECO 1, then for the tall derivative, then for the faster grade |
+| `make signoff` | everything from the RTL to GDS, the sign-off command, then the project's own checks, for release 1.0, then for ECO 1, then for the tall derivative, the faster grade and the split derivative |
 | `make eco1-layout` | ECO 1: the patched copy, its synthesis, the cones patched into release 1.0's routed database, repair and GDS into `build/eco1/` |
 | `make eco1-picture` | the picture above, from ECO 1's routed DEF with the cells it added ringed |
 | `make tall-layout` | the tall derivative: release 1.1's netlist through every layout stage into `build/tall/`, with its floorplan check |
@@ -151,11 +132,16 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 | `make fast-sources` | writes `signoff/fast.toml`, the grade's bump feed points at the derivative's phase |
 | `make fast-stage-slack`, `make fast-grid-share` | the worst setup slack of each budgeted class of path, and the share of M5 to M7 that the grid takes (reports; `tall-` for the derivative) |
 | `make tall-drc-draws`, `make fast-drc-draws` | the sign-off's drc check on four more draws of windows (seeds 1 to 4), each in its own folder |
-| `make fast-picture` | the picture above, the strip of release 1.1, the derivative and the grade side by side |
+| `make split-layout` | the split derivative: release 1.1's sources with the banked delay line (`make split-synth`, `build/split/synth/`) through every layout stage into `build/split/`, in release 1.1's slot, with its floorplan check |
+| `make signoff-split` | the sign-off of `sdm_slice_split`, then the own checks on its layout (`make split-checks`) |
+| `make split-sources`, `make split-phase-sweep` | the split derivative's feed points at its signed-off phase (`signoff/split.toml`), and the sign-off's drop at a list of bump phases (`tall-` and `fast-` alike) |
+| `make split-ram-test`, `make split-ram-test-faults` | the unit test of the banked delay line against a plain 2048x39, and the test on four bad wrappers |
+| `make fast-bench-833` | the faster grade's twelve bench runs at 833 ps, with their verdicts (four listed misses) |
+| `make split-picture` | the picture above, every outline at one scale |
 | `make checks` | scan shift through all eight chains, four-state reset check, SLVT share, table map against the RTL |
 | `make checks-faults` | each of the project's own checks on a bad input, including the withdrawn macro planted in the layout |
 | `make clock-report` | insertion, skew and the macro lead at SS and FF |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's, and `RELEASE=tall` the derivative's into `build/handoff/sdm_slice_tall/`, and `RELEASE=fast` the grade's into `build/handoff/sdm_slice_tall_fast/` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each mode of release 1.1 into `build/handoff/release-1.1/`; `RELEASE=1.0` builds release 1.0's, and `RELEASE=tall` the derivative's into `build/handoff/sdm_slice_tall/`, `RELEASE=fast` the grade's into `build/handoff/sdm_slice_tall_fast/`, and `RELEASE=split` the split derivative's into `build/handoff/sdm_slice_split/` |
 | `make cases` | regenerates the bench vectors from the reference model |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files, and each layout stage
@@ -168,13 +154,14 @@ The documents are in doc/, in reStructuredText:
 - Rosalind-SDM slice specification: the pipeline, the adaptation rules, resets and clocking.
 - Rosalind-SDM slice interface: ports, registers, errors and the outcome wherever requests meet.
 - Physical design: floorplan, pins, the power plan with its hand IR-drop calculation, scan, clock tree,
-  routing and the ECO stage, the tall derivative's outline, grid and bump phases, and the faster grade's
-  stage budgets, Vt plan, clock tree and grid at 833 ps.
+  routing and the ECO stage, the tall derivative's outline, grid and bump phases, the faster grade's
+  stage budgets, Vt plan, clock tree and grid at 833 ps, and the split derivative's bank row, grid, drop
+  sweep and clock tree through the bank gates.
 - Verification: the reference model, the bench runs and what each covers, and the known weaknesses.
 - Design review: the review cases, their fixes and the runs that cover them.
 - Integration notes and Table map: notes for chip integration and the map from table entries to macros.
-- Release notes: what releases 1.0 and 1.1, the tall derivative and the faster grade sign off and what they
-  leave open.
+- Release notes: what releases 1.0 and 1.1, the tall derivative, the faster grade and the split derivative sign
+  off and what they leave open.
 
 runs/ holds the table of runs, the sign-off command's recorded figures and a record of each run that decided
 something.
