@@ -4,8 +4,9 @@ Release notes
 Split delay line derivative
 ---------------------------
 
-**Signed off: SIGNOFF PASS in run split-4, 30 checks passed and nothing pending; its release run from a clean
-checkout is splitrel-1.** The
+**Commit 5759d41, signed off: SIGNOFF PASS**, 31 checks passed and nothing pending, in its release run
+splitrel-1 from a clean checkout (run record Split derivative release run), which also rebuilt releases 1.0 and
+1.1, the tall derivative and the faster grade byte for byte with their recorded figures. The
 derivative ``sdm_slice_split`` is release 1.1's function with the delay line's memory on 20 ``fakeram_512x8``
 in four clock-gated banks, laid out in release 1.1's slot: the same die, core, pins, pin order and bump phase,
 which its sign-off holds to release 1.0's placed DEF, so that a chip floorplan can take either. No macro stands
@@ -39,7 +40,7 @@ count stores are release 1.1's.
 
    * - Figure
      - Required
-     - Split derivative (split-3)
+     - Split derivative (splitrel-1)
    * - setup at SS, func; shift
      - >= 0
      - +50.6 ps; +238.4 ps

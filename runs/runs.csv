@@ -57,3 +57,4 @@ split-g1,eco,45.0,0.0,12.4,25,0,23337.4,grid trial on the netlist with sdm_reset
 split-g2,eco,40.0,0.0,12.3,27,0,23337.4,grid trial: split-g1 and M7 at 1.8 um; M5 over macros and M6 over tables at 1.35 um; worst 10.5 mV at (37.5 0); 21.4 mV at (12.5 25); layout identical to split-3
 split-3,signoff,50.6,0.0,11.3,27,0,23337.4,split flow (split-g2 grid); sign-off at (37.5 0): 30 checks passed; record had no row; own checks pass; sweep of release 1.1's row of bumps worst 11.4 mV at (46 0); 76.44 mW TT
 split-4,signoff,50.6,0.0,11.3,27,0,23337.4,split-3's layout signed off at (46 0) with --record: SIGNOFF PASS 30 checks; drop 11.4 mV VDD (1.63%); 75.74 mW and 11.3 mV at SS in a trial configuration
+splitrel-1,signoff,50.6,0.0,11.3,,0,23337.4,release run at commit 5759d41 from a clean checkout: make signoff (release 1.0 then ECO 1 then tall then fast then split); make handoff for all five; handoff faults of tall fast split; make checks-faults; split unit tests; --record on sdm_slice_split; split drc draws seeds 1 to 4 all pass; SIGNOFF PASS sdm_slice_split (31 checks) tall (30) fast (31) and OPEN for the strip; layouts identical to fastrel-1 and split-3

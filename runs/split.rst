@@ -166,5 +166,5 @@ derivative's rows of ``runs/signoff.csv``:
    SIGNOFF PASS sdm_slice_split: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 The power and drop checks with ``[power] corner = "SS"`` in a trial configuration gave 75.74 mW and 11.2 mV on
-VDD, 11.3 mV on VSS at that phase. The release run from a clean checkout is in the run record Split derivative
-release run.
+VDD, 11.3 mV on VSS at that phase. The release run splitrel-1 of commit 5759d41 from a clean checkout (run record
+Split derivative release run) rebuilt this layout byte for byte and gave the same figures.

@@ -11,8 +11,8 @@ faster grade at 833 ps (1.2 GHz).
 ![Top left: release 1.1, routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red. Bottom left: the split derivative in the same slot, its delay line in a row of 20 macros at the north edge. Right: the tall derivative, 137.6 x 175.0 um, and the faster grade in the same slot. All at one scale](doc/layouts.png)
 
 `make split-picture` drew it from the routed DEFs of release 1.1 (`make eco1-picture`, byte for byte that of
-run rel11-1), the split derivative (run split-3), the tall derivative (tallrel-1) and the faster grade
-(fastrel-1). Release 1.0's picture is `doc/layout.png` (`make layout-picture`).
+run rel11-1), the split derivative (run split-3, byte for byte that of splitrel-1), the tall derivative
+(tallrel-1) and the faster grade (fastrel-1). Release 1.0's picture is `doc/layout.png` (`make layout-picture`).
 
 ## Releases
 
@@ -22,7 +22,7 @@ run rel11-1), the split derivative (run split-3), the tall derivative (tallrel-1
 | 1.1, functional ECO 1 (LLR enable) | `sdm_slice_eco1` | 0b3e74d | SIGNOFF OPEN: the same routing item | rel11-1 (Release 1.1 run) |
 | Tall derivative, release 1.1 upright in a tall slot | `sdm_slice_tall` | 6533921 | SIGNOFF PASS | tallrel-1 (Tall derivative release run) |
 | Faster grade, release 1.1 at 833 ps in the tall slot | `sdm_slice_tall_fast` | 765f00d | SIGNOFF PASS | fastrel-1 (Faster grade release run) |
-| Split derivative, release 1.1 in its own strip slot with the delay line on 20 `fakeram_512x8` | `sdm_slice_split` | 5759d41 | SIGNOFF PASS in run split-4 (working tree) | splitrel-1 (Split derivative release run), running |
+| Split derivative, release 1.1 in its own strip slot with the delay line on 20 `fakeram_512x8` | `sdm_slice_split` | 5759d41 | SIGNOFF PASS | splitrel-1 (Split derivative release run) |
 
 Each release run started from a clean checkout and rebuilt every level before it byte for byte with its
 recorded figures. Releases 1.0 and 1.1 stay open on one item: the 2048x39 delay line must stand turned in the
@@ -43,9 +43,11 @@ typical-only timing views (derated by 10%) or on their abstract power views, to 
 macro estimates are added, and are estimates. The derivative's figures are from its release run tallrel-1
 of commit 6533921, which gave the strip's figures above again. The faster grade's figures are from its release
 run fastrel-1 of commit 765f00d, which gave every other column's figures again; its core clock is 833 ps,
-and every other requirement stands as written.
+and every other requirement stands as written. The split derivative's figures are from its release run
+splitrel-1 of commit 5759d41, which gave every other column's figures again with every layout byte for byte;
+its power at SS and its sweep of bump phases come from runs split-3 and split-4 on the same layout.
 
-| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) | Split derivative (split-4) |
+| Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) | Split derivative (splitrel-1) |
 |---|---|---|---|---|---|---|
 | Core clock, setup at SS | 941 ps | +46.9 ps worst slack (est. through the macros) | +48.0 ps | +49.1 ps | +44.0 ps at 833 ps | +50.6 ps |
 | Hold at SS and FF | met | +35.8 ps SS, +12.3 ps FF (est. through the macros) | the same | +36.5 ps SS, +12.3 ps FF | +33.8 ps SS, +12.2 ps FF | +36.2 ps SS, +11.3 ps FF |
@@ -59,12 +61,12 @@ and every other requirement stands as written.
 | Power at TT, workload | | 58.4 mW, macros 54.3 mW (est.) | the same | 58.7 mW, macros 54.3 mW (est.) | 65.3 mW at 833 ps, macros 61.2 mW (est.); 64.7 mW at SS | 76.4 mW, macros 71.8 mW (est.); 75.7 mW at SS |
 | Clock skew, macro lead at FF | flops within 30 ps, macros 45 ps early | 20.0 ps; 69 to 87 ps (`make clock-report`) | the same | 10.4 ps; 77 to 142 ps | 12.2 ps; 63 to 134 ps | 24.2 ps; 70 to 95 ps at all 32 macros |
 | Routing on M1 to M7 | clean | 268 router markers, all at the delay line's pins (open) | the same markers | clean, 0 markers | clean, 0 markers | clean, 0 markers |
-| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes | DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes | DRC passes in the drawn windows (243,421 stock markers not judged) and in four more draws; LVS passes |
+| DRC, LVS | no class beyond a stock block's | DRC passes in the 50 of the die's 248 windows that the check drew (74,560 markers in 13 rules that stock blocks break too are not judged); LVS passes by metal tracing, the SRAMs as black boxes | the same (74,315 not judged) | DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes | DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes | DRC passes in 50 of 248 windows (243,421 stock markers not judged) and in four more draws; LVS passes |
 | Withdrawn 256x32 macro | build fails on any instance | the same check runs on the ECO's netlist, DEFs and GDS; shown failing on release 1.0's files | fails on an instance planted in the RTL (netlist; faults check of rel-1 and rel11-1), in the DEF and in the GDS (`make checks-faults` of rel11-1); run record Withdrawn 256x32 macro | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL | the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL |
 | Size | about 50,000 placed instances | 24,584 placed standard cells and 13 macros (19,410 in synthesis) | 24,288 (18,974) | 25,733 placed standard cells and 13 macros | 25,531 placed standard cells and 13 macros (19,712 in synthesis) | 25,766 placed standard cells and 32 macros (19,023 in synthesis) |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 29 of 30, 19 of 20 | the same | the same | the same | 99.7% lines, 99.0% branches; 30 of 30, 19 of 20 |
 | ECO: cells added, removed, moved; nets rerouted | goals 380, 41, 0; 1,520 | 329, 33, 0; 837 | | | |  |
-| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 | release 1.1's, 18.6 s in fastrel-1 | release 1.1's on its RTL, 20.9 s |
+| Bench | all runs under 40 s | 12 runs, 861,143 cycles, 29.4 s | 12 runs, 670,853 cycles, 14.7 s | release 1.1's, 19.8 s in tallrel-1 | release 1.1's, 18.6 s in fastrel-1 | release 1.1's on its RTL, 15.8 s in splitrel-1 |
 
 The size target is not reached: the design at `LANES = 2`, its upper limit, is smaller than the requirements'
 figure, and the planned size was corrected to the measured count rather than padded (design review R8).
