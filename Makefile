@@ -62,3 +62,4 @@ ci:
 -include flow/tall.mk
 -include flow/fast.mk
 -include flow/split.mk
+-include flow/spare.mk

@@ -417,6 +417,11 @@ foreach store [expr {$delay_line eq "" ? {} : {x_q y_q}}] {
   }
 }
 
+# spare cells, where the settings ask for them
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 source [file join [file dirname [info script]] pins.tcl]
 
 set core_area [expr {double($core_width) * $core_height / $dbu / $dbu}]
@@ -437,6 +442,10 @@ set figures [list \
   "corridor_um [join $corridor { }]"]
 if {[info exists bank_channel]} {
   lappend figures "delay_line banks" "bank_channel_um [format %.3f [um $bank_channel]]"
+}
+if {[info exists spare_clusters]} {
+  lappend figures "spare_clusters [llength $spare_clusters]" "spare_cells $spare_cells" \
+    "spare_area_um2 [format %.1f $spare_area]"
 }
 set stream [open $out/outline.txt w]
 puts $stream [join $figures \n]

@@ -20,6 +20,8 @@ FLOW_CORE_SIZE ?= 305.424 76.410
 FLOW_ROUTING_LAYERS ?= M2-M7
 FLOW_CLOCK_LAYERS ?= M4-M7
 FLOW_PLACE_DENSITY ?= 0.60
+# pitch in um of the spare-cell clusters' grid; empty for no spares
+FLOW_SPARES ?=
 # shift of the bump array from its symmetric phase, x and y in um; empty keeps the symmetric phase
 FLOW_BUMP_SHIFT ?=
 # top straps (width, spacing, pitch and offset in um); empty keeps the strip's
@@ -37,7 +39,7 @@ FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT
                $(KIT_MACRO_LIBS_SS)
 FLOW_KIT_STAMP = build/kit/stamp.json
 
-export FLOW_OUT FLOW_OUTLINE FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_PDN_BANK_M5 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_OUT FLOW_OUTLINE FLOW_SPARES FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_PDN_BANK_M5 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
 export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
 
 $(FLOW_KIT_STAMP): build/kit/kit.mk ;
@@ -60,8 +62,10 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/placed.odb check-floorplan
 
 # floorplan, macros, rows and pins
-$(FLOW_OUT)/floorplan.inputs: flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl $(FLOW_NETLIST) $(FLOW_KIT_STAMP) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_DELAY_LINE) $(FLOW_CORE_SIZE) $(FLOW_OUTLINE))
+$(FLOW_OUT)/floorplan.inputs: flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl flow/spares.tcl $(FLOW_NETLIST) \
+                              $(FLOW_KIT_STAMP) FORCE
+	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_TURN_COUNT_STORES) $(FLOW_DELAY_LINE) $(FLOW_CORE_SIZE) $(FLOW_OUTLINE)$(if \
+	  $(FLOW_SPARES), spares $(FLOW_SPARES)))
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs
 	@rm -f $@ $(@:.odb=.def)
@@ -95,7 +99,7 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/placed.inputs
 check-floorplan: $(FLOW_OUT)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --outline $(FLOW_OUT)/outline.txt \
 	  --chains $(FLOW_OUT)/chains.txt --flow flow/flow.mk --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
-	  --cases $(FLOW_FLOORPLAN_CASES)
+	  --cases $(FLOW_FLOORPLAN_CASES)$(if $(FLOW_SPARES), --spares $(FLOW_OUT)/spares.txt)
 
 early: $(FLOW_OUT)/placed.odb
 	signoff run signoff/sdm_slice.toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early

@@ -66,6 +66,11 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # spare flops stay off the chains until an ECO uses one
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $domains $port]} {
     error "scan flop [$inst getName] is clocked from '$port', which has no chain"

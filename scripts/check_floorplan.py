@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 UTILIZATION_PCT = 52.0
@@ -26,6 +27,18 @@ BANK_NAME = re.compile(r"u_delay\.u_ram\.g_bank\\?\[(\d+)\\?\]\.g_macro\\?\[(\d+
 BANKS = 4
 BANK_SLOTS = 5
 FLOW_CHANNEL_UM = 4.0
+# spare-cell clusters: the master of each cell by its name's suffix
+SPARE_KINDS = {
+    "and": "AND2x2", "or": "OR2x2", "ao22": "AO22x1", "aoi22": "AOI22xp5", "oai22": "OAI22xp5",
+    "inv0": "INVx2", "inv1": "INVx2", "nand0": "NAND2xp5", "nand1": "NAND2xp5", "nor0": "NOR2xp33",
+    "nor1": "NOR2xp33", "buf": "BUFx4f", "flop": "SDFHx1", "tielo": "TIELOx1", "tiehi": "TIEHIx1",
+}
+SPARE_LIBRARY = "_ASAP7_75t_L"
+SPARE_ROWS = 3
+SPARE_CLOCK = "core_clk"
+SPARE_CENTRE_TOLERANCE_UM = 0.001
+# the floorplan's macro halo in rows, for a DEF that does not carry it
+HALO_ROWS = 4
 
 EDGES = [
     ("north", ["cr_*", "core_clk", "core_rst_n"]),
@@ -90,7 +103,7 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "routed_layers": set(), "units": 1000,
-              "rows": [], "tracks": {}}
+              "rows": [], "tracks": {}, "row_sites": set(), "row_orientations": {}}
     text = Path(path).read_text()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
@@ -101,6 +114,9 @@ def read_def(path):
     design["die"] = tuple(int(value) for value in match.groups())
     for row in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
         design["rows"].append(tuple(int(value) for value in row))
+    for site, y, orientation in re.findall(r"^ROW \S+ (\S+) -?\d+ (-?\d+) (\S+) DO", text, re.M):
+        design["row_sites"].add(site)
+        design["row_orientations"][int(y)] = orientation
     for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
         design["tracks"].setdefault((axis, layer), (int(start), int(step)))
 
@@ -617,7 +633,7 @@ def net_tracer(design, masters):
     return pin_nets, source
 
 
-def check_chains(design, masters, chains, failures):
+def check_chains(design, masters, chains, failures, exempt=()):
     clocks = [chain["clock"] for chain in chains]
     if len(chains) != CORE_CHAINS + 1 or clocks.count("core_clk") != CORE_CHAINS or clocks.count("apb_pclk") != 1:
         failures.add(f"chains: {clocks.count('core_clk')} on core_clk and {clocks.count('apb_pclk')} on apb_pclk, not 7 and 1")
@@ -653,17 +669,226 @@ def check_chains(design, masters, chains, failures):
         failures.add(f"core_clk chains are unbalanced: {min(core_lengths)} to {max(core_lengths)} flops")
     for name, component in design["components"].items():
         master = component["master"]
-        if re.match(r"(SDF|DFF)", master) and name not in seen:
+        if re.match(r"(SDF|DFF)", master) and name not in seen and name not in exempt:
             failures.add(f"flop {name} ({master}) is on no chain")
         if master.startswith("DFF"):
             failures.add(f"flop {name} is not a scan flop ({master})")
 
 
-def check(def_path, outline_path, chains_path, flow_path, lef_paths):
+
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "SITE" and name is None and not line.startswith(" "):
+                name = words[1]
+            elif name and words and words[0] == "SIZE":
+                sites[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return sites
+
+
+def read_spares(path):
+    spares = {"pitch": None, "reach": None, "count": None, "clusters": []}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "pitch" and len(words) == 6:
+            spares["pitch"], spares["reach"], spares["count"] = float(words[1]), float(words[3]), int(words[5])
+        elif words[0] == "cluster" and len(words) > 4:
+            spares["clusters"].append({"name": words[1], "centre": (float(words[2]), float(words[3])),
+                                       "cells": words[4:]})
+        else:
+            raise SystemExit(f"check_floorplan: unread line in {path}: {line}")
+    if spares["reach"] is None:
+        raise SystemExit(f"check_floorplan: no pitch and reach line in {path}")
+    return spares
+
+
+def spare_flops(spares):
+    return {cell for cluster in spares["clusters"] for cell in cluster["cells"] if cell.endswith("_flop")}
+
+
+def check_spares(design, masters, sites, spares, chains, failures):
+    units = design["units"]
+    components = design["components"]
+    site_names = design["row_sites"]
+    if len(site_names) != 1 or next(iter(site_names)) not in sites:
+        failures.add(f"spares: rows on sites {' '.join(sorted(site_names)) or 'none'}, not one site of the LEFs")
+        return
+    row_height = round(sites[next(iter(site_names))][1] * units)
+    if spares["count"] != len(spares["clusters"]):
+        failures.add(f"spares: list header gives {spares['count']} clusters, {len(spares['clusters'])} listed")
+    for name, count in Counter(cluster["name"] for cluster in spares["clusters"]).items():
+        if count > 1:
+            failures.add(f"spares: cluster {name} is listed {count} times")
+
+    # members, masters and placement of each cluster
+    listed = {}
+    boxes = {}
+    for cluster in spares["clusters"]:
+        name = cluster["name"]
+        prefix = f"spare_{name}_"
+        suffixes = Counter(cell[len(prefix):] if cell.startswith(prefix) else cell for cell in cluster["cells"])
+        wanted = Counter(SPARE_KINDS.keys())
+        if suffixes != wanted:
+            extra = " ".join(sorted((suffixes - wanted).elements())) or "nothing"
+            missing = " ".join(sorted((wanted - suffixes).elements())) or "nothing"
+            failures.add(f"cluster {name} lists {extra} in place of {missing}")
+        cells = []
+        for cell in cluster["cells"]:
+            listed[cell] = name
+            component = components.get(cell)
+            if component is None:
+                failures.add(f"cluster {name}: no cell {cell} in the DEF")
+                continue
+            kind = SPARE_KINDS.get(cell[len(prefix):])
+            if kind and component["master"] != kind + SPARE_LIBRARY:
+                failures.add(f"cluster {name}: {cell} is a {component['master']}, not {kind}{SPARE_LIBRARY}")
+            if component["status"] != "FIXED":
+                failures.add(f"cluster {name}: {cell} is {component['status'] or 'unplaced'}, not FIXED")
+            master = masters.get(component["master"])
+            if master and master["size"] and component["location"]:
+                boxes[cell] = footprint(component, master, units)
+                cells.append(cell)
+        if not cells:
+            continue
+
+        # three abutting rows, each one unbroken run of cells from the same west edge
+        rows = {}
+        for cell in cells:
+            y = boxes[cell][1]
+            orientation = design["row_orientations"].get(y)
+            if orientation is None:
+                failures.add(f"cluster {name}: {cell} at y {y / units:.3f} um is on no row")
+            elif components[cell]["orientation"] != orientation:
+                failures.add(f"cluster {name}: {cell} is {components[cell]['orientation']} on a row of {orientation}")
+            rows.setdefault(y, []).append(cell)
+        bottom = min(rows)
+        if sorted(rows) != [bottom + index * row_height for index in range(SPARE_ROWS)]:
+            failures.add(f"cluster {name} stands on rows at y {' '.join(f'{y / units:.3f}' for y in sorted(rows))} um, "
+                         f"not on {SPARE_ROWS} abutting rows")
+        wests = set()
+        for y, members in sorted(rows.items()):
+            members.sort(key=lambda cell: boxes[cell][0])
+            wests.add(boxes[members[0]][0])
+            for west, east in zip(members, members[1:]):
+                gap = boxes[east][0] - boxes[west][2]
+                if gap:
+                    failures.add(f"cluster {name}: {east} does not abut {west} (gap {gap / units:.3f} um)")
+        if len(wests) > 1:
+            failures.add(f"cluster {name}: rows start at x {' '.join(f'{x / units:.3f}' for x in sorted(wests))} um")
+        x1 = min(boxes[cell][0] for cell in cells)
+        y1 = min(boxes[cell][1] for cell in cells)
+        x2 = max(boxes[cell][2] for cell in cells)
+        y2 = max(boxes[cell][3] for cell in cells)
+        listed_x, listed_y = (round(value * units) for value in cluster["centre"])
+        tolerance = 2 * SPARE_CENTRE_TOLERANCE_UM * units
+        if abs(x1 + x2 - 2 * listed_x) > tolerance or abs(y1 + y2 - 2 * listed_y) > tolerance:
+            failures.add(f"cluster {name}: centre ({(x1 + x2) / 2 / units:.3f}, {(y1 + y2) / 2 / units:.3f}) um, "
+                         f"listed at ({listed_x / units:.3f}, {listed_y / units:.3f}) um")
+    for name in components:
+        if name.startswith("spare_") and name not in listed:
+            failures.add(f"{name} is a spare cell of no listed cluster")
+
+    # tie-offs: inputs on the cluster's own TIELO net, outputs open, the flop on the ungated register tree
+    pin_nets, source = net_tracer(design, masters)
+    clock = pin_nets.get(("PIN", SPARE_CLOCK))
+    for cluster in spares["clusters"]:
+        name = cluster["name"]
+        low = f"spare_{name}_low"
+        tielo = f"spare_{name}_tielo"
+        members = set(cluster["cells"])
+        for cell in cluster["cells"]:
+            master = masters.get(components.get(cell, {}).get("master"))
+            if master is None:
+                continue
+            for pin, direction in sorted(master["directions"].items()):
+                net = pin_nets.get((cell, pin))
+                if direction == "INPUT" and cell.endswith("_flop") and pin == "CLK":
+                    if net is None:
+                        failures.add(f"{cell}/CLK is open")
+                    elif clock is None or source(net) != (clock, 0):
+                        failures.add(f"{cell}/CLK is on {net}, not on the ungated register tree of {SPARE_CLOCK}")
+                elif direction == "INPUT" and net != low:
+                    failures.add(f"{cell}/{pin} is on {net or 'no net'}, not on {low}")
+                elif direction == "OUTPUT" and cell == tielo and pin == "L":
+                    if net != low:
+                        failures.add(f"{cell}/L drives {net or 'no net'}, not {low}")
+                elif direction == "OUTPUT" and net is not None:
+                    failures.add(f"{cell}/{pin} drives {net}, but a spare output stays open")
+        connections = design["nets"].get(low)
+        if connections is None:
+            failures.add(f"cluster {name}: no tie net {low}")
+            continue
+        for instance, pin in connections:
+            if (instance, pin) == (tielo, "L"):
+                continue
+            master = masters.get(components.get(instance, {}).get("master"), {"directions": {}})
+            if (instance not in members or master["directions"].get(pin) != "INPUT"
+                    or (instance.endswith("_flop") and pin == "CLK")):
+                failures.add(f"{low} reaches {instance}/{pin}, which is no spare input of cluster {name}")
+
+    # every row site within reach of a cluster centre, by Manhattan distance
+    reach = round(spares["reach"] * units)
+    centres = [tuple(round(value * units) for value in cluster["centre"]) for cluster in spares["clusters"]]
+    for x, y, count, step in design["rows"]:
+        middle = y + row_height // 2
+        spans = sorted((cx - (reach - abs(cy - middle)), cx + (reach - abs(cy - middle)))
+                       for cx, cy in centres if abs(cy - middle) <= reach)
+        first = x + step // 2
+        uncovered = 0
+        west = None
+        index = 0
+        for low_x, high_x in spans + [(None, None)]:
+            # sites from index up to the next span's west end are out of reach
+            last = count - 1 if low_x is None else min(count - 1, -((first - low_x) // step) - 1)
+            if last >= index:
+                uncovered += last - index + 1
+                west = first + index * step if west is None else west
+            if low_x is not None:
+                index = max(index, (high_x - first) // step + 1)
+        if uncovered:
+            failures.add(f"row at y {y / units:.3f} um: {uncovered} sites beyond {reach / units:.1f} um of every "
+                         f"cluster centre, from x {west / units:.3f} um")
+
+    # halos and placement blockages
+    halo_default = HALO_ROWS * row_height
+    keepouts = []
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master and master["class"].startswith("BLOCK") and component["location"]:
+            x1, y1, x2, y2 = footprint(component, master, units)
+            left, bottom, right, top = component["halo"] or (halo_default,) * 4
+            keepouts.append((f"the halo of macro {name}", (x1 - left, y1 - bottom, x2 + right, y2 + top)))
+    for box in design["blockages"]:
+        keepouts.append((f"the placement blockage ({box[0] / units:.3f} {box[1] / units:.3f}) "
+                         f"({box[2] / units:.3f} {box[3] / units:.3f}) um", box))
+    for cluster in spares["clusters"]:
+        for label, keepout in keepouts:
+            inside = [cell for cell in cluster["cells"] if cell in boxes and overlaps(boxes[cell], keepout)]
+            if inside:
+                failures.add(f"cluster {cluster['name']}: {len(inside)} cells in {label}, first {inside[0]}")
+
+    # spare flops stay off the scan chains
+    flops = spare_flops(spares)
+    for chain in chains:
+        for flop in chain["flops"]:
+            if flop in flops:
+                failures.add(f"spare flop {flop} is on scan chain {chain['index']}")
+
+
+def check(def_path, outline_path, chains_path, flow_path, lef_paths, spares_path=None):
     failures = Failures()
     design = read_def(def_path)
     masters = read_lef(lef_paths)
     outline = read_outline(outline_path)
+    chains = read_chains(chains_path)
+    spares = read_spares(spares_path) if spares_path else None
     check_outline(design, outline, failures)
     check_pins(design, failures)
     check_pins_clear(design, masters, outline, failures)
@@ -671,11 +896,13 @@ def check(def_path, outline_path, chains_path, flow_path, lef_paths):
     if banked(outline):
         check_banks(design, masters, outline, failures, manufacturing_grid(lef_paths))
     check_layers(design, read_flow_settings(flow_path), failures)
-    check_chains(design, masters, read_chains(chains_path), failures)
+    check_chains(design, masters, chains, failures, spare_flops(spares) if spares else ())
+    if spares:
+        check_spares(design, masters, read_sites(lef_paths), spares, chains, failures)
     return design, failures
 
 
-def apply_case(case_path, def_path, outline_path, chains_path, work):
+def apply_case(case_path, inputs, work):
     # a case names one change to the real inputs and a text that the failure must contain
     changes = []
     expect = None
@@ -689,7 +916,7 @@ def apply_case(case_path, def_path, outline_path, chains_path, work):
             changes.append(words)
     if expect is None or not changes:
         raise SystemExit(f"check_floorplan: {case_path} needs a change and an expect line")
-    paths = {"def": Path(def_path), "outline": Path(outline_path), "chains": Path(chains_path)}
+    paths = {key: Path(path) for key, path in inputs.items() if path}
     texts = {key: path.read_text() for key, path in paths.items()}
     for kind, argument in changes:
         if kind != "change":
@@ -714,10 +941,12 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True, help="make fragment with the flow's layer settings")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--cases", help="folder of bad inputs, each of which must be caught")
+    parser.add_argument("--cases", nargs="+", help="folders of bad inputs, each of which must be caught")
+    parser.add_argument("--spares", help="the floorplan's list of spare-cell clusters")
     arguments = parser.parse_args()
 
-    design, failures = check(arguments.def_path, arguments.outline, arguments.chains, arguments.flow, arguments.lef)
+    design, failures = check(arguments.def_path, arguments.outline, arguments.chains, arguments.flow, arguments.lef,
+                             arguments.spares)
     for failure in failures[:SHOWN_FAULTS]:
         print(f"FAIL {failure}")
     if len(failures) > SHOWN_FAULTS:
@@ -727,12 +956,18 @@ def main():
     missed = 0
     if arguments.cases:
         work = Path(arguments.def_path).parent / "floorplan_cases"
-        cases = sorted(Path(arguments.cases).glob("*.case"))
-        if not cases:
-            raise SystemExit(f"check_floorplan: no cases in {arguments.cases}")
+        inputs = {"def": arguments.def_path, "outline": arguments.outline, "chains": arguments.chains,
+                  "spares": arguments.spares}
+        cases = []
+        for folder in arguments.cases:
+            found = sorted(Path(folder).glob("*.case"))
+            if not found:
+                raise SystemExit(f"check_floorplan: no cases in {folder}")
+            cases += found
         for case in cases:
-            paths, expect = apply_case(case, arguments.def_path, arguments.outline, arguments.chains, work)
-            _, case_failures = check(paths["def"], paths["outline"], paths["chains"], arguments.flow, arguments.lef)
+            paths, expect = apply_case(case, inputs, work)
+            _, case_failures = check(paths["def"], paths["outline"], paths["chains"], arguments.flow, arguments.lef,
+                                     paths.get("spares"))
             caught = [failure for failure in case_failures if expect in failure]
             if caught:
                 print(f"case {case.stem}: caught ({caught[0]})")
