@@ -137,8 +137,9 @@ under Errors.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5344_0202
-     - 31:16 0x5344, 15:8 ``LANES``, 7:0 version (1 in release 1.0, reset 0x5344_0201; 2 from release 1.1)
+     - 0x5344_0203
+     - 31:16 0x5344, 15:8 ``LANES``, 7:0 version, 1 in release 1.0 (reset 0x5344_0201), 2 in release 1.1
+       (reset 0x5344_0202) and 3 from release 1.2
    * - 0x004
      - ``STATUS``
      - RO

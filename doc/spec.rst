@@ -12,8 +12,10 @@ document gives the function, the timing of every internal event that can be seen
 floorplan and the clocking.
 
 Release 1.0 is the design as frozen and routed. Release 1.1 is a functional ECO on it that adds LLR enable, a
-field of the configuration that keeps ``llr_valid`` low until software has loaded the tables. The sections that
-the change touches say what holds from release 1.1; everything else applies to both releases.
+field of the configuration that keeps ``llr_valid`` low until software has loaded the tables. Release 1.2 is a
+second functional ECO, after which refresh converts sparse entries to LLR 0 (see Release 1.2). The sections that
+a change touches say from which release it holds, and everything else applies to all three releases. The
+version field of the ``ID`` register is 1 in release 1.0, 2 in release 1.1 and 3 from release 1.2.
 
 Everything below is written for ``LANES = 2``. At ``LANES = 1`` there is one lane (lane 0), four tables,
 ``cr_data[31:0]``, ``dec_bits[11:0]`` and ``llr_data[71:0]``, and lane 0 takes its next neighbor from
@@ -243,6 +245,9 @@ leading one, with zeros appended where fewer than five follow. Then::
 The gain of 2 is fixed. Refreshed entries lie in -15..15, so the strongest zero and the strongest one carry
 the same weight.
 
+From release 1.2 an entry whose visit count *v* is below 4 is converted to LLR 0 in all six bits, whatever its
+bit-one counts. An entry with *v* of 4 or more is converted as above.
+
 Freeze and counting
 ~~~~~~~~~~~~~~~~~~~
 
@@ -290,6 +295,15 @@ until software has loaded the tables and committed LLR enable (see Start-up).
 
 In release 1.0 ``CONTROL`` bit 2 is not implemented (it reads as zero and is ignored on write), and every data
 slot gives valid LLRs.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes only the conversion of sparse entries in refresh (see Refresh) and the version field of
+the ``ID`` register. An entry seen one to three times would otherwise give LLRs as strong as 3 to 6, more
+confidence than so few symbols carry, and the decoder does better with an erasure. Counting, table loads,
+clears, LLR enable, the latency of 8 cycles and the throughput are unchanged, and so are the cycles of refresh
+reads and writes.
 
 Configuration and commands
 --------------------------
