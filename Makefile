@@ -46,9 +46,9 @@ signoff-function:
 	signoff run signoff/sdm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the checks that CI runs on every landing; see the README
-CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci split-ram-test split-ram-test-faults \
+CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci eco2-ci split-ram-test split-ram-test-faults \
   split-table-map-faults place equivalence early \
-  tall-early fast-early split-early checks checks-faults
+  tall-early fast-early split-early spare-early eco2-early checks checks-faults
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -58,6 +58,7 @@ ci:
 -include flow/backend.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 -include flow/variant.mk
 -include flow/tall.mk
 -include flow/fast.mk
