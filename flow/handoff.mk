@@ -1,7 +1,8 @@
 # views of the routed slice for chip integration
 
 # release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, RELEASE=tall those of the
-# tall derivative, RELEASE=fast those of the faster grade and RELEASE=split those of the split derivative, each
+# tall derivative, RELEASE=fast those of the faster grade, RELEASE=split those of the split derivative,
+# RELEASE=spare those of its spare-cell base and RELEASE=eco2 those of release 1.2 (ECO 2 on that base), each
 # under its own cell name
 RELEASE ?= 1.1
 HANDOFF_CELL = sdm_slice
@@ -27,11 +28,26 @@ HANDOFF_CELL = sdm_slice_split
 HANDOFF_LAYOUT ?= build/split
 HANDOFF_NETLIST ?= build/split/synth/sdm_slice.synth.v
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
-# the timing views read the bank macros' Liberty too
+else ifeq ($(RELEASE),spare)
+HANDOFF_CELL = sdm_slice_split_spare
+HANDOFF_LAYOUT ?= build/spare
+HANDOFF_NETLIST ?= build/split/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+else ifeq ($(RELEASE),eco2)
+HANDOFF_CELL = sdm_slice_split_eco2
+HANDOFF_LAYOUT ?= build/eco2/layout
+HANDOFF_NETLIST ?= build/eco2/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+# a metal-only change keeps the base's abstract
+HANDOFF_BASE_CELL = sdm_slice_split_spare
+HANDOFF_BASE_LEF = build/handoff/$(HANDOFF_BASE_CELL)/$(HANDOFF_BASE_CELL).lef
+else
+$(error RELEASE is 1.0, 1.1, tall, fast, split, spare or eco2)
+endif
+# the timing views of the split derivative and of the levels built on it read the bank macros' Liberty too
+ifneq ($(filter split spare eco2,$(RELEASE)),)
 KIT_MACRO_LIBS_SS := $(KIT_MACRO_LIBS_SS) $(KIT_LIB_SS_fakeram_512x8)
 KIT_MACRO_LIBS_FF := $(KIT_MACRO_LIBS_FF) $(KIT_LIB_FF_fakeram_512x8)
-else
-$(error RELEASE is 1.0, 1.1, tall, fast or split)
 endif
 # the top constraint files of each mode: the faster grade has its own clock
 HANDOFF_CONSTRAINTS_TOP ?= constraints/sdm_slice
@@ -136,25 +152,51 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL).%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
 	$(call handoff_run,sdc,$*.log,HANDOFF_MODE=$* HANDOFF_LIBS="$(FLOW_LIBS_SS) $(FLOW_LIBS_FF)" \
 	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS_TOP).$*.sdc)
 
-# every view is there, names the cell and carries the ports of the routed netlist, which are those of synthesis
-handoff-check:
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST)
+# every view is there, names the cell and carries the ports of the routed netlist, which are those of synthesis.
+# The LEF of a metal-only ECO must also be its base's.
+HANDOFF_CHECK = $(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) \
+  --reference $(HANDOFF_NETLIST)
 
-# the check on a Liberty view that lacks one pin, and for a derivative on the layout's GDS copied unrenamed
+ifdef HANDOFF_BASE_LEF
+HANDOFF_SAME_LEF = --same-lef-as $(HANDOFF_BASE_LEF) --lef-cell $(HANDOFF_BASE_CELL)
+
+handoff-check handoff-check-faults: | $(HANDOFF_BASE_LEF)
+
+$(HANDOFF_BASE_LEF):
+	@echo "handoff: no $@ to compare the LEF with, build RELEASE=spare first"; exit 1
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF_SAME_LEF)
+else
+handoff-check:
+	$(HANDOFF_CHECK)
+endif
+
+# the check on a Liberty view that lacks one pin, for a derivative on the layout's GDS copied unrenamed, and for an
+# ECO on a LEF with one pin moved
 handoff-check-faults:
 	@mkdir -p $(HANDOFF_DIR)/faults
 	$(GDS_PYTHON) scripts/check_handoff.py drop-pin --pin apb_pready --lib $(HANDOFF_DIR)/$(HANDOFF_CELL)_ss.lib \
 	  --out $(HANDOFF_DIR)/faults/$(HANDOFF_CELL)_ss.lib
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST) \
+	$(HANDOFF_CHECK) \
 	  --ss-lib $(HANDOFF_DIR)/faults/$(HANDOFF_CELL)_ss.lib \
 	  > $(HANDOFF_DIR)/faults/check.txt; status=$$?; cat $(HANDOFF_DIR)/faults/check.txt; test $$status -ne 0
 	grep -q "^handoff check: FAIL .*$(HANDOFF_CELL)_ss.lib.*apb_pready" $(HANDOFF_DIR)/faults/check.txt
 ifneq ($(HANDOFF_CELL),sdm_slice)
 	cp $(HANDOFF_LAYOUT)/eco.gds $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).gds
-	$(GDS_PYTHON) scripts/check_handoff.py check --dir $(HANDOFF_DIR) --cell $(HANDOFF_CELL) --reference $(HANDOFF_NETLIST) \
+	$(HANDOFF_CHECK) \
 	  --gds $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).gds \
 	  > $(HANDOFF_DIR)/faults/name.txt; status=$$?; cat $(HANDOFF_DIR)/faults/name.txt; test $$status -ne 0
 	grep -q "^handoff check: FAIL .*faults/$(HANDOFF_CELL).gds: top cells \['sdm_slice'\], not $(HANDOFF_CELL) alone" \
 	  $(HANDOFF_DIR)/faults/name.txt
+endif
+ifdef HANDOFF_BASE_LEF
+	$(GDS_PYTHON) scripts/check_handoff.py move-pin --pin apb_pready --dy 0.048 --lef $(HANDOFF_DIR)/$(HANDOFF_CELL).lef \
+	  --out $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).lef
+	$(HANDOFF_CHECK) $(HANDOFF_SAME_LEF) --lef $(HANDOFF_DIR)/faults/$(HANDOFF_CELL).lef \
+	  > $(HANDOFF_DIR)/faults/lef.txt; status=$$?; cat $(HANDOFF_DIR)/faults/lef.txt; test $$status -ne 0
+	grep -q "^handoff check: FAIL .*faults/$(HANDOFF_CELL).lef against $(HANDOFF_BASE_LEF): line [0-9]* differs from the base: 'RECT " \
+	  $(HANDOFF_DIR)/faults/lef.txt
+	grep -q "^handoff check: FAIL, 1 of 8 views" $(HANDOFF_DIR)/faults/lef.txt
 endif
 	@echo "handoff-check-faults: the check failed on its bad input"

@@ -48,3 +48,7 @@ spare-list-faults:
 	@grep -q "^FAIL spare_c05_low has wiring on M1" $(SPARE_LIST_FAULTS)/m1_tie.txt || \
 	  { echo "spare-list-faults: the list failed, but not on spare_c05_low's M1 wire"; exit 1; }
 	@echo "spare-list-faults: the list failed on the M1 wire of spare_c05_low"
+
+# the run record's picture of the base's routed layout
+runs/spare_layout.png: $(SPARE_OUT)/eco.png
+	convert $< -resize 1000x -colors 64 -depth 8 -strip $@

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Fails unless every hand-off view is present, names its cell and carries exactly the routed netlist's ports."""
+"""Fails unless every hand-off view is present, names its cell and carries exactly the routed netlist's ports.
+
+With --same-lef-as, the LEF view must also equal another release's LEF apart from the cell name.
+"""
 
 import argparse
 import fnmatch
@@ -248,6 +251,18 @@ def check_sdc(path, ports, cell):
     return f"{len(named)} ports named"
 
 
+def check_same_lef(path, base, base_cell, cell):
+    name = re.compile(rf"\b{re.escape(base_cell)}\b")
+    ours = path.read_text(errors="replace").splitlines()
+    theirs = [name.sub(cell, line) for line in base.read_text(errors="replace").splitlines()]
+    for number, (line, expected) in enumerate(zip(ours, theirs), 1):
+        if line != expected:
+            raise Failure(f"line {number} differs from the base: {line.strip()!r}, base {expected.strip()!r}")
+    if len(ours) != len(theirs):
+        raise Failure(f"{len(ours)} lines, the base {len(theirs)}")
+    return f"the same {len(ours)} lines as {base} apart from the cell name"
+
+
 def check_gds(path, cell):
     import klayout.db as db
 
@@ -262,11 +277,11 @@ def check_gds(path, cell):
 def check(arguments):
     cell = arguments.cell
     paths = {key: getattr(arguments, key) or arguments.dir / f"{cell}{suffix}" for key, suffix in VIEWS.items()}
-    failures = 0
+    failures = set()
     for key, path in paths.items():
         if not path.is_file() or path.stat().st_size == 0:
             print(f"handoff check: FAIL {path} is missing or empty")
-            failures += 1
+            failures.add(key)
     try:
         ports = netlist_ports(paths["netlist"], cell) if paths["netlist"].is_file() else None
     except Failure as failure:
@@ -279,7 +294,7 @@ def check(arguments):
         compare(netlist_ports(arguments.reference, DESIGN), ports, "routed netlist", "reference")
     except (Failure, OSError) as failure:
         print(f"handoff check: FAIL {paths['netlist']} against {arguments.reference}: {failure}")
-        failures += 1
+        failures.add("netlist")
     print(f"handoff check: {paths['netlist']} has {len(ports)} port bits")
     checks = {
         "gds": lambda path: check_gds(path, cell),
@@ -298,9 +313,16 @@ def check(arguments):
             print(f"handoff check: {path}: {judge(path)}")
         except Failure as failure:
             print(f"handoff check: FAIL {path}: {failure}")
-            failures += 1
+            failures.add(key)
+    if arguments.same_lef_as:
+        try:
+            verdict = check_same_lef(paths["lef"], arguments.same_lef_as, arguments.lef_cell, cell)
+            print(f"handoff check: {paths['lef']}: {verdict}")
+        except (Failure, OSError) as failure:
+            print(f"handoff check: FAIL {paths['lef']} against {arguments.same_lef_as}: {failure}")
+            failures.add("lef")
     if failures:
-        print(f"handoff check: FAIL, {failures} of {len(VIEWS)} views")
+        print(f"handoff check: FAIL, {len(failures)} of {len(VIEWS)} views")
         return 1
     print(f"handoff check: PASS, {len(VIEWS)} views")
     return 0
@@ -321,6 +343,24 @@ def drop_pin(arguments):
     return 0
 
 
+def move_pin(arguments):
+    lines = arguments.lef.read_text().splitlines(keepends=True)
+    inside = False
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["PIN", arguments.pin]:
+            inside = True
+        elif inside and words[:2] == ["END", arguments.pin]:
+            break
+        elif inside and words[:1] == ["RECT"]:
+            left, bottom, right, top = (float(word) for word in words[1:5])
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[number] = f"{indent}RECT  {left:g} {bottom + arguments.dy:g} {right:g} {top + arguments.dy:g} ;\n"
+            arguments.out.write_text("".join(lines))
+            return 0
+    sys.exit(f"handoff check: no rectangle of pin {arguments.pin} in {arguments.lef}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -330,12 +370,21 @@ def main():
     checking.add_argument("--reference", type=Path, required=True, help="netlist whose ports are the design's")
     for key in VIEWS:
         checking.add_argument(f"--{key.replace('_', '-')}", dest=key, type=Path, help="in place of the folder's own")
+    checking.add_argument("--same-lef-as", type=Path, help="a LEF that the view must equal line by line")
+    checking.add_argument("--lef-cell", help="the cell name in that LEF, read as the view's own")
     dropping = commands.add_parser("drop-pin", help="write a copy of a Liberty view without one pin")
     dropping.add_argument("--lib", type=Path, required=True)
     dropping.add_argument("--pin", required=True)
     dropping.add_argument("--out", type=Path, required=True)
+    moving = commands.add_parser("move-pin", help="write a copy of a LEF view with one pin rectangle moved")
+    moving.add_argument("--lef", type=Path, required=True)
+    moving.add_argument("--pin", required=True)
+    moving.add_argument("--dy", type=float, required=True, help="microns")
+    moving.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
-    return check(arguments) if arguments.command == "check" else drop_pin(arguments)
+    if arguments.command == "check" and bool(arguments.same_lef_as) != bool(arguments.lef_cell):
+        parser.error("--same-lef-as and --lef-cell go together")
+    return {"check": check, "drop-pin": drop_pin, "move-pin": move_pin}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
