@@ -133,3 +133,7 @@ $(ECO2_LAYOUT)/eco.png: flow/picture.tcl $(ECO2_LAYOUT)/eco.def
 doc/layout_eco2.png: flow/eco1_picture.py $(ECO2_LAYOUT)/eco.png
 	$(PYTHON) flow/eco1_picture.py --start-def $(ECO2_BASE)/eco.def --final-def $(ECO2_LAYOUT)/eco.def \
 	  --rewired 'spare_*' --label "used by ECO 2" --picture $(ECO2_LAYOUT)/eco.png --resolution 0.2 --colors 64 --out $@
+
+.PHONY: eco2-drc-draws
+eco2-drc-draws: eco2-layout
+	$(call drc_draws,$(ECO2_CONFIG),$(ECO2_LAYOUT))

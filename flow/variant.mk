@@ -14,6 +14,15 @@ PHASE_SWEEP_PARALLEL ?= 4
 # the power plan's bound on the static drop of either rail
 PHASE_SWEEP_TARGET_MV ?= 12.6
 
+# the sign-off's drc check on four more draws of the die's windows, each run in a folder of its own
+# $(call drc_draws,CONFIG,FOLDER)
+define drc_draws
+	status=0; for seed in 1 2 3 4; do \
+	  signoff run $(1) --only drc --seed $$seed --out $(2)/drc_seed_$$seed > $(2)/drc_seed_$$seed.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|ERROR) +drc' $(2)/drc_seed_$$seed.log; \
+	done; exit $$status
+endef
+
 define variant_rules
 .PHONY: $(1)-place $(1)-stage $(1)-layout $(1)-sources $(1)-sources-check $(1)-early $(1)-checks signoff-$(1) $(1)-drc-draws $(1)-stage-slack $(1)-grid-share
 .PHONY: $(1)-phase-sweep $(1)-phase-sweep-faults
@@ -66,10 +75,7 @@ $(1)-grid-share: $(1)-layout
 
 # the sign-off's drc check on four more draws of the die's windows, each run in a folder of its own
 $(1)-drc-draws: $(1)-layout
-	status=0; for seed in 1 2 3 4; do \
-	  signoff run $$($(2)_CONFIG) --only drc --seed $$$$seed --out $$($(2)_OUT)/drc_seed_$$$$seed \
-	    > $$($(2)_OUT)/drc_seed_$$$$seed.log 2>&1 || status=1; grep -E '^(PASS|FAIL|ERROR) +drc' $$($(2)_OUT)/drc_seed_$$$$seed.log; \
-	done; exit $$$$status
+	$$(call drc_draws,$$($(2)_CONFIG),$$($(2)_OUT))
 
 # the drop of the routed layout at each bump phase, by the sign-off's power and drop checks with the feed
 # points of that phase in place of the derivative's own

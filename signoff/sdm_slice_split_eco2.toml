@@ -24,8 +24,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["M8", "M9", "V8"]
 reason = "metal-only ECO on the routed spare-cell base: only spare cells are connected, and only nets on M1 to M7 are routed again"
 
-# the ECO's own targets: nothing added, removed, moved or resized, and no more nets routed again than the plan
-# touches (make eco2-plan: 53 nets whose pins change)
+# the ECO's own targets: nothing added, removed, moved or resized. make eco2-plan changes the pins of 53 nets;
+# the detailed router also reshapes a few neighbours' wires where a rerouted net reaches them (2 in the first
+# layout), so the bound allows 10% of the plan's nets on top
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 58
 
 [[fault]]
 patch = "tests/faults/withdrawn_macro.patch"
