@@ -137,3 +137,16 @@ doc/layout_eco2.png: flow/eco1_picture.py $(ECO2_LAYOUT)/eco.png
 .PHONY: eco2-drc-draws
 eco2-drc-draws: eco2-layout
 	$(call drc_draws,$(ECO2_CONFIG),$(ECO2_LAYOUT))
+
+# slack of the paths that the ECO touches, on the base and on the ECO (ps)
+.PHONY: eco2-paths
+eco2-paths: eco2-layout
+	@mkdir -p $(ECO2_DIR)
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) $(ECO2_DIR)/paths_base.txt $(ECO2_DIR)/paths_eco.txt
+	@echo "base:" && cat $(ECO2_DIR)/paths_base.txt && echo "ECO 2:" && cat $(ECO2_DIR)/paths_eco.txt
+
+$(ECO2_DIR)/paths_%.txt: scripts/eco_paths.tcl
+	ECO_PATHS_DB=$(if $(filter base,$*),$(ECO2_BASE),$(ECO2_LAYOUT))/eco.odb \
+	  ECO_PATHS_SPEF=$(if $(filter base,$*),$(ECO2_BASE),$(ECO2_LAYOUT))/eco.spef ECO_PATHS_OUT=$@.new \
+	  $(call layout_run,scripts/eco_paths.tcl,$(ECO2_DIR)/paths_$*.log) || { tail -5 $(ECO2_DIR)/paths_$*.log; exit 1; }
+	mv $@.new $@
