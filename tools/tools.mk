@@ -11,17 +11,17 @@ SYNTH_KEEP_MODULES ?=
 
 export SYNTH_DIR SYNTH_SDC SYNTH_KEEP_MODULES KIT_PLATFORM_DIR KIT_MACRO_LIBS_SS
 
-# the source list is rewritten only when it changes, so that an unchanged list rebuilds nothing
+# the source list is rewritten only when it changes, so that an unchanged list rebuilds nothing; the scratch
+# file is the shell's own, so that make calls that check the same netlist at once do not race
 $(SYNTH_DIR)/sources.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf '%s\n' $(RTL_FILES) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # and so are the settings that the script reads
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'constraints %s\nkept modules %s\n' '$(SYNTH_SDC)' '$(SYNTH_KEEP_MODULES)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf 'constraints %s\nkept modules %s\n' '$(SYNTH_SDC)' '$(SYNTH_KEEP_MODULES)' > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/sources.f $(SYNTH_DIR)/settings.txt $(RTL_FILES) $(wildcard constraints/*) \
                   build/kit/kit.mk
