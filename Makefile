@@ -47,13 +47,19 @@ signoff-function:
 
 # the checks that CI runs on every landing; see the README
 CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci eco2-ci split-ram-test split-ram-test-faults \
-  split-table-map-faults place equivalence early \
-  tall-early fast-early split-early spare-early eco2-early checks checks-faults
+  split-table-map-faults place equivalence early levels-early checks checks-faults
+
+# the other levels' early checks, three at a time once their netlists are built
+LEVELS_EARLY = tall-early fast-early split-early spare-early eco2-early
+
+levels-early:
+	$(MAKE) --no-print-directory eco1-synth fast-synth split-synth eco2-synth
+	$(MAKE) --no-print-directory -j3 --output-sync=target $(LEVELS_EARLY)
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
-.PHONY: signoff-function ci
+.PHONY: signoff-function ci levels-early
 
 -include flow/backend.mk
 -include flow/handoff.mk
