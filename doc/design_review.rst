@@ -487,3 +487,79 @@ synthesis keeps the borders of the reset synchronizers (``sdm_reset_sync``). Wit
 the synchronizers' test-mode bypass into the APB registers' logic as ``(test_mode | sync) & presetn``, where
 ``test_mode`` held at 0 no longer cut ``apb_presetn`` from the registers, and the sign-off's crossings check
 found the raw reset at 761 APB registers (run split-2).
+
+Review of the spare-cell base and metal-only ECO 2
+--------------------------------------------------
+
+One reviewer who had no part in the plan read the requirements and the whole plan of the spare-cell base
+``sdm_slice_split_spare`` and of ECO 2 on it (release 1.2, sparse entries). The clusters of 15 cells of about
+1.5 um² each, the 2% share of placed cells and the 20 um worst case on an unbroken grid were found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - Entry 2r (900 visits) is in stage b and entry 2r+1 (2 visits) in stage a when a commit sets freeze, or
+       an APB reset alone resends it. The clock-gated stages hold, but a flag flop on the ungated tree that
+       reloads from the stage's input in every cycle soon holds another entry's flag, and on unfreeze stage c
+       writes zeros for the entry seen 900 times.
+     - serious
+     - The stage a flag loads with stage a (in the ECO through a spare AO22 on stage a's clock-gate enable).
+       The stage b flag samples it in every cycle, which keeps it with stage b's entry, because stage b loads
+       from stage a only in the cycle after stage a loads and holds otherwise. The RTL patch is written the
+       same way.
+     - the saturation run's refresh passes stopped by freeze, an APB reset's resend and a core reset while a
+       mixed row is in conversion (Verification); the sign-off's comparison with the patched RTL (run eco2-2)
+   * - SP2
+     - The flag is high from core reset until the first refresh and for the rest of a row whose last entry
+       was sparse. The row registers' synchronous reset also opens their clock gates, so a flag ORed into a
+       shared reset branch clears all four finished rows before the table write when the last entry of a row
+       (store (Y, q), entry 2r+1) is sparse. A force by gates needs one per bit, about 65 cells, not 40.
+     - serious
+     - The plan reads the loads of the reset nets behind the row data gates in the base netlist and moves only
+       the data gates' pins to the forced nets, 31 of the 84 loads on 14 branches. The clock-gate enables and
+       the other loads keep the reset. The gate force was not needed.
+     - the saturation run's rows with a sparse entry at each of the eight conversion positions, the last
+       included; the plan's simulation of its own operations; the sign-off's equivalence with the
+       resynthesized netlist and with the patched RTL (run eco2-2)
+   * - SP3
+     - A flag flop holds state after ECO 2 with its scan enable and scan input tied low, so it is on no chain
+       and the scan shift check, which walks the existing chains, does not notice.
+     - minor
+     - Each used spare flop joins the nearest ``core_clk`` chain ahead of the member nearest to it, takes its
+       scan enable from that member, and the plan writes the new chain list. After run eco2-1 read +1.3 ps of
+       hold at FF on the hop out of ``spare_c05_flop``, each of its two scan hops runs through a spare BUFx4f.
+     - the scan shift check on ECO 2's layout with the plan's chain list (8 chains, run eco2-2)
+   * - SP4
+     - A cluster's TIELO drives about 30 inputs a few microns away. If the router joined them on M1, freeing an
+       input would cut M1, which a frozen M1 forbids.
+     - minor
+     - M1 is not frozen. The frozen check of ECO 2 holds the wires of M8, M9 and V8 with the base layers,
+       placement and clock tree. Tie nets are routed on M2 and above, the router's layers, so each reaches its
+       pins by V1 from M2, and ``make spare-list`` fails on a tie net with wire on M1.
+     - the frozen check of ECO 2 (run eco2-2); ``make spare-list`` on both layouts, no M1 on any tie net, and
+       ``make spare-list-faults``
+   * - SP5
+     - The plan named release 1.0's placed DEF where the drop-in is release 1.1's slot, and started the
+       utilization from 52.6% without its run.
+     - minor
+     - The base's ``[frozen]`` table holds outline, pins and pin order to release 1.0's placed DEF, which
+       release 1.1 keeps, as the split derivative's does. The utilization starts from 52.56% at the split
+       derivative's floorplan (run split-3) and the spares' 61.6 um² raise it to 52.83%.
+     - the sign-off's frozen check of the base (run spare-1); the floorplan check
+
+Four points of the plan are not followed, all found in the work. The plan estimated about 36 clusters for an
+unbroken 20 um grid, but the macros cut the standard-cell area into pieces, and the 20 um rule needs 44 (Physical
+design, Spare cells and metal-only ECO 2). The plan listed the spares' constant outputs for the structure check,
+which finds no constant among them (it reports constant ports such as ``apb_pready``) and fails an entry that
+matches nothing, so none is listed (run spare-0). The sparse cases are part of the saturation run rather than a
+run of their own, because the sign-off allows at most 12 bench runs. The sign-off's random mutant draws put no
+mutant in the new logic, so four faulted versions of refresh (release 1.1's conversion, the flag one stage
+early, and limits of 8 and 2 visits) were run against the saturation run outside the sign-off, and each failed
+it.

@@ -624,6 +624,105 @@ release 1.1 needs as well, and the pitch of 350 um (Pins above) keeps every slic
 
 The derivative has no open routing item: no macro stands turned, and the router leaves no marker.
 
+Spare-cell base and release 1.2
+-------------------------------
+
+``sdm_slice_split_spare`` is the split derivative with 44 clusters of spare cells, and ``sdm_slice_split_eco2``
+(release 1.2) is functional ECO 2 made on its routed layout in metal only. Both are drop-ins for release 1.1's
+slot, with the split derivative's die, core, pins, pin order and bump phase. The base's frozen check holds its
+outline, pins and pin order to release 1.0's placed DEF, which release 1.1 keeps, and that of release 1.2 holds
+its ports, pins, pin order, outline, placement and clock tree to the base's routed layout. Their macros, port
+budgets, clocks, resets, start-up sequence and slice chain are the split derivative's (Split delay line
+derivative above). The base has release 1.1's function. Release 1.2 differs only in refresh, where an entry
+seen fewer than four times converts to LLR 0 in all six bits, and in ``ID``, which reads version 3 (reset value
+``0x5344_0203``) so that software can tell a release 1.2 slice from the others (Rosalind-SDM slice
+specification, Release 1.2). The layouts are described in the Physical design document, section Spare cells
+and metal-only ECO 2.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds 44 clusters of 15 spare cells, 660 in all, placed so that every row site lies within 20 um of a
+cluster's centre. Every cluster has the same cells, all in the ``_L`` flavour and named
+``spare_cNN_<suffix>`` after cluster *NN*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Per cluster
+     - Suffix
+   * - INVx2
+     - 2
+     - ``inv0``, ``inv1``
+   * - NAND2xp5
+     - 2
+     - ``nand0``, ``nand1``
+   * - NOR2xp33
+     - 2
+     - ``nor0``, ``nor1``
+   * - AND2x2, OR2x2
+     - 1 each
+     - ``and``, ``or``
+   * - AO22x1, AOI22xp5, OAI22xp5
+     - 1 each
+     - ``ao22``, ``aoi22``, ``oai22``
+   * - BUFx4f
+     - 1
+     - ``buf``
+   * - SDFHx1 (scan flop)
+     - 1
+     - ``flop``
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - ``tielo``, ``tiehi``
+
+A free spare has every input on its cluster's tie net ``spare_cNN_low``, driven by the cluster's TIELOx1, and
+its output open. The spare flops are clocked from ``core_clk``'s ungated register tree and stand on no scan
+chain until an ECO stitches them in. Tie nets are wired on M2 and above, so an ECO frees a tied input by a cut
+on M2 or above and reaches the pin through V1.
+
+``make spare-list`` prints each spare's cluster, master, position, free pins and used pins from the base's
+routed DEF, and ``make spare-list SPARE_LIST_DEF=build/eco2/layout/eco.def`` does the same for release 1.2. It
+also gives the layers of each tie net's wires, and fails if one has wire on M1. Release 1.2 uses 19 spares
+(55 pins) in clusters c00, c04, c05, c14 and c15, and leaves 641 free, 42 of them flops.
+
+Clock, power and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - insertion of ``core_clk`` at SS
+     - 365.1 ps mean, 358.8 to 373.6 ps over the registers (clock report of ``build/spare``, run spare-1;
+       release 1.2's is the same to 0.1 ps)
+   * - power, workload at TT
+     - 76.7 mW, 71.8 mW of it in the macros (estimates, sign-off power check of runs spare-1 and eco2-2)
+   * - static drop at the signed-off bump phase (46, 0) um
+     - 10.7 mV on VDD (1.53% of 0.70 V), 10.2 mV on VSS (1.46%) (estimates, runs spare-1 and eco2-2)
+
+The mean insertion is 21 ps longer than the split derivative's 343.8 ps and 70 ps longer than release 1.1's
+295 ps, so where these slices neighbor another level the chip's clock tree must take up the difference to fit
+the 28 ps of Slice chain. At the signed-off phase the drop leaves 3.3 mV (0.47% of 0.70 V) of the sign-off's 2%,
+and 1.9 mV of the power plan's 12.6 mV, to the chip's grid and bumps. The grid and outline are the split
+derivative's, so the phases with one row of bumps are a miss here too, and the chip must place both levels at
+release 1.1's row phase.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff RELEASE=spare`` writes the base's views into ``build/handoff/sdm_slice_split_spare/`` and ``make
+handoff RELEASE=eco2`` those of release 1.2 into ``build/handoff/sdm_slice_split_eco2/``, each under its cell
+name in every view and file name. Both read the ``fakeram_512x8`` Liberty for their timing views, as the split
+derivative's do. For release 1.2, ``make handoff-check RELEASE=eco2`` also holds the LEF equal, line by line, to
+the base's once the cell name is replaced, so it needs the base's views built first. A chip floorplan made with
+the base's abstract therefore takes release 1.2 unchanged. ``make handoff-check-faults RELEASE=eco2`` shows the
+comparison failing on a copy of the LEF with one pin rectangle moved.
+
 Open routing item
 -----------------
 

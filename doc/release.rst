@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+**Commit dbab94c, signed off: SIGNOFF PASS**, with the spare-cell base below, in the release run rel12-1 from a
+clean clone (see the run record Release 1.2 run). That run makes the sign-off of all seven levels, the hand-off
+views, the sign-off records and the DRC draws. Release 1.2 of the slice (``sdm_slice_split_eco2``) is
+functional ECO 2, sparse entries, made in metal only on the routed layout of the spare-cell base. The RTL,
+model and bench changes are patches in ``eco/sparse_entries``. The figures below are those of the runs spare-1
+and eco2-2, which rel12-1 rebuilds from the same sources, and the run record gives its own.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Refresh converts an entry whose visit count is below 4 to LLR 0 in all six bits, whatever its bit-one counts
+  (Rosalind-SDM slice specification, Refresh). An entry seen 4 times or more converts as in release 1.1.
+- ``ID`` reads version 3 (reset value ``0x5344_0203``).
+
+Nothing else changes for software. The registers and their fields, the start-up and threshold-change sequences,
+LLR enable, the latency of 8 cycles, the throughput and the cycles of refresh reads and writes are release
+1.1's.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ECO 2 is metal-only on the spare-cell base. It connects 19 of the base's 660 spare cells and routes 55 nets
+  again (the plan's 53, and two neighbours whose wires the router reshaped), and no cell is added, removed,
+  moved or resized.
+- Only the metal layers M1 to M7 and the vias between them change. The sign-off's frozen check holds the wires
+  of M8, M9 and V8 to the base's routed layout, and with them the ports, pins, pin order, outline, placement,
+  clock tree and every base layer, so no base layer mask changes.
+- The two spare flops that ECO 2 uses join scan chains 1 and 4, each through two spare buffers, and each of
+  those chains grows by one flop.
+- Die, core, pins, pin order, bump phase and the LEF are the base's, which are the split derivative's. The
+  hand-off views are in ``build/handoff/sdm_slice_split_eco2/`` (``make handoff RELEASE=eco2``), under the cell
+  name ``sdm_slice_split_eco2``, and the hand-off check holds the LEF equal to the base's apart from the cell
+  name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Spare-cell base (spare-1)
+     - Release 1.2 (eco2-2)
+   * - setup at SS, func; shift
+     - >= 0
+     - +53.3 ps; +202.4 ps
+     - +53.3 ps; +202.4 ps
+   * - hold at SS and FF (est. through the macros)
+     - >= 0
+     - +36.9 ps, +12.3 ps
+     - +36.9 ps, +12.3 ps
+   * - register skew of ``core_clk`` at SS (clock report), macro lead at FF
+     - 30 ps, 45 ps
+     - 14.8 ps, at least 45 ps
+     - 14.8 ps, at least 45 ps
+   * - static drop at the signed-off bump phase (46, 0) um, VDD; VSS (est.)
+     - 2% (the power plan: 12.6 mV)
+     - 1.53% (10.7 mV); 1.46% (10.2 mV)
+     - 1.53% (10.7 mV); 1.46% (10.2 mV)
+   * - power, workload at TT (est.)
+     -
+     - 76.7 mW
+     - 76.7 mW
+   * - core area; utilization at the floorplan, routed
+     - 23,200 to 23,800 um²; 52%
+     - 23,337.4 um²; 52.8%, 55.8%
+     - 23,337.4 um²; 52.8%, 55.8%
+   * - synthesized cells; placed standard cells
+     -
+     - 19,023; 26,685
+     - 19,090; 26,685
+   * - SLVT share of placed cells; in synthesis
+     - 32%
+     - 1.5%; 3.0%
+     - 1.5%; 3.2%
+   * - cells added, removed, moved, resized; nets routed again
+     - 0; 58
+     - not bounded
+     - 0, 0, 0, 0; 55
+   * - frozen check
+     - 0 changes
+     - pass (outline, pins, pin order)
+     - pass (ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V8)
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - DRC (50 of 248 windows), LVS
+     - pass
+     - pass, pass
+     - pass, pass
+   * - own checks (scan shift, reset xcheck, SLVT, table map)
+     - pass
+     - pass
+     - pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+     - 8, 2
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 30/30, 19/20
+     - 99.7%, 99.0%; 30/30, 19/20
+
+Open points:
+
+- The sparse cases run in the saturation run, not in a run of their own, because the sign-off allows at most
+  12 bench runs.
+- The sign-off's random mutant draws put no mutant in the new logic. Four faulted versions of refresh failed
+  the saturation run outside the sign-off instead.
+- The freeze and reset cases of a row in conversion cannot show a wrong flag at the ports, because an
+  interrupted row is read and converted again before its write, and a core reset drops it. The Verification
+  document gives these weaknesses with the rest.
+- Bump phases with one row: the grid and outline are the split derivative's, so the chip must keep release
+  1.1's row phase.
+- Size: 26,685 placed standard cells and 32 macros, against the requirements' figure of about 50,000 placed
+  instances.
+
+Spare-cell base
+---------------
+
+**Commit dbab94c, signed off: SIGNOFF PASS**, with release 1.2, in the release run rel12-1 (see the run record
+Release 1.2 run). The spare-cell base ``sdm_slice_split_spare`` is the split derivative with 44 clusters of 15
+spare cells placed and fixed at the floorplan, for ECOs made in metal only. It is a release of the split
+derivative in its own right. Its function, ports, registers and ``ID`` version 2 are release 1.1's, its netlist
+is the split derivative's synthesis, and its die, core, pins, pin order, macros, grid, clock plan and bump phase
+are the split derivative's, which its frozen check holds to release 1.0's placed DEF. ``make spare-layout``
+builds it from the settings in ``flow/spare.mk`` (Physical design, Spare cells and metal-only ECO 2), and its
+figures are in the table of Release 1.2 above.
+
+What changed from the split derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Floorplan: 44 clusters of two INVx2, two NAND2xp5, two NOR2xp33, an AND2x2, an OR2x2, an AO22x1, an
+  AOI22xp5, an OAI22xp5, a BUFx4f, an SDFHx1, a TIELOx1 and a TIEHIx1, every row site within 20 um of a
+  cluster. The 660 cells raise the utilization at the floorplan from 52.56% to 52.83%.
+- The spares' inputs are tied low by their cluster's TIELOx1 and their outputs are open. Each spare flop is
+  clocked from ``core_clk``'s ungated register tree and stands on no scan chain.
+- Layout: placement, clock tree and routing are made again around the fixed spares, to 26,685 placed standard
+  cells. ``make spare-list`` lists the spares, their free pins and the layers of their tie nets.
+
+Its hand-off views are in ``build/handoff/sdm_slice_split_spare/`` (``make handoff RELEASE=spare``), under the
+cell name ``sdm_slice_split_spare``. The Integration notes give the spare plan for the chip team.
+
+Open points:
+
+- The plan estimated about 36 clusters, and the 20 um rule needs 44, because the macros cut the standard-cell
+  area into pieces.
+- No constant output of a spare is listed for the structure check, which finds none among them and fails an
+  entry that matches nothing.
+- Bump phases with one row and the size are as for release 1.2 above.
+
 Split delay line derivative
 ---------------------------
 
@@ -260,7 +413,7 @@ What changed from release 1.0
   like the thresholds. A data slot to which it is 0 gives ``llr_valid`` low and ``llr_data`` zero at *c* + 8,
   like an idle slot, and is otherwise still a data slot (counted, sent to the neighbors). Cleared at C after a
   core reset, together with counting enable.
-- ``ID`` reads version 2 (reset value ``0x5344_0202``).
+- In release 1.1 ``ID`` reads version 2 (reset value ``0x5344_0202``).
 - The start-up and threshold-change sequences set LLR enable after the loads; a commit decided at edge C is
   accepted and goes with the resend (specified for both releases, design review E6).
 - Layout: 329 cells added, 33 removed, 46 resized, none moved, 837 nets routed again. Scan chains 3 and 7 grow

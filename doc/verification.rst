@@ -712,6 +712,130 @@ map with the delay line's row map. The derivative shares the weaknesses below, a
 - Only two of the sign-off's mutant draws fell in the wrapper, both in the gate enables. The read bank
   register drew none, and two of the unit test's faults change it instead.
 
+Spare-cell base
+---------------
+
+The spare-cell base ``sdm_slice_split_spare`` has the split derivative's RTL, bench, cases and netlist, and its
+layout adds 44 clusters of 15 spare cells (Physical design, section Spare cells and metal-only ECO 2). The
+spares have no function until an ECO connects them. Every input is tied low by its cluster's ``TIELOx1``, every
+output is open, and each spare flop is clocked from the ungated register tree of ``core_clk`` and stays off the
+scan chains. The sign-off of the base (run spare-1) ran the twelve runs on the RTL (bench 16 of 16 items),
+coverage (99.7% of lines, 99.0% of branches), mutants (30 of 30 and 19 of 20 caught, with the split
+derivative's one survivor) and the gate-level simulation of the synthesized and routed netlists. With the 44
+spare flops present, it proved the routed netlist equal to the split derivative's synthesized netlist, and to
+its RTL with 85 of 14,412 compare points resting on random cycles. The structure check passes with no spare
+listed. It finds no constant output among the spares, and an ``[[allow]]`` entry that names them fails as
+matching nothing, as it did in run spare-0.
+
+The floorplan check of the base reads the placed DEF and the list of clusters that the floorplan stage writes,
+and holds them to these rules:
+
+- Every listed cluster exists with exactly its 15 cells of the right masters, each FIXED, in three abutting
+  rows, centred at its listed place. No spare lies outside the list.
+- Every spare input but the flop's clock is on its own cluster's tie net, which the cluster's ``TIELOx1``
+  drives and which reaches only that cluster's spare inputs. Every spare output is open.
+- Every spare flop's clock is on the ungated register tree of ``core_clk``, and no spare flop is on a scan
+  chain.
+- Every row site lies within 20 um (Manhattan) of a cluster centre.
+- No spare lies in a macro's halo or in a placement blockage of the DEF.
+
+The base's DEF passes, with its worst row site 19.98 um from a cluster centre. The check runs the split
+derivative's 12 bad cases and 11 of its own (``tests/cases/floorplan_spare``), and fails on each for its own
+reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad case
+     - Failure
+   * - a cell moved one site, off its neighbour
+     - the cluster's cells do not abut
+   * - a cell left PLACED
+     - the cell is not FIXED
+   * - a NOR2 in its regular-Vt flavour
+     - the master is not the listed one
+   * - a cluster moved into a pin channel
+     - cells in the placement blockage
+   * - a cluster moved two rows into a macro's halo
+     - cells in the halo of the macro
+   * - a cluster left out of the DEF and the list
+     - sites beyond 20 um of every cluster centre
+   * - a NAND2 input moved to the next cluster's tie net
+     - the input is not on its own cluster's tie net
+   * - a buffer's output joined to a net of the design
+     - a spare output drives a net
+   * - a flop clocked from a clock gate's output
+     - the clock is not on the ungated register tree
+   * - a flop clocked from its own tie net
+     - the clock is not on the ungated register tree
+   * - a flop put in place of the first flop of chain 0
+     - a spare flop is on a scan chain
+
+``make spare-list`` lists every spare of a routed DEF with its free and used pins, and the layers on which
+each cluster's tie net is wired. The tie nets are routed on M2 and above, so that an ECO can free a tied input
+by a cut above M1 (design review SP4). On the base the list reads 660 cells in 44 clusters, none used, with
+tie net wiring on M2 in 44 clusters, on M3 in 44 and on M4 in 12, and none on M1. ``make spare-list-faults``
+adds an M1 stub to the tie net of cluster c05 in a copy of the DEF, and the list then fails on that net. The
+project's own checks passed on the base (``make spare-checks``): scan shift through its eight chains, the
+four-state reset check, the SLVT share (1.5% routed, 3.0% in synthesis) and the table map.
+
+Release 1.2
+-----------
+
+The bench of release 1.2 (ECO 2, sparse entries) is that of release 1.1 with the model, the cases and the
+self-test's vectors patched again (``eco/sparse_entries``). ``make eco2-cases`` applies release 1.1's patches
+and then these to a copy under ``build/eco2/src`` and generates its vectors there. The patched model converts
+an entry whose visit count is below 4 to LLR 0 in all six bits, and ``bench_selftest`` expects the ``ID`` word
+``0x5344_0203``. The sign-off allows at most twelve bench runs, so the sparse cases are appended to the
+``saturation`` run. Here *t*\ :sub:`last` is the cycle of a row's last store read (Rosalind-SDM slice
+specification, section Refresh). The cases add:
+
+- rows at visit counts (0, 1, 3, 4, 4, 3, 1, 0) and (2, 5, 4, 0, 3, 8, 1, 7);
+- eight rows, each with one sparse entry (1 to 3 visits) among dense ones (16 to 90 visits), which put the
+  sparse entry at each conversion position from 0 to 7, position 7 being store (Y, q) entry 2\ *r* + 1, so
+  that a flag that slips by one position shows;
+- three refresh passes stopped while a row of dense and sparse entries is in conversion: by freeze at
+  *t*\ :sub:`last` + 5, by the resend after an APB reset alone at *t*\ :sub:`last` + 11, and by a core reset
+  that takes hold at *t*\ :sub:`last` + 4 to *t*\ :sub:`last` + 7;
+- an ``ID`` read.
+
+Every target row's entries are read back through the LLR outputs. The ``saturation`` run grows from 7,688 to
+13,897 cycles, and the twelve runs take 867,352 cycles and 19.8 s of RTL simulation together in run eco2-2. In
+that sign-off the bench passed 16 of 16 items with a latency of 8 cycles and 2 symbols per cycle, coverage
+reached 99.7% of lines (781 of 783) and 99.0% of branches (300 of 303), and the draw caught 30 of 30 and 19 of
+20 mutants. The survivor is release 1.1's class "clear accept without its hold". The gate-level simulation
+passed on the synthesized netlist of the patched RTL and on the routed netlist of the ECO.
+
+The patched model's tests run with ``make eco2-model-test`` (53 tests). Beside the ``ID`` reset value, they
+check the conversion at visit counts 0 to 5 and at 1,023, that a freeze lands in the conversion of the
+predicted row only, that the case generator stops on counts and rows that are not as planned, and that the
+expected LLRs of the ``saturation`` run change when the visit limit is 0 (release 1.1's rule), 3 or 5.
+
+The sign-off's random draw put no mutant in the new logic. Four wrong copies of ``sdm_refresh`` were therefore
+simulated with the ``saturation`` run outside the sign-off, and each failed it: release 1.1's conversion, the
+flag one stage early, and visit limits of 8 and 2.
+
+The metal-only change is checked at three levels. ``make eco2-plan`` applies its own operations to the base's
+netlist and shows by simulation that the result equals the synthesized netlist of the patched RTL at every
+register and output, over 3 runs of 8,192 random register states. The sign-off then proves the routed ECO
+equal to that netlist (243 of 243 outputs, 4,297 of 4,297 registers' next states). Against the patched RTL,
+87 of 14,418 compare points rest on random cycles, and 64 random runs of 20,000 cycles show no difference
+(run eco2-2). Both comparisons hold ``scan_en`` at 0, so the two spare flops stitched into chains 1 and 4 are
+covered by the scan shift check. The project's own checks passed on the ECO (``make eco2-checks``): scan
+shift through its eight chains with the stitched flops, the four-state reset check on the patched RTL, the
+SLVT share (1.5% routed, 3.2% in synthesis) and the table map.
+
+Release 1.2 shares the weaknesses below, and adds three:
+
+- The four wrong copies of the refresh engine stand in for the mutants that the draw did not place in the new
+  logic, and they ran outside the sign-off.
+- The freeze and reset cases cannot be seen at the ports. An interrupted row is read and converted again
+  before its write, and a core reset drops it, so these cases show only that the row written afterwards is
+  right.
+- The cycles at which the stops land rest on the model's idle-slot timing and on a core reset taking hold
+  within four cycles of the pin's fall, which the case generator checks.
+
 Known weaknesses
 ----------------
 

@@ -58,3 +58,7 @@ split-g2,eco,40.0,0.0,12.3,27,0,23337.4,grid trial: split-g1 and M7 at 1.8 um; M
 split-3,signoff,50.6,0.0,11.3,27,0,23337.4,split flow (split-g2 grid); sign-off at (37.5 0): 30 checks passed; record had no row; own checks pass; sweep of release 1.1's row of bumps worst 11.4 mV at (46 0); 76.44 mW TT
 split-4,signoff,50.6,0.0,11.3,27,0,23337.4,split-3's layout signed off at (46 0) with --record: SIGNOFF PASS 30 checks; drop 11.4 mV VDD (1.63%); 75.74 mW and 11.3 mV at SS in a trial configuration
 splitrel-1,signoff,50.6,0.0,11.3,,0,23337.4,release run at commit 5759d41 from a clean checkout: make signoff (release 1.0 then ECO 1 then tall then fast then split); make handoff for all five; handoff faults of tall fast split; make checks-faults; split unit tests; --record on sdm_slice_split; split drc draws seeds 1 to 4 all pass; SIGNOFF PASS sdm_slice_split (31 checks) tall (30) fast (31) and OPEN for the strip; layouts identical to fastrel-1 and split-3
+spare-0,signoff,53.3,0.0,12.3,11,0,23337.4,spare-cell base first layout: the split flow with 44 clusters of 15 spares (660 cells and 61.6 um2) fixed at the floorplan; utilization 52.83%; floorplan check passes with 11 spare cases and the split derivative's 12; 29 checks passed; failed structure (an [[allow]] for the spares' constant outputs matched nothing) and record
+spare-1,signoff,53.3,0.0,12.3,11,0,23337.4,spare-0's layout with the [[allow]] removed; sign-off at (46 0): 30 checks passed and only record failed (no --record); drop 10.7 mV VDD (1.53%); 76.66 mW TT; 26685 placed cells; clock skew 14.8 ps SS; own checks pass; spare-list shows no M1 on the 44 tie nets
+eco2-1,signoff,53.3,0.0,1.3,,0,23337.4,first metal-only ECO 2 on spare-1's routed database: 15 spares connected and 49 nets rerouted with no cell changed; sign-off of the layout checks only: frozen 10 of 10; hold +1.3 ps FF from spare_c05_flop/QN to the SI of the next flop on chain 1
+eco2-2,signoff,53.3,0.0,12.3,,0,23337.4,a spare BUFx4f on both scan hops of each used spare flop: 19 spares; 108 operations; 89 pins moved; 53 nets in the plan; 0 router markers; 29 checks passed; failed goals (nets_rerouted 55 over 53) and record; the bound was then set to 58
