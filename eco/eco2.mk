@@ -67,7 +67,7 @@ $(ECO2_DIR)/base.inputs: FORCE | $(ECO2_BASE)/eco.def
 
 $(ECO2_DIR)/base.v: KIT_MACRO_LEFS := $(KIT_MACRO_LEFS) $(KIT_LEF_fakeram_512x8)
 $(ECO2_DIR)/base.v: $(ECO2_DIR)/base.inputs
-	$(call layout_verilog,$<,$@.new,$(ECO2_DIR)/base_netlist.log)
+	$(call layout_verilog,$(ECO2_BASE)/eco.def,$@.new,$(ECO2_DIR)/base_netlist.log)
 	mv $@.new $@
 
 $(ECO2_DIR)/plan.inputs: flow/eco2_plan.py flow/eco1_cones.py $(FLOW_KIT_STAMP) FORCE | $(ECO2_DIR)/base.v eco2-synth
@@ -105,6 +105,12 @@ $(ECO2_LAYOUT)/patch_layout.txt: $(ECO2_LAYOUT)/patch.inputs
 eco2-layout: eco2-patch
 	$(MAKE) --no-print-directory $(ECO2_SETTINGS) -o $(ECO2_LAYOUT)/eco.odb $(ECO2_LAYOUT)/eco.gds \
 	  $(ECO2_LAYOUT)/clock_report.txt
+
+# the views that hand-off and sign-off read, made by the stage above. Inside that stage's own make call the
+# flow's rules make them.
+ifneq ($(FLOW_OUT),$(ECO2_LAYOUT))
+$(ECO2_LAYOUT)/eco.odb $(ECO2_LAYOUT)/eco.def $(ECO2_LAYOUT)/eco.gds $(ECO2_LAYOUT)/eco.spef: eco2-layout ;
+endif
 
 # constraints of the resynthesized netlist, for CI
 .PHONY: eco2-early eco2-checks signoff-eco2
