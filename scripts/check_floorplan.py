@@ -4,7 +4,9 @@
 import argparse
 import fnmatch
 import re
+import shutil
 import sys
+import tempfile
 from collections import Counter
 from pathlib import Path
 
@@ -955,7 +957,9 @@ def main():
 
     missed = 0
     if arguments.cases:
-        work = Path(arguments.def_path).parent / "floorplan_cases"
+        # a scratch folder of this call's own, so that two make calls that check one floorplan at once do not
+        # write each other's bad copies
+        work = Path(tempfile.mkdtemp(prefix="floorplan_cases.", dir=Path(arguments.def_path).parent))
         inputs = {"def": arguments.def_path, "outline": arguments.outline, "chains": arguments.chains,
                   "spares": arguments.spares}
         cases = []
@@ -974,6 +978,7 @@ def main():
             else:
                 print(f"case {case.stem}: MISSED, expected a fault with '{expect}'")
                 missed += 1
+        shutil.rmtree(work)
     return 1 if failures or missed else 0
 
 
