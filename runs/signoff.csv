@@ -47,6 +47,38 @@ sdm_slice_split,setup_slack_ns,0.050554
 sdm_slice_split,synth_cells,19023
 sdm_slice_split,timed_endpoints,20188
 sdm_slice_split,wire_length_um,327180
+sdm_slice_split_eco2,bench_cycles,24832
+sdm_slice_split_eco2,bench_latency_cycles,8
+sdm_slice_split_eco2,bench_symbols_per_cycle,2
+sdm_slice_split_eco2,cell_area_um2,3763.93
+sdm_slice_split_eco2,core_area_um2,23337.4
+sdm_slice_split_eco2,die_area_um2,24166.9
+sdm_slice_split_eco2,excepted_endpoints,10766
+sdm_slice_split_eco2,exceptions,14
+sdm_slice_split_eco2,hold_slack_ns,0.012292
+sdm_slice_split_eco2,max_delays_ns,0.941
+sdm_slice_split_eco2,period_ns,0.941
+sdm_slice_split_eco2,power_mw,76.6553
+sdm_slice_split_eco2,setup_slack_ns,0.05328
+sdm_slice_split_eco2,synth_cells,19090
+sdm_slice_split_eco2,timed_endpoints,20198
+sdm_slice_split_eco2,wire_length_um,324420
+sdm_slice_split_spare,bench_cycles,24832
+sdm_slice_split_spare,bench_latency_cycles,8
+sdm_slice_split_spare,bench_symbols_per_cycle,2
+sdm_slice_split_spare,cell_area_um2,3763.93
+sdm_slice_split_spare,core_area_um2,23337.4
+sdm_slice_split_spare,die_area_um2,24166.9
+sdm_slice_split_spare,excepted_endpoints,10760
+sdm_slice_split_spare,exceptions,14
+sdm_slice_split_spare,hold_slack_ns,0.012287
+sdm_slice_split_spare,max_delays_ns,0.941
+sdm_slice_split_spare,period_ns,0.941
+sdm_slice_split_spare,power_mw,76.6571
+sdm_slice_split_spare,setup_slack_ns,0.053291
+sdm_slice_split_spare,synth_cells,19023
+sdm_slice_split_spare,timed_endpoints,20188
+sdm_slice_split_spare,wire_length_um,323998
 sdm_slice_tall,bench_cycles,24832
 sdm_slice_tall,bench_latency_cycles,8
 sdm_slice_tall,bench_symbols_per_cycle,2
