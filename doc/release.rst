@@ -4,12 +4,15 @@ Release notes
 Release 1.2
 -----------
 
-**Commit dbab94c, signed off: SIGNOFF PASS**, with the spare-cell base below, in the release run rel12-1 from a
-clean clone (see the run record Release 1.2 run). That run makes the sign-off of all seven levels, the hand-off
-views, the sign-off records and the DRC draws. Release 1.2 of the slice (``sdm_slice_split_eco2``) is
-functional ECO 2, sparse entries, made in metal only on the routed layout of the spare-cell base. The RTL,
-model and bench changes are patches in ``eco/sparse_entries``. The figures below are those of the runs spare-1
-and eco2-2, which rel12-1 rebuilds from the same sources, and the run record gives its own.
+**Commit 0034dbd, signed off: SIGNOFF PASS**, with the spare-cell base below, in the release run rel12-2 from a
+clean clone (see the run record Release 1.2 run). That run made the sign-off of all seven levels, the hand-off
+views, the sign-off records and the DRC draws. Its ``--record`` run passed 30 checks with nothing pending, and
+wrote the records that commit 8b05ad9 adds. On the same build at that commit, the sign-off passed 31 checks
+with the record compared. The commits after 0034dbd add those records, documents, and a scratch folder of its
+own for each call of the floorplan check.
+Release 1.2 of the slice (``sdm_slice_split_eco2``) is functional ECO 2, sparse entries, made in metal only on
+the routed layout of the spare-cell base. The RTL, model and bench changes are patches in
+``eco/sparse_entries``. The figures below are those of the runs spare-1 and eco2-2, which rel12-2 gave again.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,8 +126,8 @@ Open points:
 Spare-cell base
 ---------------
 
-**Commit dbab94c, signed off: SIGNOFF PASS**, with release 1.2, in the release run rel12-1 (see the run record
-Release 1.2 run). The spare-cell base ``sdm_slice_split_spare`` is the split derivative with 44 clusters of 15
+**Commit 0034dbd, signed off: SIGNOFF PASS** (31 checks with the record at 8b05ad9), with release 1.2, in the
+release run rel12-2 (see the run record Release 1.2 run). The spare-cell base ``sdm_slice_split_spare`` is the split derivative with 44 clusters of 15
 spare cells placed and fixed at the floorplan, for ECOs made in metal only. It is a release of the split
 derivative in its own right. Its function, ports, registers and ``ID`` version 2 are release 1.1's, its netlist
 is the split derivative's synthesis, and its die, core, pins, pin order, macros, grid, clock plan and bump phase

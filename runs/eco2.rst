@@ -254,8 +254,8 @@ What failed or went unchecked
 -----------------------------
 
 Run eco2-1's hold of 1.3 ps on a scan hop led to the hold buffers, and eco2-2's goals failed at 55 nets
-against 53 before the bound was set to 58. The layout with that bound, and ``record``, are left to the release
-run rel12-1 of commit dbab94c (run record Release 1.2 run), as are further DRC draws. The equivalence checks
+against 53 before the bound was set to 58. The layout with that bound, ``record`` and further DRC draws were made in
+the release run rel12-2 of commit 0034dbd (run record Release 1.2 run), which gave eco2-2's figures again. The equivalence checks
 compare with ``scan_en`` at 0, so the stitched spare flops are covered by the scan shift check alone. The
 sign-off's random mutant draw put no mutant in the new logic. The faulted copies of the refresh engine run
 outside the sign-off, and the weaknesses of the sparse cases, are in Verification, section Release 1.2.

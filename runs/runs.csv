@@ -13,8 +13,8 @@ back-1,routed,26.8,0.0,9.5,16,190,23337.4,slew and capacitance margin 20%; hold 
 back-1,signoff,37.7,0.0,9.0,,268,23337.4,OPEN: routing at the turned delay line; ir 2.40%; record
 pdn-1,route,32.9,0.0,8.0,8,190,23337.4,bump array of 7 columns from x = 3.8 um; M5 grid over the macros; M7 at 2.7 um; drop VDD 8.64 mV (1.23%) VSS 8.96 mV (1.28%) at TT; router markers all at the delay line
 back-2,signoff,44.4,0.0,7.1,8,268,23337.4,frozen RTL and outline; seven-column bumps; SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%
-synth-0,synthesis,,,,,,,first synthesis at LANES = 2: 17977 cells with 13 macros, 4285 flops, SLVT 8.3%
-synth-1,synthesis,,,,,,,full adder barred: 18975 cells, 4285 flops
+synth-0,synthesis,,,,,,,"first synthesis at LANES = 2: 17977 cells with 13 macros, 4285 flops, SLVT 8.3%"
+synth-1,synthesis,,,,,,,"full adder barred: 18975 cells, 4285 flops"
 pins-7,routed,49.6,0.0,7.3,1,0,52777.3,trial setting FLOW_DELAY_LINE=upright on the back-2 netlist; delay line R0 in a core 305.424 x 172.800 um at 22.99% and aspect 1.77; not the design's figures
 pins-7,signoff routing,,,,,0,52777.3,routing check alone on the trial DEF; every item passed; only the pending row of the design's delay line markers failed for having nothing to hold
 eco-0,eco,32.9,0.0,14.0,,190,23337.4,ECO stage on the back-2 routed database with its hold margin raised to 12 ps as a test of the repair path: 63 endpoints; 1033 hold buffers; 2399 nets rerouted in 21 s
@@ -28,7 +28,7 @@ back-4,eco,36.4,0.0,12.5,,190,23337.4,ECO margins 36 ps setup and 10 ps hold: 90
 back-4,signoff,48.0,0.0,12.3,,268,23337.4,SIGNOFF OPEN with routing at the delay line pins pending; IR 1.28%; closure run of the reset change
 rel-0,signoff,48.0,0.0,12.3,26,268,23337.4,release rehearsal on commit c7879d9 from a clean checkout: make signoff and make handoff; SIGNOFF OPEN with routing pending; layout identical to back-4
 rel-1,signoff,48.0,0.0,12.3,26,268,23337.4,release run of release 1.0 (commit c887d85) from a clean checkout: make signoff; make handoff; make checks-faults; --record; SIGNOFF OPEN with routing pending; own checks and hand-off check pass; layout identical to back-4
-eco1-0,eco,37.1,0.0,12.5,,190,23337.4,ECO 1 (LLR enable) on release 1.0's routed database: 192 cells patched in, 33 removed, repair 137 cells and 46 resized; trial run of make eco1-layout
+eco1-0,eco,37.1,0.0,12.5,,190,23337.4,"ECO 1 (LLR enable) on release 1.0's routed database: 192 cells patched in, 33 removed, repair 137 cells and 46 resized; trial run of make eco1-layout"
 eco1-1,signoff,46.9,0.0,12.3,,268,23337.4,sign-off of sdm_slice_eco1 on eco1-0 (commit c81442b) with --record: SIGNOFF OPEN with routing at the delay line pins pending; frozen equiv crossings goals pass; own checks pass
 rel11-1,signoff,46.9,0.0,12.3,,268,23337.4,release run of release 1.1 (commit 0b3e74d) from a clean checkout: make signoff (release 1.0 then ECO 1); make handoff for both releases; make checks-faults; --record on sdm_slice_eco1; both SIGNOFF OPEN with routing pending; record checks 18/18 in both; layouts identical to rel-1 and eco1-0
 tall-0,placement,18.1,0.0,,0,,23402.6,tall derivative's first floorplan: release 1.1's netlist; four tables per side stacked at the south corners; floorplan check passes with its four cases
@@ -62,3 +62,5 @@ spare-0,signoff,53.3,0.0,12.3,11,0,23337.4,spare-cell base first layout: the spl
 spare-1,signoff,53.3,0.0,12.3,11,0,23337.4,spare-0's layout with the [[allow]] removed; sign-off at (46 0): 30 checks passed and only record failed (no --record); drop 10.7 mV VDD (1.53%); 76.66 mW TT; 26685 placed cells; clock skew 14.8 ps SS; own checks pass; spare-list shows no M1 on the 44 tie nets
 eco2-1,signoff,53.3,0.0,1.3,,0,23337.4,first metal-only ECO 2 on spare-1's routed database: 15 spares connected and 49 nets rerouted with no cell changed; sign-off of the layout checks only: frozen 10 of 10; hold +1.3 ps FF from spare_c05_flop/QN to the SI of the next flop on chain 1
 eco2-2,signoff,53.3,0.0,12.3,,0,23337.4,a spare BUFx4f on both scan hops of each used spare flop: 19 spares; 108 operations; 89 pins moved; 53 nets in the plan; 0 router markers; 29 checks passed; failed goals (nets_rerouted 55 over 53) and record; the bound was then set to 58
+rel12-1,signoff,,,,,,23337.4,release run at commit dbab94c from a clean checkout: release 1.0 and ECO 1 OPEN on routing; tall fast split PASS; spare failed record only (no row); ECO 2 stopped in make (its base netlist rule read the input record as DEF; fixed in 0034dbd); spare handoff and --record PASS; then cut off with its machine and its logs lost
+rel12-2,signoff,53.3,0.0,12.3,,0,23337.4,release run at commit 0034dbd from a clean checkout: make signoff (seven levels; spare and eco2 failed record only before their rows); handoff of spare and eco2 with checks and faults; checks-faults; spare-list; --record on both new levels SIGNOFF PASS; drc draws seeds 1 to 4 on both; eco2 nets rerouted 55; figures of spare-1 and eco2-2 again

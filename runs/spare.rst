@@ -167,5 +167,5 @@ What failed or went unchecked
 The structure check failed in spare-0, as above. Neither run was made with ``--record``, so ``record`` failed
 in both. The sweep of bump phases was not made again on the base, whose grid and outline are the split
 derivative's. The drop over 2% at phases with one row of bumps therefore stands for the base as well. The DRC
-ran on the 50 windows of the default draw only. Further draws and the record are left to the release run
-rel12-1 of commit dbab94c (run record Release 1.2 run).
+ran on the 50 windows of the default draw only. Further draws and the record were made in the release run
+rel12-2 of commit 0034dbd (run record Release 1.2 run), which gave spare-1's figures again.

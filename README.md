@@ -23,8 +23,8 @@ run rel11-1), the split derivative (run split-3, byte for byte that of splitrel-
 | Tall derivative, release 1.1 upright in a tall slot | `sdm_slice_tall` | 6533921 | SIGNOFF PASS | tallrel-1 (Tall derivative release run) |
 | Faster grade, release 1.1 at 833 ps in the tall slot | `sdm_slice_tall_fast` | 765f00d | SIGNOFF PASS | fastrel-1 (Faster grade release run) |
 | Split derivative, release 1.1 in its own strip slot with the delay line on 20 `fakeram_512x8` | `sdm_slice_split` | 5759d41 | SIGNOFF PASS | splitrel-1 (Split derivative release run) |
-| Spare-cell base, the split derivative with 44 clusters of spare cells | `sdm_slice_split_spare` | dbab94c | SIGNOFF PASS (release run rel12-1) | rel12-1 (Release 1.2 run) |
-| 1.2, metal-only ECO 2 (sparse entries) on the spare-cell base | `sdm_slice_split_eco2` | dbab94c | SIGNOFF PASS (release run rel12-1) | rel12-1 (Release 1.2 run) |
+| Spare-cell base, the split derivative with 44 clusters of spare cells | `sdm_slice_split_spare` | 0034dbd | SIGNOFF PASS | rel12-2 (Release 1.2 run) |
+| 1.2, metal-only ECO 2 (sparse entries) on the spare-cell base | `sdm_slice_split_eco2` | 0034dbd | SIGNOFF PASS | rel12-2 (Release 1.2 run) |
 
 Each release run started from a clean checkout and rebuilt every level before it byte for byte with its
 recorded figures. Releases 1.0 and 1.1 stay open on one item: the 2048x39 delay line must stand turned in the
@@ -50,9 +50,9 @@ run fastrel-1 of commit 765f00d, which gave every other column's figures again; 
 and every other requirement stands as written. The split derivative's figures are from its release run
 splitrel-1 of commit 5759d41, which gave every other column's figures again with every layout byte for byte;
 its power at SS and its sweep of bump phases come from runs split-3 and split-4 on the same layout. The
-figures of the spare-cell base and of release 1.2 are from their sign-off runs spare-1 and eco2-2. The release
-run rel12-1 of commit dbab94c rebuilds all seven levels from a clean checkout and is to give them again (run
-record Release 1.2 run). ECO 2 has goals of its own: no cell added, removed, moved or resized, and at most 58
+figures of the spare-cell base and of release 1.2 are from their sign-off runs spare-1 and eco2-2, which the
+release run rel12-2 of commit 0034dbd gave again, with every other column's figures, when it rebuilt all seven
+levels from a clean checkout (run record Release 1.2 run). ECO 2 has goals of its own: no cell added, removed, moved or resized, and at most 58
 nets routed again.
 
 | Target | Required | Release 1.1 | Release 1.0 | Tall derivative (tallrel-1) | Faster grade (fastrel-1) | Split derivative (splitrel-1) | Spare-cell base (spare-1) | Release 1.2, ECO 2 (eco2-2) |
@@ -161,7 +161,8 @@ runs. Where the sign-off command cannot serve the design, a row of signoff/pendi
 in CI) judges whether the scan ports' `set_max_delay` bounds match a path, though its help says that an
 unstitched netlist's are not, and that netlist has no chains until layout. The same constraints are judged on a
 stitched layout in CI by the spare-cell base's early check (`make spare-early`), and on ECO 2's routed layout by
-its whole sign-off, where they pass.
+its whole sign-off, where they pass. Tried again with signoff 1.6d at commit 0034dbd, the early check gave the same
+result.
 
 | Command | What it does |
 |---|---|
