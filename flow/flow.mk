@@ -31,6 +31,10 @@ FLOW_PDN_MACRO_M5 ?=
 FLOW_PDN_MACRO_M6 ?=
 # M6 straps over the tables alone; empty gives them those of the other macros
 FLOW_PDN_TABLE_M6 ?=
+# the core's M6 straps; empty keeps the strip's
+FLOW_PDN_M6 ?=
+# more M5 straps at both ends of the strip (span, then width, spacing, pitch and offset in um); empty for none
+FLOW_PDN_END_M5 ?=
 # the M5 strap pair inside each delay line bank macro (width, spacing, pitch and offset in um)
 FLOW_PDN_BANK_M5 ?=
 
@@ -39,7 +43,7 @@ FLOW_LIBS_SS = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT
                $(KIT_MACRO_LIBS_SS)
 FLOW_KIT_STAMP = build/kit/stamp.json
 
-export FLOW_OUT FLOW_OUTLINE FLOW_SPARES FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_PDN_BANK_M5 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
+export FLOW_OUT FLOW_OUTLINE FLOW_SPARES FLOW_NETLIST FLOW_SDC FLOW_TURN_COUNT_STORES FLOW_DELAY_LINE FLOW_CORE_SIZE FLOW_BUMP_SHIFT FLOW_PDN_M7 FLOW_PDN_M8_M9 FLOW_PDN_MACRO_M5 FLOW_PDN_MACRO_M6 FLOW_PDN_TABLE_M6 FLOW_PDN_BANK_M5 FLOW_PDN_M6 FLOW_PDN_END_M5 FLOW_ROUTING_LAYERS FLOW_CLOCK_LAYERS FLOW_PLACE_DENSITY
 export FLOW_CELL_LEFS FLOW_LIBS_SS KIT_PLATFORM_DIR KIT_TECH_LEF KIT_MACRO_LEFS
 
 $(FLOW_KIT_STAMP): build/kit/kit.mk ;
@@ -52,6 +56,10 @@ define flow_inputs
 	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
+
+# the floorplan check's upper bound on utilization (percent) for a level whose outline is another level's frozen
+# slot; empty holds the level to 52% within 1%
+FLOW_UTILIZATION_MAX ?=
 
 # bad inputs that the floorplan check must catch, for each outline
 FLOW_FLOORPLAN_CASES ?= tests/cases/floorplan
@@ -82,7 +90,8 @@ $(FLOW_OUT)/swapped.odb: $(FLOW_OUT)/swapped.inputs
 # power grid
 $(FLOW_OUT)/pdn.inputs: flow/pdn.tcl flow/bumps.tcl $(FLOW_OUT)/swapped.odb FORCE
 	$(call flow_inputs,$(filter-out FORCE,$^),$(FLOW_BUMP_SHIFT) $(FLOW_PDN_M7) $(FLOW_PDN_M8_M9) \
-	  $(FLOW_PDN_MACRO_M5) $(FLOW_PDN_MACRO_M6)$(if $(FLOW_PDN_TABLE_M6), tables $(FLOW_PDN_TABLE_M6))$(if $(FLOW_PDN_BANK_M5), banks $(FLOW_PDN_BANK_M5)))
+	  $(FLOW_PDN_MACRO_M5) $(FLOW_PDN_MACRO_M6)$(if $(FLOW_PDN_TABLE_M6), tables $(FLOW_PDN_TABLE_M6))$(if $(FLOW_PDN_BANK_M5), banks $(FLOW_PDN_BANK_M5))$(if \
+	  $(FLOW_PDN_M6), m6 $(FLOW_PDN_M6))$(if $(FLOW_PDN_END_M5), ends $(FLOW_PDN_END_M5)))
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs
 	@rm -f $@ $(@:.odb=.def)
@@ -99,7 +108,8 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/placed.inputs
 check-floorplan: $(FLOW_OUT)/placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/placed.def --outline $(FLOW_OUT)/outline.txt \
 	  --chains $(FLOW_OUT)/chains.txt --flow flow/flow.mk --lef $(KIT_TECH_LEF) $(FLOW_CELL_LEFS) $(KIT_MACRO_LEFS) \
-	  --cases $(FLOW_FLOORPLAN_CASES)$(if $(FLOW_SPARES), --spares $(FLOW_OUT)/spares.txt)
+	  --cases $(FLOW_FLOORPLAN_CASES)$(if $(FLOW_SPARES), --spares $(FLOW_OUT)/spares.txt)$(if \
+	  $(FLOW_UTILIZATION_MAX), --utilization-max $(FLOW_UTILIZATION_MAX))
 
 early: $(FLOW_OUT)/placed.odb
 	signoff run signoff/sdm_slice.toml --early $(FLOW_OUT)/placed.def --out $(FLOW_OUT)/early

@@ -24,7 +24,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+lassign [strap_setting FLOW_PDN_M6 {0.288 0.096 5.4 0.513}] m6_width m6_spacing m6_pitch m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# The drop peaks at the strip's ends, farthest from the bumps, so the cells there may get more M5 straps
+# between the core's own: the span from either end of the core, then width, spacing, pitch and offset (um).
+# Each end starts on the phase of the west end, so that its straps fall between the core's at any core width.
+set end_m5 [strap_setting FLOW_PDN_END_M5 {}]
+if {$end_m5 ne ""} {
+  lassign $end_m5 end_span end_width end_spacing end_pitch end_offset
+  set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+  set east_start [expr {$end_offset + $end_pitch * ceil(($core_width - $end_span - $end_offset) / $end_pitch)}]
+  foreach start [list $end_offset $east_start] {
+    set end_count [expr {int(($end_span - $end_width) / $end_pitch) + 1}]
+    add_pdn_stripe -grid core -layer M5 -width $end_width -spacing $end_spacing -pitch $end_pitch \
+      -offset $start -number_of_straps $end_count
+  }
+}
 # M7 carries little signal wiring, so its straps are twice as dense as M6's for more V6 cuts. The tall
 # outline sets wider straps on M7 to M9 (width, spacing, pitch and offset in um), because at its worst bump
 # phase each rail has only three bumps.

@@ -233,14 +233,18 @@ def banked(outline):
     return outline.get("delay_line", [""])[0] == "banks"
 
 
-def check_outline(design, outline, failures):
+def check_outline(design, outline, failures, utilization_max=None):
     for key in ("utilization_pct", "die_width_um", "die_height_um", "core_width_um", "core_height_um"):
         if key not in outline:
             failures.add(f"outline: no {key}")
             return
     utilization = float(outline["utilization_pct"][0])
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        failures.add(f"outline: utilization {utilization:.2f}% at the floorplan, not {UTILIZATION_PCT:.0f}%")
+    if utilization_max is None:
+        if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+            failures.add(f"outline: utilization {utilization:.2f}% at the floorplan, not {UTILIZATION_PCT:.0f}%")
+    elif not UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT <= utilization <= utilization_max:
+        failures.add(f"outline: utilization {utilization:.2f}% at the floorplan, not "
+                     f"{UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT:.0f}% to {utilization_max:.1f}%")
     kind = outline_kind(outline)
     if kind not in ASPECT:
         failures.add(f"outline: {kind} is neither strip nor tall")
@@ -884,14 +888,14 @@ def check_spares(design, masters, sites, spares, chains, failures):
                 failures.add(f"spare flop {flop} is on scan chain {chain['index']}")
 
 
-def check(def_path, outline_path, chains_path, flow_path, lef_paths, spares_path=None):
+def check(def_path, outline_path, chains_path, flow_path, lef_paths, spares_path=None, utilization_max=None):
     failures = Failures()
     design = read_def(def_path)
     masters = read_lef(lef_paths)
     outline = read_outline(outline_path)
     chains = read_chains(chains_path)
     spares = read_spares(spares_path) if spares_path else None
-    check_outline(design, outline, failures)
+    check_outline(design, outline, failures, utilization_max)
     check_pins(design, failures)
     check_pins_clear(design, masters, outline, failures)
     check_macros(design, masters, outline, failures)
@@ -945,10 +949,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cases", nargs="+", help="folders of bad inputs, each of which must be caught")
     parser.add_argument("--spares", help="the floorplan's list of spare-cell clusters")
+    parser.add_argument("--utilization-max", type=float,
+                        help="upper bound in percent for a level whose outline is another level's frozen slot")
     arguments = parser.parse_args()
 
     design, failures = check(arguments.def_path, arguments.outline, arguments.chains, arguments.flow, arguments.lef,
-                             arguments.spares)
+                             arguments.spares, arguments.utilization_max)
     for failure in failures[:SHOWN_FAULTS]:
         print(f"FAIL {failure}")
     if len(failures) > SHOWN_FAULTS:
@@ -971,7 +977,7 @@ def main():
         for case in cases:
             paths, expect = apply_case(case, inputs, work)
             _, case_failures = check(paths["def"], paths["outline"], paths["chains"], arguments.flow, arguments.lef,
-                                     paths.get("spares"))
+                                     paths.get("spares"), arguments.utilization_max)
             caught = [failure for failure in case_failures if expect in failure]
             if caught:
                 print(f"case {case.stem}: caught ({caught[0]})")
