@@ -259,3 +259,180 @@ the release run rel12-2 of commit 0034dbd (run record Release 1.2 run), which ga
 compare with ``scan_en`` at 0, so the stitched spare flops are covered by the scan shift check alone. The
 sign-off's random mutant draw put no mutant in the new logic. The faulted copies of the refresh engine run
 outside the sign-off, and the weaknesses of the sparse cases, are in Verification, section Release 1.2.
+
+Sign-off slack on the new endpoints
+-----------------------------------
+
+Run eco2-t1 read the sign-off's own slack on the endpoints that ECO 2 adds, on the rel12-2 build of commit
+0034dbd. It ran the sign-off's timing scripts of ECO 2 for modes ``func`` and ``shift`` at SS and FF, each as a
+scratch copy outside the project with ``report_checks`` on these endpoints appended. The copies wrote the
+sign-off's facts, reports and effective constraints again byte for byte. No copy of the sign-off's scripts is kept
+in the project, so the reading is not a make target. The layout tool timed the same endpoints in the
+scenes that ``make eco2-paths`` sets up, on the ECO's extracted layout. Slack in ps, from run eco2-t1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 13 13 13 13
+
+   * - Endpoint
+     - Mode
+     - Sign-off setup SS
+     - Sign-off hold FF
+     - Layout tool setup SS
+     - Layout tool hold FF
+   * - ``spare_c05_flop/D`` (stage a flag)
+     - func
+     - 60.6
+     - 55.2
+     - 27.7
+     - 52.0
+   * - ``spare_c05_flop/D``
+     - shift
+     - 477.2
+     - 55.2
+     - 465.5
+     - 52.0
+   * - ``spare_c05_flop/SI``
+     - func
+     - 751.5
+     - 37.2
+     - 750.6
+     - 37.5
+   * - ``spare_c05_flop/SI``
+     - shift
+     - 9810.5
+     - 37.2
+     - 9809.6
+     - 37.5
+   * - ``u_refresh.g_capture[0].g_entry[0].word[64]$_DFF_P_/SI``
+     - func
+     - 747.6
+     - 30.7
+     - 739.0
+     - 34.5
+   * - ``u_refresh.g_capture[0].g_entry[0].word[64]$_DFF_P_/SI``
+     - shift
+     - 9806.6
+     - 30.7
+     - 9798.0
+     - 34.5
+   * - ``spare_c15_flop/D`` (stage b flag)
+     - func
+     - 725.1
+     - 33.5
+     - 716.0
+     - 37.4
+   * - ``spare_c15_flop/D``
+     - shift
+     - 9784.1
+     - 33.5
+     - 9775.0
+     - 37.4
+   * - ``spare_c15_flop/SI``
+     - func
+     - 762.8
+     - 18.9
+     - 759.7
+     - 20.6
+   * - ``spare_c15_flop/SI``
+     - shift
+     - 9821.8
+     - 18.9
+     - 9818.7
+     - 20.6
+   * - ``u_window.s2_sample[37]$_DFF_P_/SI``
+     - func
+     - 738.1
+     - 29.2
+     - 735.6
+     - 29.9
+   * - ``u_window.s2_sample[37]$_DFF_P_/SI``
+     - shift
+     - 9797.1
+     - 29.2
+     - 9794.6
+     - 29.9
+   * - ``spare_c05_flop/SE``, ``spare_c15_flop/SE``
+     - both
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+
+In ``shift`` the stage a flag's worst setup is on the path from ``core_rst_n``, against the bound of one core
+cycle that the constraints set on the reset input. Its path from ``u_refresh.convert_index[0]$_DFF_P_`` has
+9119.6 ps there against the shift clock. The hold figures of the two modes are the same, and so are those at SS,
+which are 126.3, 88.0, 74.0, 80.5, 51.1 and 71.3 ps in the sign-off in the order of the table (layout tool 127.7,
+89.0, 81.9, 89.1, 54.3 and 73.0 ps). The worst hold of all six pins is the sign-off's 18.9 ps at FF on the scan
+hop into ``spare_c15_flop``, above the flow's margin of 10 ps.
+
+The sign-off's worst setup on ECO 2, +53.3 ps, lies on the base's path to ``u_scale.s3_sample[105]$_DFF_P_/D``.
+The stage a flag path, from ``u_refresh.convert_index[0]$_DFF_P_`` through the four spare gates of the flag,
+reads +60.6 ps in the sign-off, so the two tools differ on it by 32.9 ps and not by 26. The offset between them
+is not a constant 15 ps either. On the sign-off's worst path the layout tool reads +45.5 ps, 7.8 ps lower, and on
+its own worst path before the ECO (``g_lane[0].u_table_x_q.s4_address[4]$_DFF_P_/D``) it reads +38.1 ps, where
+the sign-off reads +54.1 ps. The two full reports of the flag path agree on the clock. The launch and capture
+latencies differ by 1.4 and 1.2 ps, the clock reconvergence credit by 0.1 ps, and both take 28 ps of uncertainty,
+the same 5% derates and a setup time of 16.4 to 16.5 ps. The data path from the launching register's clock pin to
+the flag's D pin takes 831.3 ps in the sign-off and 864.4 ps in the layout tool. The four spare gates account for
+19.8 ps of the difference and the register and the ten base gates ahead of them for 13.3 ps. The sign-off (ns):
+
+.. code-block:: text
+
+                       0.0276    0.0010    0.3905 ^ u_refresh.convert_index[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+        1    3.2328    0.1052    0.0630    1.0320 v spare_c14_nor0/Y (NOR2xp33_ASAP7_75t_L)
+        1    3.6343    0.0933    0.0644    1.0979 ^ spare_c05_nand1/Y (NAND2xp5_ASAP7_75t_L)
+        1    3.4873    0.1086    0.0762    1.1757 v spare_c04_nor1/Y (NOR2xp33_ASAP7_75t_L)
+        1    0.7584    0.0176    0.0441    1.2217 v spare_c05_ao22/Y (AO22x1_ASAP7_75t_L)
+                       0.0290    0.0011    1.2777 ^ spare_c05_flop/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0491    1.2988   clock reconvergence pessimism
+                                           0.0606   slack (MET)
+
+The layout tool (ps):
+
+.. code-block:: text
+
+                      28.4780    1.0201  389.0710 ^ u_refresh.convert_index[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+        1    3.6264  116.5246   68.5036 1049.3724 v spare_c14_nor0/Y (NOR2xp33_ASAP7_75t_L)
+        1    3.9432  102.0398   70.0149 1120.9902 ^ spare_c05_nand1/Y (NAND2xp5_ASAP7_75t_L)
+        1    3.8712  119.4335   83.2806 1205.9247 v spare_c04_nor1/Y (NOR2xp33_ASAP7_75t_L)
+        1    0.8124   18.3310   45.5658 1253.4255 v spare_c05_ao22/Y (AO22x1_ASAP7_75t_L)
+                      30.0205    1.1122 1276.5549 ^ spare_c05_flop/CLK (SDFHx1_ASAP7_75t_L)
+                                48.9695 1297.5244   clock reconvergence pessimism
+                                          27.6606   slack (MET)
+
+The difference is in the wire capacitance. The layout tool times the parasitics that the ECO's layout stage
+extracted, and the sign-off extracts the layout again with its own extractor. Both use the kit's one set of
+rules. Over the 27,179 nets the layout tool's extraction holds 57.3 pF of wire capacitance and the sign-off's
+52.6 pF, a median of 19% more per net, with more of it to ground and less as coupling. The via resistances that
+the sign-off sets do not change the capacitance in either extractor, and the layout tool gives the same figures
+from the DEF as from its database. On the flag path the three nets that the ECO routed carry 9 to 14% more
+capacitance in the layout tool's view. They are driven by a NOR2xp33, a NAND2xp5 and a NOR2xp33 whose output
+slews are 93 to 119 ps, so the added load costs 5.5 to 7.1 ps in each of these gates. In the base gates it costs
+0.2 to 1.6 ps, and 4.4 ps in the OA332x2 ``u_refresh._4295_``, which drives 11 to 12 fF. The spare AO22
+adds 1.5 ps through its slower input slew, and the enable path into it (through ``spare_c05_inv0``) is not on the
+worst setup path, at +420.3 ps in the sign-off. With the sign-off's parasitics read in place of its own, the layout
+tool reads +60.5 ps on the flag path and agrees with the sign-off within 0.2 ps on every setup figure of the
+table and on the hold of the other five pins.
+
+At hold the added capacitance works the other way. It slows the short scan hops and the stage b flag's data path,
+so the layout tool reads their hold 0.3 to 3.9 ps higher than the sign-off at FF, and up to 8.6 ps higher at SS.
+On the stage a flag's D pin the two tools pick different paths. The layout tool lowers the early delay of a gate
+whose inputs may switch together, by 3.6 to 11.0 ps on the AO332x1 ``u_refresh._2955_``, so its worst hold at FF
+runs from ``u_refresh.sequence_count[3]$_DFFE_PP_`` through the stage a enable (``u_refresh.u_a_gate._02_``,
+``spare_c05_inv0``, the AO22's B1 pin), at +52.0 ps. The sign-off makes no such reduction. It times that path at
++61.0 ps, and its worst hold on the pin is the flag's own hold loop through ``spare_c05_inv1`` and the AO22's B2
+pin, at +55.2 ps.
+
+The sign-off times the D and SI pins of both spare flags and the SI pins of the two flops after them, in both
+modes and at each corner. The SI pins are timed in ``func`` too, against the core period. It leaves the SE pins
+of the two spare flags untimed. The modes hold ``scan_en`` at 0 in ``func`` and at 1 in ``shift`` by case
+analysis, so no check reaches an SE pin, as for every scan flop of the design. Only the flow's own constraints
+time ``scan_en``, and neither the sign-off nor ``make eco2-paths`` reads them. The two spares' SE pins now load
+the scan enable nets ``net1609`` and ``net4885``, and neither timing of ECO 2 reaches them.
+
+Run eco2-t1 did not run the TT corner and read no full sign-off again. It did not establish why the two
+extractors split the same wires differently between ground and coupling capacitance, and no third extraction was
+made to tell which of the two is nearer. The layout tool's FF scene also reads a second SIMPLE RVT FF library
+that the sign-off does not. With the sign-off's parasitics its FF hold agrees on five of the six pins, but the
+effect of that library was not checked elsewhere.
