@@ -30,7 +30,8 @@ What changed for the chip
 
 - ECO 2 is metal-only on the spare-cell base. It connects 19 of the base's 660 spare cells and routes 55 nets
   again (the plan's 53, and two neighbours whose wires the router reshaped), and no cell is added, removed,
-  moved or resized.
+  moved or resized. The sign-off bounds the nets routed again at 58, the plan's 53 plus 10%,
+  because the detailed router also reshapes the wires of a few neighbouring nets.
 - Only the metal layers M1 to M7 and the vias between them change. The sign-off's frozen check holds the wires
   of M8, M9 and V8 to the base's routed layout, and with them the ports, pins, pin order, outline, placement,
   clock tree and every base layer, so no base layer mask changes.
@@ -122,6 +123,13 @@ Open points:
   1.1's row phase.
 - Size: 26,685 placed standard cells and 32 macros, against the requirements' figure of about 50,000 placed
   instances.
+- A tool item. ECO 2's early check on its resynthesized netlist (``make eco2-early``, in CI) judges whether the
+  scan ports' ``set_max_delay`` bounds match a path, though the sign-off command's help says that an
+  unstitched netlist's are not judged, and that netlist has no chains until layout. The row of
+  ``signoff/pending`` for it starts with ``tool:``. The same constraints are judged on a stitched layout in CI
+  by the spare-cell base's early check (``make spare-early``), and on ECO 2's routed layout by its whole
+  sign-off, where they pass. Run again with ``signoff`` 1.6d at commit 0034dbd, the early check gave the same
+  result.
 
 Spare-cell base
 ---------------
@@ -208,10 +216,10 @@ count stores are release 1.1's.
      - 24.2 ps, 70 to 95 ps
    * - static drop at the signed-off bump phase (46, 0) um; at release 1.1's phase (est.)
      - 2% (the power plan: 12.6 mV)
-     - 1.63% (11.4 mV, VDD); 1.11% (7.75 mV, VSS)
+     - 1.63% (11.4 mV, VDD); 1.11% (7.75 mV, VSS) in the sweep of split-3
    * - power, workload at TT; at SS (est.)
      -
-     - 76.4 mW; 75.7 mW
+     - 76.4 mW; 75.7 mW in split-4
    * - core area; utilization at the floorplan, placed
      - 23,200 to 23,800 um²; 52%
      - 23,337.4 um²; 52.6%, 55.6%
@@ -500,6 +508,13 @@ The release holds the RTL and testbench, the reference model and its vectors, th
 scripts, the sign-off configuration, the documents in ``doc/`` and the run records in ``runs/``. ``make
 signoff`` rebuilds the layout from the RTL and signs it off, and ``make handoff`` writes the hand-off views.
 
+The RTL was frozen at commit 8f994e7, after the first full pass called for no RTL change. The outline is the
+one that 52% gives for that RTL's scanned netlist (run place-4: standard cells 3,049.5 um², macros
+9,085.2 um²), a core of 305.424 x 76.410 um and a die of 307.584 x 78.570 um (24,166.9 um²). The flow holds
+it through the setting ``FLOW_CORE_SIZE``, and the locked limits hold the die area as a goal. The reset change
+of the closure review (Design review, C4) changed a few gates of the APB side after the freeze, and the outline
+stayed as it was.
+
 Results of the release run
 --------------------------
 
@@ -607,3 +622,245 @@ Other open points:
 - Where the APB side's first sight of a core reset (C) decides an access's outcome, PSLVERR is not checked,
   and the counting enable of the resent configuration is not seen.
 - The APB side's synchronizers of the core's status bits have no reset of their own, by design.
+
+Targets by level
+----------------
+
+The tables below give every level's figures against the requirements, except those of release 1.2, which the
+Release 1.2 section above gives. Each column names the run that gave its figures, and a cell
+names another run where its figure comes from one.
+
+.. figure:: layouts.png
+   :width: 100%
+
+   Top left, release 1.1, the routed strip of 307.6 x 78.6 um, with the 329 cells of ECO 1 ringed in red.
+   Bottom left, the split derivative in the same slot, its delay line in a row of 20 macros at the north edge.
+   Right, the tall derivative, 137.6 x 175.0 um, and the faster grade in the same slot. All are drawn at one
+   scale.
+
+``make split-picture`` drew it from the routed DEFs of release 1.1 (``make eco1-picture``, byte for byte that
+of run rel11-1), the split derivative (run split-3, byte for byte that of splitrel-1), the tall derivative
+(tallrel-1) and the faster grade (fastrel-1). Release 1.0's picture is ``doc/layout.png``
+(``make layout-picture``).
+
+Figures marked (est.) rest on the SRAMs' typical-only timing views, derated by 10%, or on their abstract power
+views, to which the specification's macro estimates are added.
+
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are from its release run rel11-1 of commit 0b3e74d, which rebuilt and signed off release
+1.0 and then release 1.1 from a clean checkout with the project's own checks, and then made the hand-off views
+of both. Release 1.0's figures are those of its own release run rel-1 of commit c887d85, which rel11-1 gave
+again with release 1.0's layout byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - Requirement
+     - Target
+     - Release 1.0 (rel-1)
+     - Release 1.1 (rel11-1)
+   * - core clock, setup at SS
+     - 941 ps
+     - +48.0 ps (est. through the macros)
+     - +46.9 ps (est. through the macros)
+   * - hold at SS and FF
+     - met
+     - +35.8 ps SS, +12.3 ps FF (est. through the macros)
+     - +35.8 ps SS, +12.3 ps FF (est. through the macros)
+   * - APB clock and scan shift, setup at SS
+     - 10 ns
+     - +242.9 ps
+     - +242.1 ps
+   * - latency, symbol in to LLRs out
+     - 8 cycles, cycle-exact against the reference model
+     - 8, every run cycle-exact
+     - 8 (``bench_latency_cycles``), every run cycle-exact
+   * - throughput
+     - 2 symbols per cycle
+     - 2
+     - 2 (``bench_symbols_per_cycle``, bench run ``workload``)
+   * - SLVT share of cells
+     - at most 32%
+     - 0.8% placed, 2.9% in synthesis
+     - 0.8% placed, 4.7% in synthesis (``make checks``)
+   * - starting utilization
+     - 52%
+     - 52.0% at the floorplan, 54.7% routed
+     - 52.0% at release 1.0's floorplan, 54.8% routed
+   * - outline
+     - about 4:1
+     - core 305.424 x 76.410 um (4.00:1)
+     - release 1.0's core, held by the frozen check
+   * - static IR drop
+     - at most 2% per rail
+     - 1.28% VSS, 1.23% VDD (est.)
+     - 1.28% VSS, 1.23% VDD (est.)
+   * - power at TT, workload
+     - none set
+     - 58.4 mW, macros 54.3 mW (est.)
+     - 58.4 mW, macros 54.3 mW (est.)
+   * - clock skew, macro lead at FF
+     - flops within 30 ps, macros 45 ps early
+     - 20.0 ps; 69 to 87 ps
+     - 20.0 ps; 69 to 87 ps (``make clock-report``)
+   * - routing on M1 to M7
+     - clean
+     - 268 router markers, all at the delay line's pins (open)
+     - the same 268 markers, line for line (open)
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - DRC passes in the 50 of the die's 248 windows that the check drew (74,315 markers in rules that stock
+       blocks break too are not judged). LVS passes by metal tracing, the SRAMs as black boxes.
+     - DRC passes in the same 50 windows (74,560 markers in 13 such rules not judged). LVS passes by metal
+       tracing.
+   * - withdrawn 256x32 macro
+     - build fails on any instance
+     - Fails on an instance planted in the RTL (the sign-off's faults check of rel-1 and rel11-1), in the DEF
+       and in the GDS (``make checks-faults`` of rel11-1). Run record Withdrawn 256x32 macro.
+     - The same check runs on the ECO's netlist, DEFs and GDS, and is shown failing on release 1.0's files.
+   * - size
+     - about 50,000 placed instances
+     - 24,288 placed standard cells and 13 macros (18,974 in synthesis)
+     - 24,584 placed standard cells and 13 macros (19,410 in synthesis)
+   * - coverage; mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.7% lines, 99.0% branches; 29 of 30, 19 of 20
+     - 99.7% lines, 99.0% branches; 29 of 30, 19 of 20
+   * - ECO 1: cells added, removed, moved; nets routed again
+     - 380, 41, 0; 1,520
+     -
+     - 329, 33, 0; 837
+   * - bench, twelve runs
+     - all runs under 40 s
+     - 670,853 cycles, 14.7 s
+     - 861,143 cycles, 29.4 s
+
+The derivatives and the spare-cell base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall derivative's figures are from its release run tallrel-1 of commit 6533921, the faster grade's from
+fastrel-1 of commit 765f00d and the split derivative's from splitrel-1 of commit 5759d41. Each of these runs
+also gave every earlier level's figures again. The faster grade's core clock is 833 ps, and every other
+requirement stands as written. The split derivative's power at SS and its sweep of bump phases come from runs
+split-3 and split-4 on the same layout. The spare-cell base's figures are from its sign-off run spare-1, which
+the release run rel12-2 of commit 0034dbd gave again when it rebuilt all seven levels from a clean checkout
+(run record Release 1.2 run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - Requirement
+     - Target
+     - Tall derivative (tallrel-1)
+     - Faster grade (fastrel-1)
+     - Split derivative (splitrel-1)
+     - Spare-cell base (spare-1)
+   * - core clock, setup at SS
+     - 941 ps, the grade 833 ps
+     - +49.1 ps
+     - +44.0 ps at 833 ps
+     - +50.6 ps
+     - +53.3 ps
+   * - hold at SS and FF
+     - met
+     - +36.5 ps SS, +12.3 ps FF
+     - +33.8 ps SS, +12.2 ps FF
+     - +36.2 ps SS, +11.3 ps FF
+     - +36.9 ps SS, +12.3 ps FF
+   * - APB clock and scan shift, setup at SS
+     - 10 ns
+     - +189.9 ps
+     - +136.1 ps
+     - +238.4 ps
+     - +202.4 ps
+   * - latency
+     - 8 cycles, cycle-exact
+     - 8, every run cycle-exact
+     - 8, every run cycle-exact
+     - 8, every run cycle-exact
+     - 8, every run cycle-exact
+   * - throughput
+     - 2 symbols per cycle
+     - 2
+     - 2
+     - 2
+     - 2
+   * - SLVT share of cells
+     - at most 32%
+     - 2.8% placed, 4.7% in synthesis
+     - 4.8% placed, 7.8% in synthesis
+     - 1.9% placed, 3.0% in synthesis
+     - 1.5% placed, 3.0% in synthesis
+   * - starting utilization
+     - 52%
+     - 52.0% at its floorplan, 55.0% routed
+     - 52.1% at its floorplan, 54.4% routed
+     - 52.6% at its floorplan, 55.6% routed
+     - 52.8% at its floorplan with the spares, 55.8% routed
+   * - outline
+     - about 4:1
+     - core 135.432 x 172.800 um, 23,402.6 um² (goal 23,200 to 23,800 um²), every macro upright
+     - the derivative's core, outline, pins and pin order, held by the frozen check against its placed DEF
+     - release 1.1's die, core, pins and pin order, held by the frozen check; 32 macros upright
+     - release 1.1's die, core, pins and pin order, held by the frozen check
+   * - static IR drop
+     - at most 2% per rail
+     - 1.76% VSS, 1.37% VDD at the worst bump phase swept (est.)
+     - 1.72% VSS, 1.31% VDD at the signed-off phase, the worst of 24 phases swept in fast-2 (est.)
+     - 1.63% VDD at the signed-off phase (46, 0) um, the worst of release 1.1's row of bumps in split-3 (est.);
+       over 2% at phases with one row of bumps on the die (open)
+     - 1.53% VDD, 1.46% VSS at (46, 0) um (est.); over 2% at phases with one row of bumps, as the split
+       derivative (open)
+   * - power at TT, workload
+     - none set
+     - 58.7 mW, macros 54.3 mW (est.)
+     - 65.3 mW at 833 ps, macros 61.2 mW (est.); 64.7 mW at SS
+     - 76.4 mW, macros 71.8 mW (est.); 75.7 mW at SS in split-4
+     - 76.7 mW, macros 71.8 mW (est.)
+   * - clock skew, macro lead at FF
+     - flops within 30 ps, macros 45 ps early
+     - 10.4 ps; 77 to 142 ps
+     - 12.2 ps; 63 to 134 ps
+     - 24.2 ps; 70 to 95 ps at all 32 macros
+     - 14.8 ps; 86 to 108 ps at all 32 macros
+   * - routing on M1 to M7
+     - clean
+     - 0 markers
+     - 0 markers
+     - 0 markers
+     - 0 markers
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - DRC passes in 51 of 252 windows (168,639 stock markers not judged); LVS passes
+     - DRC passes in 51 of 252 windows (242,306 stock markers not judged) and in four more draws; LVS passes
+     - DRC passes in 50 of 248 windows (243,421 stock markers not judged) and in four more draws; LVS passes
+     - DRC passes in 50 of 248 windows (242,956 stock markers not judged), and in four more draws in rel12-2;
+       LVS passes
+   * - withdrawn 256x32 macro
+     - build fails on any instance
+     - the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL
+     - the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL
+     - the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL
+     - the same checks on its netlist, DEFs and GDS; its faults check plants one in the RTL
+   * - size
+     - about 50,000 placed instances
+     - 25,733 placed standard cells and 13 macros (19,410 in synthesis)
+     - 25,531 placed standard cells and 13 macros (19,712 in synthesis)
+     - 25,766 placed standard cells and 32 macros (19,023 in synthesis)
+     - 26,685 placed standard cells, 660 of them spares, and 32 macros (19,023 in synthesis)
+   * - coverage; mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 99.7% lines, 99.0% branches; 29 of 30, 19 of 20
+     - 99.7% lines, 99.0% branches; 29 of 30, 19 of 20
+     - 99.7% lines, 99.0% branches; 30 of 30, 19 of 20
+     - 99.7% lines, 99.0% branches; 30 of 30, 19 of 20
+   * - bench, twelve runs
+     - all runs under 40 s
+     - release 1.1's, 19.8 s
+     - release 1.1's, 18.6 s
+     - release 1.1's on its RTL, 15.8 s
+     - release 1.1's on the split derivative's RTL, 21.3 s
