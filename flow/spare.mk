@@ -23,10 +23,12 @@ SPARE_SIGNOFF_NEEDS = place
 
 $(eval $(call variant_rules,spare,SPARE))
 
-# the spare cells of a routed layout, their free and used pins, and the layers of their tie nets
+# the spare cells of a routed layout, their free and used pins, and the layers of their tie nets; another level's
+# layout is read with SPARE_LIST_DEF and SPARE_LIST_CLUSTERS
 .PHONY: spare-list spare-list-faults
 SPARE_LIST_DEF ?= $(SPARE_OUT)/eco.def
-SPARE_LIST = $(PYTHON) scripts/spare_list.py --spares $(SPARE_OUT)/spares.txt --lef $(FLOW_CELL_LEFS)
+SPARE_LIST_CLUSTERS ?= $(SPARE_OUT)/spares.txt
+SPARE_LIST = $(PYTHON) scripts/spare_list.py --spares $(SPARE_LIST_CLUSTERS) --lef $(FLOW_CELL_LEFS)
 
 spare-list:
 	@test -f $(SPARE_LIST_DEF) || { echo "spare-list: no routed DEF $(SPARE_LIST_DEF)"; exit 1; }

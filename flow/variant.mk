@@ -2,7 +2,8 @@
 # own, driven by settings. A derivative's file sets NAME_OUT, NAME_NETLIST, NAME_SYNTH (the target that makes the
 # netlist), NAME_SETTINGS, NAME_BUMP_SHIFT, NAME_SOURCES (the sign-off's feed points), NAME_CONFIG (its
 # sign-off configuration) and NAME_SIGNOFF_NEEDS (further inputs of that configuration, if any), and NAME_RTL
-# and NAME_DESIGN where its sources are not release 1.1's, and NAME_KIT where its macros' views differ, then calls
+# and NAME_DESIGN where its sources are not release 1.1's, NAME_KIT where its macros' views differ and
+# NAME_MORE_CHECKS for own checks of its own beyond make checks, then calls
 #   $(eval $(call variant_rules,name,NAME))
 # NAME_PHASES (bump shifts x:y in um) and NAME_SWEEP (its folder) may be set to narrow or move the phase sweep.
 
@@ -59,6 +60,7 @@ $(1)-checks: $$(ECO1_SRC)/stamp
 	$$(MAKE) --no-print-directory checks FLOW_OUT=$$($(2)_OUT) CHECKS_DIR=$$($(2)_OUT)/checks $$($(2)_KIT) \
 	  SYNTH_NETLIST=$$($(2)_NETLIST) RTL_FILES="$$(or $$($(2)_RTL),$$(ECO1_RTL_FILES))" \
 	  XCHECK_DESIGN=$$(or $$($(2)_DESIGN),$$(ECO1_DESIGN))
+	$$(if $$($(2)_MORE_CHECKS),$$(MAKE) --no-print-directory $$($(2)_MORE_CHECKS))
 
 # the whole sign-off, then the own checks
 signoff-$(1): $(1)-layout $$(ECO1_SRC)/tests/cases/stamp $$($(2)_SIGNOFF_NEEDS)

@@ -1,6 +1,7 @@
 # worst setup slack of each class of path that the plan budgets, at SS in functional mode, on the extracted
 # routed layout: the ports against their budgets, the scale and the count select, the table read cycle, the
-# count-store update, the paths into the tables and the delay line, and all others; then the worst endpoints
+# count-store update, the paths into the tables and the delay line, all others, the bank gates and the refresh
+# stages; then the worst endpoints
 source [file join [file dirname [info script]] .. flow scenes.tcl]
 
 read_db $::env(STAGE_SLACK_DB)
@@ -59,6 +60,16 @@ set classes [list \
 set bank_gates [get_pins -quiet {u_delay.u_ram.g_bank*.u_gate.u_icg/ENA}]
 if {[llength $bank_gates]} {
   lappend classes "bank gate enables" [list -to $bank_gates]
+}
+# the refresh engine's conversion stages
+foreach {name pattern} [list \
+    "refresh stage a (entry select)" {u_refresh.a_*/D} \
+    "refresh stage b" {u_refresh.b_*/D} \
+    "refresh stage c (row registers)" {u_refresh.g_row*/D}] {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins]} {
+    lappend classes $name [list -to $pins]
+  }
 }
 set lines [list "worst setup slack at SS, functional mode, of $::env(STAGE_SLACK_DB) (extracted)" ""]
 foreach {name arguments} $classes {
