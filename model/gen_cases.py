@@ -326,7 +326,9 @@ def reset_apb(lanes):
     release = apb_release_for(run, start + length, length)
     plan = run.reset(apb=(release - length, length))
     run.marker("apb_reset_while_commands_run", release - length)
-    status, known = run.read(STATUS, at=release + 23)
+    # with its setup phase at A3 or later for every phase, which release + 23 misses at 12.0 core cycles to
+    # each APB cycle
+    status, known = run.read(STATUS, at=max(release + 23, math.floor(max(plan["third"]) - P) + 1))
     taken = LOAD_PENDING | CLEAR_BUSY
     if status & known & taken != taken:
         raise ModelError("status does not show the load and clear that the core took")
@@ -339,7 +341,7 @@ def reset_apb(lanes):
     if written < release or written < loaded:
         raise ModelError("the load was written before the APB side left reset")
     run.poll(STATUS, READY, READY | LOAD_PENDING | CLEAR_BUSY)
-    run.advance(max(plan["boundary"], cleared + config.delay + 264) + 64)
+    run.advance(max(max(plan["boundary"], cleared + config.delay + 264) + 64, run.on_time_from()))
     live = commit(run, config)
     run.advance(live + 1500)
     if row_reads(run, row, written) == 0:
@@ -398,8 +400,11 @@ def reset_both(lanes):
 
     # a commit completing at R2 that the resend replaces in the core before their shared boundary. the narrow
     # phase range of this run leaves room for both on one boundary.
-    apb_point(run, "update", -2, config, config_pair(config), None, 0, shared=True)
-    run.advance(run.now + 300)
+    if SHARED_RESEND:
+        apb_point(run, "update", -2, config, config_pair(config), None, 0, shared=True)
+        run.advance(run.now + 300)
+    else:
+        run.note("no commit shares its boundary with the resend: A3 comes too late after R2 at this core period")
 
     core_sweeps(run, both=True)
     run.advance(run.now + 64)
@@ -671,6 +676,10 @@ def retune(lanes):
 
 SWEPT = ("update", "load", "clear")
 ALL_STATUS = 0xF
+# with the pin near the middle of an APB period, A3 comes five APB periods after R2, so a commit completing at R2
+# shares its boundary with the resend only while those periods and the apply gap fit in one boundary: at 10.6
+# core cycles to each APB cycle, not at 12.0
+SHARED_RESEND = 5 * P + APPLY_GAP < BOUNDARY
 
 
 def with_centre(config, p, register, delta):
@@ -759,9 +768,15 @@ def await_row_reads(run, row, group):
 
 
 # the clear goes first and status reads fill the APB side until the load and the commit, so one reset meets
-# each transfer at its own offset. six APB periods are a quarter cycle short of a boundary period, so all three
-# wait about as long for their boundaries. an access is made only if it completes before the reset starts.
-CHAIN = (("read", 2), ("read", 4), ("load", 6), ("read", 8), ("read", 10), ("update", 12))
+# each transfer at its own offset. the load follows by the fewest APB periods, six or more and even, that fall
+# short of a whole number of boundaries by at most a quarter boundary, and the commit by as many again, so that
+# each waits for a boundary of its own: six periods at 10.6 core cycles to each APB cycle, ten at 12.0. an access
+# is made only if it completes before the reset starts.
+LOAD_PERIODS = next(periods for periods in range(6, 4 * BOUNDARY, 2)
+                    if -BOUNDARY / 4 <= periods * P - math.ceil(periods * P / BOUNDARY) * BOUNDARY <= 0)
+CHAIN = (tuple(("read", periods) for periods in range(2, LOAD_PERIODS, 2)) + (("load", LOAD_PERIODS),)
+         + tuple(("read", periods) for periods in range(LOAD_PERIODS + 2, 2 * LOAD_PERIODS, 2))
+         + (("update", 2 * LOAD_PERIODS),))
 FOLLOWERS = tuple(item for item in CHAIN if item[0] != "read")
 
 

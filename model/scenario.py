@@ -393,8 +393,7 @@ class Run:
     # first bench cycle from which the outcome and a command's boundary are certain
     def timed(self, address, data, boundary=None, earliest=None, expect=0, accept=None, step=1):
         start = self._start(earliest if earliest is not None else 0)
-        if self.last is not None:
-            start = max(start, math.ceil(max(high for low, high in self.last) - LATE + P + LATE_MARGIN))
+        start = max(start, self.on_time_from())
         if boundary is not None:
             start = max(start, boundary - BOUNDARY)
         for at in range(max(start, 1), start + 8 * BOUNDARY, step):
@@ -466,6 +465,12 @@ class Run:
         if self.last is None:
             return 0
         return math.ceil(max(high for low, high in self.last))
+
+    # first bench cycle from which the next access cannot come late
+    def on_time_from(self):
+        if self.last is None:
+            return 0
+        return math.ceil(max(high for low, high in self.last) - LATE + P + LATE_MARGIN)
 
     # markers and figures
 
