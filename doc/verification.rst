@@ -862,3 +862,299 @@ These were found by reasoning or by the unit benches written beside the RTL, or 
   output and ``CONTROL`` reads the staged value.
 - The synchronizers of the core's reset flag, ready and busy bits on the APB side have no reset of their own,
   so that the APB side cannot miss a core reset that overlaps its own.
+
+Faster grade in the strip
+-------------------------
+
+The faster grade in the strip ``sdm_slice_split_fast`` has release 1.2's RTL and runs ``core_clk`` at 833 ps
+beside ``apb_pclk`` at 10 ns, 12.0 core cycles to each APB cycle. Its bench is the locked testbench with its
+twelve runs on release 1.2's RTL at a core period of 0.833 ns. The generated runs use vectors that the model
+places for that period, and the self-test uses its hand-written case timed again for the grade's two clocks.
+
+Vectors at 12.0 core cycles per APB cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cases_at_period.py`` loads release 1.2's patched model with only its core period changed, so the
+APB period in core cycles, the status lag, the sampled phases and the window of edge C follow from 0.833 ns.
+The model now places all eleven generated runs at this period, the three reset sweeps included. Three places
+in the sweep scripts had been fitted to 10.6 core cycles per APB cycle, and they now follow from the period.
+
+- A core reset point writes the clear, then the load and the commit after status reads. The load follows by the
+  fewest APB periods, six or more and even, whose span falls short of a whole number of boundaries by at most a
+  quarter boundary, and the commit by as many again. That is six periods at 10.6 (63.8 cycles), as before, and
+  ten at 12.0 (120.0 cycles, 8 short of two boundaries). Six periods at 12.0 span 72.0 cycles, and no write of
+  the clear then left all three commands on one certain boundary each, close to their writes.
+- ``reset_both`` holds one commit completing at R2 that the resend replaces in the core at their shared
+  boundary. With the pin near the middle of an APB period, A3 comes five APB periods after R2, so the resend
+  and the apply gap need 59.1 cycles at 10.6 and 66.0 at 12.0, more than a boundary. At 12.0 the point is left
+  out, and the run's files say so in a comment line.
+- ``reset_apb`` reads status while the core still works on a load and a clear that it took before an APB reset.
+  The read has its setup phase at A3 or later for every sampled phase, which the fixed 23 cycles after the
+  release miss at 12.0. The commit after that point waits until its first write cannot come late after the
+  status poll before it.
+
+Every vector file that the model wrote before is unchanged byte for byte: release 1.0's, 1.1's and 1.2's vectors
+at 941 ps (``make cases-check``, ``make eco1-cases``, ``make eco2-cases``), and the runs that the model placed at
+833 ps before, for the tall faster grade and for this one. Release 1.1's and 1.2's patches still apply to the
+model without fuzz. The model's tests pass, 35 on release 1.0's model, 47 on release 1.1's and 55 on release
+1.2's (``make model-test``, ``make eco1-model-test``, ``make eco2-model-test``). Two of them are new and check
+the chain of a core reset point at both periods.
+
+The reset sweeps at 833 ps cover these offsets, counted as in Reset sweeps above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 31 31
+
+   * - Reset
+     - Run
+     - Offsets at 833 ps
+     - Offsets at 941 ps (release 1.2)
+   * - core alone
+     - ``reset_core``
+     - 0 to 353, and four at the load's table write
+     - 0 to 345, and four at the load's table write
+   * - core alone, at C
+     - ``reset_core``
+     - -12 to 36 in steps of 2, for each of four accesses
+     - the same
+   * - both together
+     - ``reset_both``
+     - 0 to 402, and four at the load's table write
+     - 0 to 396, four at the load's table write, and the shared commit at -2
+   * - APB alone
+     - ``reset_apb``
+     - commit -3 to 9, load -3 to 9, clear -3 to 32
+     - commit -3 to 10, load -3 to 9, clear -3 to 36
+
+Load and clear against edge C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 12.0 core cycles per APB cycle, C falls 24 to 40 bench cycles after the bench cycle in which ``core_rst_n``
+falls. The window sweep of ``reset_core`` writes a load and a clear at offsets -12 to 36. At offsets -12 to 12
+the model expects them to be accepted, from 14 to 26 it leaves PSLVERR open, and from 28 on it expects PSLVERR.
+At offsets 2 to 12, and at 0 for the bench's own phase, the pin has fallen before the access's setup phase, so
+each of these loads and clears meets a core reset that the APB side has not yet seen. The status read after the
+latest C expects ``0x2`` under a full mask, that is update pending with load pending and clear busy dropped. A
+poll then waits for ready with no bit pending, and the LLRs show the load's row unchanged. The verbose run sfb-4
+of ``reset_core`` shows, among others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 16 20
+
+   * - Access
+     - Pin falls
+     - Write completes
+     - PSLVERR
+     - Status after C
+   * - load at 0
+     - 319,136
+     - 319,152 (16 cycles later)
+     - 0
+     - ``0x2``
+   * - load at 6
+     - 320,952
+     - 320,977 (25 cycles later)
+     - 0
+     - ``0x2``
+   * - clear at 0
+     - 333,765
+     - 333,786 (21 cycles later)
+     - 0
+     - ``0x2``
+   * - clear at 6
+     - 335,365
+     - 335,383 (18 cycles later)
+     - 0
+     - ``0x2``
+
+The write's setup phase lies one APB period, 12.0 cycles, before its completing edge, so each of these is
+decided before C. The RTL thus accepts a load or clear decided before C and drops it at C, as the
+Rosalind-SDM slice specification (section Core reset) requires.
+
+Self-test
+~~~~~~~~~
+
+The self-test's case is patched again for the grade by ``eco/fast_selftest/bench.patch``, which ``make
+sfast-bench-833`` applies to a copy of release 1.2's patched bench in ``build/sfast_bench/src``. The locked
+testbench and the cases of every other level are unchanged. At 941 ps the APB accesses end at 1,945 ns and the
+APB reset of the test-mode step starts at 1,977 ns. At 833 ps the unpatched case starts that reset at
+1,750 ns, while its accesses run until 1,925 ns, and the write meant for A2 has its setup phase at A3. The
+patch keeps the core-side lines up to the ready cycle, which count core cycles, and places the APB lines from
+the two clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Line
+     - At 941 ps
+     - At 833 ps
+     - Time at 833 ps
+   * - both resets released
+     - cycle 60
+     - cycle 60
+     - 50.8 ns, A1 at 55 ns
+   * - read refused, setup at A1 less one period
+     - ``R 50``
+     - ``R 50``
+     - setup at 45 ns
+   * - write refused, setup at A2
+     - ``W 79``
+     - ``W 72``
+     - setup at 65 ns
+   * - ``apb_presetn`` low, test mode
+     - cycle 2,100
+     - cycle 2,372
+     - 1,977 ns
+   * - ``test_mode`` high
+     - cycle 2,110
+     - cycle 2,384
+     - 1,987 ns
+   * - read during the APB reset, refused
+     - ``R 2150``
+     - ``R 2429``
+     - setup at 2,025 ns
+   * - ``apb_presetn`` high
+     - cycle 2,200
+     - cycle 2,485
+     - 2,071 ns
+   * - write at the first edge after it, accepted
+     - ``W 2201``
+     - ``W 2486``
+     - setup at 2,075 ns
+   * - ``test_mode`` low
+     - cycle 2,400
+     - cycle 2,711
+     - 2,259 ns
+   * - end of the run, and the ``Z`` span to it
+     - cycle 2,700
+     - cycle 3,050
+     - 2,542 ns
+
+The test-mode step thus keeps its times in ns, and the accesses before it end at 1,875 ns. The case's planted
+error is group 2, whose alternatives no output can match throughout. Its ``N`` line makes the rejection the
+expected result, so the self-test passes when the bench rejects the group. Without the ``N`` line the same
+case must fail.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Target
+     - Runs
+     - Time
+   * - ``make sfast-bench-833``
+     - the twelve runs from one build of the locked testbench with release 1.2's RTL and the patched
+       self-test, judged as for the tall faster grade
+     - 7.2 s with the vectors made (sfb-3), 2 min 7 s when the vectors are made again first (sfb-6)
+   * - ``make sfast-bench-833-faults``
+     - ``neighbor`` on the real vectors, ``pilots`` with one expected output changed, ``delay`` on an empty
+       folder and the self-test without its ``N`` line, then the judge on copies of the ``neighbor`` log
+       without ``BENCH PASS``, with an error line ahead of it and with an exit status of 1
+     - 2.7 s (sfb-7)
+
+The vectors are made by ``make build/sfast/cases_833/stamp``, four runs side by side, in about 2 minutes, of
+which ``reset_core`` and ``reset_both`` take 100 s each. In sfb-7 only ``neighbor`` passed, ``pilots`` failed on
+the changed output, ``delay`` on the missing file and the self-test with "no alternative of group 2 holds",
+and the judge failed all three changed logs.
+
+Results
+~~~~~~~
+
+All twelve runs pass at 833 ps on release 1.2's RTL in run sfb-6, as they did in sfb-1 and sfb-3 on the same
+vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 22 24
+
+   * - Run
+     - Cycles
+     - Result
+     - LLR cycles checked
+     - APB accesses checked
+   * - ``workload``
+     - 31,872
+     - pass
+     - 31,868
+     - 532
+   * - ``startup``
+     - 32,567
+     - pass
+     - 32,559
+     - 560
+   * - ``reset_core``
+     - 371,192
+     - pass
+     - 369,352
+     - 10,020
+   * - ``reset_apb``
+     - 45,404
+     - pass
+     - 45,400
+     - 895
+   * - ``reset_both``
+     - 341,094
+     - pass
+     - 339,450
+     - 10,013
+   * - ``delay``
+     - 12,276
+     - pass
+     - 12,272
+     - 31
+   * - ``pilots``
+     - 6,036
+     - pass
+     - 6,032
+     - 18
+   * - ``saturation``
+     - 13,837
+     - pass
+     - 13,829
+     - 50
+   * - ``load_refresh``
+     - 13,163
+     - pass
+     - 13,155
+     - 302
+   * - ``neighbor``
+     - 6,472
+     - pass
+     - 6,468
+     - 49
+   * - ``retune``
+     - 34,409
+     - pass
+     - 34,405
+     - 578
+   * - ``bench_selftest``
+     - 3,051
+     - pass
+     - 3,044
+     - 97
+
+The runs take 911,373 cycles together. In run sfb-5 the tall faster grade's ``make fast-bench-833`` also found
+vectors for its three reset sweeps, and release 1.1's RTL passed them. Its self-test still fails there, because
+that target runs the case timed for 941 ps.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The model's reset of minimum length is 43 bench cycles, four ``apb_pclk`` periods at 941 ps but 35.8 ns at
+  833 ps, short of the 40 ns that the specification requires. The runs placed at 833 ps before keep it, and so
+  does every start-up reset of 45 cycles (37.5 ns), because their vectors must stay byte for byte the same. The
+  sweeps use the same length, so at 833 ps they test resets shorter than the specification allows, and no run
+  tests one of exactly the minimum length. The RTL passes them all.
+- The commit that the resend replaces in the core is not placed at 12.0 core cycles per APB cycle, as above.
+- Only the RTL runs at 833 ps. Neither coverage, mutants nor the gate-level simulation ran with these runs, and
+  the sign-off's bench of the grade still runs at 941 ps.
+- The patched self-test is timed for 833 ps only and was not run at 941 ps.
+- As at 941 ps, the window sweep leaves PSLVERR unchecked where the setup phase may fall at C, here at offsets
+  14 to 26.
+- Neither target is in ``make ci``.
