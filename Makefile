@@ -50,10 +50,10 @@ CI_STEPS = tools-check cases-check model-test signoff-function eco1-ci eco2-ci s
   split-table-map-faults place equivalence early levels-early checks checks-faults
 
 # the other levels' early checks, three at a time once their netlists are built
-LEVELS_EARLY = tall-early fast-early split-early spare-early eco2-early
+LEVELS_EARLY = tall-early fast-early split-early spare-early eco2-early sfast-early
 
 levels-early:
-	$(MAKE) --no-print-directory eco1-synth fast-synth split-synth eco2-synth
+	$(MAKE) --no-print-directory eco1-synth fast-synth split-synth eco2-synth sfast-synth
 	$(MAKE) --no-print-directory -j3 --output-sync=target $(LEVELS_EARLY)
 
 ci:
@@ -70,3 +70,6 @@ ci:
 -include flow/fast.mk
 -include flow/split.mk
 -include flow/spare.mk
+-include flow/sfast.mk
+-include flow/sfast_bench.mk
+-include flow/sfast_power.mk

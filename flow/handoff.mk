@@ -2,8 +2,8 @@
 
 # release 1.1 (ECO 1) by default; RELEASE=1.0 builds the views of the frozen release, RELEASE=tall those of the
 # tall derivative, RELEASE=fast those of the faster grade, RELEASE=split those of the split derivative,
-# RELEASE=spare those of its spare-cell base and RELEASE=eco2 those of release 1.2 (ECO 2 on that base), each
-# under its own cell name
+# RELEASE=spare those of its spare-cell base, RELEASE=eco2 those of release 1.2 (ECO 2 on that base) and
+# RELEASE=sfast those of the faster grade in the strip, each under its own cell name
 RELEASE ?= 1.1
 HANDOFF_CELL = sdm_slice
 ifeq ($(RELEASE),1.0)
@@ -41,11 +41,17 @@ HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
 # a metal-only change keeps the base's abstract
 HANDOFF_BASE_CELL = sdm_slice_split_spare
 HANDOFF_BASE_LEF = build/handoff/$(HANDOFF_BASE_CELL)/$(HANDOFF_BASE_CELL).lef
+else ifeq ($(RELEASE),sfast)
+HANDOFF_CELL = sdm_slice_split_fast
+HANDOFF_LAYOUT ?= build/sfast
+HANDOFF_NETLIST ?= build/sfast/synth/sdm_slice.synth.v
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_CELL)
+HANDOFF_CONSTRAINTS_TOP = constraints/sdm_slice_split_fast
 else
-$(error RELEASE is 1.0, 1.1, tall, fast, split, spare or eco2)
+$(error RELEASE is 1.0, 1.1, tall, fast, split, spare, eco2 or sfast)
 endif
 # the timing views of the split derivative and of the levels built on it read the bank macros' Liberty too
-ifneq ($(filter split spare eco2,$(RELEASE)),)
+ifneq ($(filter split spare eco2 sfast,$(RELEASE)),)
 KIT_MACRO_LIBS_SS := $(KIT_MACRO_LIBS_SS) $(KIT_LIB_SS_fakeram_512x8)
 KIT_MACRO_LIBS_FF := $(KIT_MACRO_LIBS_FF) $(KIT_LIB_FF_fakeram_512x8)
 endif
