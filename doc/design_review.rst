@@ -563,3 +563,58 @@ run of their own, because the sign-off allows at most 12 bench runs. The sign-of
 mutant in the new logic, so four faulted versions of refresh (release 1.1's conversion, the flag one stage
 early, and limits of 8 and 2 visits) were run against the saturation run outside the sign-off, and each failed
 it.
+
+Review of the faster grade in the strip
+---------------------------------------
+
+One reviewer who had no part in the plan read the requirements and the plan of the faster grade in the strip
+``sdm_slice_split_fast`` (release 1.2's function at 833 ps in release 1.1's slot), with release 1.2's measured
+figures. Its findings are FS1 to FS5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FS1
+     - The count-store update keeps +34 ps at 833 ps with the access derated from 218 ps to 240 ps. The kit's
+       LVT cells slow by 34 to 40% from TT to SS, so at that factor the access is about 305 ps and the setup
+       77 ps, and the update would miss by about 48 ps while the sign-off passed it.
+     - serious
+     - The grade's limits set the typical-view derate to 40%, and its constraints derate the macros by 40% on
+       delays and checks (``macro_derate_percent``), 10% staying the default of every other level.
+     - the grade's sign-off slack (+43.9 ps at SS, +12.3 ps hold at FF, run sfast-1) and the stage slack
+       report at SS, where the count-store update keeps +51.4 ps (Physical design, Faster grade in the strip)
+   * - FS2
+     - A table load or clear meets a core reset before the APB side sees it at edge C, and at 12.0 core cycles
+       per APB cycle the model could not place the reset sweeps, so the outcome at the grade's clock was
+       untested.
+     - serious as found; the specification already gives the outcome
+     - None to the design (Rosalind-SDM slice specification, Core reset). The model places the three reset
+       sweeps at 12.0 core cycles per APB cycle, including a load and a clear that meet a core reset before C.
+     - the three reset sweeps of ``make sfast-bench-833`` (Verification, Faster grade in the strip)
+   * - FS3
+     - The stage slacks of the plan came from the split derivative, without release 1.2's refresh stages.
+     - minor
+     - The stage slack report has refresh stages a to c as classes of their own.
+     - ``make sfast-stage-slack`` on run sfast-1: stage a +58.9 ps, stage b +42.9 ps, stage c +111.8 ps
+   * - FS4
+     - The bench self-test, which shows that the bench catches a planted error, was listed as a miss at 833 ps
+       before any attempt.
+     - minor
+     - Its hand-written case is timed again from the two clock periods, as a bench patch applied to a copy;
+       the locked bench is unchanged.
+     - ``make sfast-bench-833`` (the self-test passes without the planted error) and
+       ``make sfast-bench-833-faults`` (it fails with it)
+   * - FS5
+     - The sign-off's bench runs at 941 ps. Power taken from it would count the clocked macros at 941 ps, and a
+       drop of about 11.9 mV would pass a grid that misses 12.6 mV at 833 ps.
+     - minor
+     - The sign-off's power takes its activity from the workload at 833 ps (``[power] workload``), on vectors
+       that the model places for the grade's clock.
+     - the sign-off's power, 85.6 mW at TT (run sfast-1), against the project's own power run at 833 ps
+       (``make sfast-power-833``, run sfp-1)

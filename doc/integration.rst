@@ -723,6 +723,86 @@ the base's once the cell name is replaced, so it needs the base's views built fi
 the base's abstract therefore takes release 1.2 unchanged. ``make handoff-check-faults RELEASE=eco2`` shows the
 comparison failing on a copy of the LEF with one pin rectangle moved.
 
+Faster grade in the strip
+-------------------------
+
+``sdm_slice_split_fast`` is release 1.2's function with ``core_clk`` at 833 ps (1.2 GHz, 153.6 GBd over 64
+slices at two symbols per cycle), laid out in release 1.2's slot, which is release 1.1's. Its ports, registers,
+resets, start-up sequence, slice chain and Table map are release 1.2's, and ``ID`` reads version 3 as in release
+1.2. Its views carry the cell name ``sdm_slice_split_fast`` (``make handoff RELEASE=sfast``, into
+``build/handoff/sdm_slice_split_fast/``). The layout is described in the Physical design document, section
+Faster grade in the strip.
+
+The grade is a drop-in for release 1.2. Its die and core, pin shapes, edges and order, and the bump phase at
+which it is signed off, (46, 0) um, are release 1.1's, and the sign-off holds the outline, pins and pin order to
+release 1.0's placed DEF. It carries the spare-cell base's spare plan (44 clusters, 660 cells, Spare cells above),
+and ``make sfast-spare-list`` lists its spares, all free. Its macro sites, grid below M8 and clock tree are its
+own.
+
+The port budgets are the requirements' figures in picoseconds, as in the tall grade, so the inside figures shrink
+by the whole 108 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - Ports
+     - Clock
+     - External delay
+     - Inside the slice
+   * - ``cr_valid``, ``cr_pilot``, ``cr_data``
+     - ``core_clk``
+     - 425 ps (input)
+     - 380 ps
+   * - ``dec_bits``
+     - ``core_clk``
+     - 375 ps (input)
+     - 430 ps
+   * - ``llr_valid``, ``llr_data``
+     - ``core_clk``
+     - 470 ps (output)
+     - 335 ps
+   * - ``nbw_rx``, ``nbe_rx``
+     - ``core_clk``
+     - 330 ps (input)
+     - 475 ps
+   * - ``nbw_tx``, ``nbe_tx``
+     - ``core_clk``
+     - 503 ps (output)
+     - 302 ps
+
+The APB, scan, reset and test ports keep the budgets of Port budgets above, and the ports that carry nothing in a
+mode are bounded to 833 ps. The neighbor link between two grades leaves 833 - 28 - 302 - 475 = 28 ps at SS for
+the wire across the channel and the chip's clock skew. A grade must not neighbor a slice with another clock.
+
+The SRAMs have typical timing views only. The grade's constraints derate them by 40% on delays and checks, in
+place of the 10% of every other level, and the hand-off's timing views are written from those constraints, so
+that the macro paths inside the views at SS already carry the slower access. The mean insertion of ``core_clk``
+at SS is 364.4 ps, within 1 ps of release 1.2's 365.1 ps, so a chip tree balanced for release 1.2 takes the grade
+as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - insertion of ``core_clk`` at SS
+     - 364.4 ps mean, the registers within 18.6 ps (``make clock-report`` on ``build/sfast``, run sfast-1)
+   * - power, workload at 833 ps
+     - 85.6 mW at TT, 85.0 mW at SS, 80.7 mW of the TT figure in the macros (estimates, sign-off power check
+       of run sfast-1 and a trial at SS)
+   * - static drop at the signed-off bump phase (46, 0) um
+     - 11.4 mV on VSS (1.62% of 0.70 V), 10.3 mV on VDD (1.48%) (estimates, run sfast-1)
+
+The sign-off counts each macro's own power view and adds the specification's estimate on top, so power and drop
+are over-counted, and the drop is an estimate. Along release 1.1's row of bumps the worst drop is 11.7 mV (1.67%
+of 0.70 V) at the shifts of 4 and 96 um. At every phase of the row the grade leaves at least 0.9 mV of the power
+plan's 12.6 mV (2% of 0.63 V), and 2.3 mV (0.33% of 0.70 V) of the sign-off's 2%, to the chip's grid and bumps
+(Physical design, Faster grade in the strip, for the drop at each phase). The phases that leave one row of bumps
+on the die are a miss, as for the split derivative, and the chip must place the grade at release 1.1's row phase,
+which the slice pitch of 350 um does for every slice.
+
 Open routing item
 -----------------
 

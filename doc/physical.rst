@@ -1934,6 +1934,286 @@ Runs
        the record and the goals check, at 55 nets rerouted against a bound of 53, after which the bound was
        set to 58.
 
+Faster grade in the strip
+-------------------------
+
+The faster grade in the strip ``sdm_slice_split_fast`` is release 1.2's function closed with the core clock at
+833 ps (1.2 GHz, 153.6 GBd over 64 slices) in release 1.1's strip slot. ``make sfast-synth`` runs the same
+synthesis script on release 1.2's patched sources (release 1.0's RTL with the patches of ECO 1 and ECO 2 and the
+banked delay line wrapper) with the grade's constraints (``constraints/sdm_slice_split_fast.*.sdc``) into
+``build/sfast/synth``. The same stage scripts lay it out, driven by the settings in ``flow/sfast.mk``, and
+``make sfast-layout`` takes it to GDS in ``build/sfast``. The figures in this section come from run sfast-1 (run
+record Faster grade in the strip) unless another run is named.
+
+What the grade shares with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a drop-in for release 1.2's slot, which is release 1.1's: the same die and core (307.584 x 78.570 um,
+core 305.424 x 76.410 um), the same pins on the same edges in the same order, and the bump array at the shift of
+(46, 0) um. The sign-off's ``[frozen]`` table holds the outline, the pin shapes and the pin order to release
+1.0's placed DEF. The floorplan is the split derivative's (32 macros upright, the bank row, no 42 um macro facing
+another, pin channels), and the spare plan is the spare-cell base's as built: 44 clusters of 15 cells, 660 cells,
+every row site within 20 um of a cluster. The floorplan check runs with the cases of both, and so holds the grade
+to the same rules, spares included.
+
+The netlist at 833 ps is larger than release 1.2's at 941 ps, and the slot is frozen, so the utilization at the
+floorplan follows from it: 53.01% against 52.83% for the spare-cell base. That is 0.01 points beyond the 1% around
+52% to which the floorplan check holds every level sized from its own netlist. The grade's settings give the check
+an upper bound of 53.5% (``SFAST_UTILIZATION_MAX``), and a case over it must be caught. The outline was not
+changed, because the slot is what a chip floorplan holds.
+
+Macro sites stay the split derivative's. No worst path at 833 ps calls for a macro to move: the ten worst
+endpoints are the table address registers of S4, the count select's record address, the input capture gate's
+enable, the scale into S3 and refresh stage b, register to register inside the lane logic, with the macro paths
+20 to 300 ps better.
+
+Stage budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay the requirements' figures in picoseconds, as in the tall grade: 380 ps from ``cr_*`` to S1,
+430 ps from ``dec_bits`` to its register, 335 ps from S8 to ``llr_*`` and 475 ps from the neighbor receive pins to
+S2, before derates and setup, and 302 ps inside on the transmit side (output delay 833 - 330 = 503 ps). The SRAMs
+have typical views only. The grade's constraints derate them by 40% on delays and checks in place of the 10% of
+every other level (``macro_derate_percent`` in ``constraints/derates.tcl``), because the kit's own LVT flop slows
+by that much from TT to SS. A macro access of 218 ps then counts 305 ps at SS and its setup 77 ps, so the
+count-store update keeps 833 - 28 - 305 - 77 = 423 ps and the read cycle after the access 833 - 28 - 305 =
+500 ps.
+
+``make sfast-stage-slack`` gives the worst setup slack of each class at SS on the extracted layout, with the clock
+tree's latency, the macro branch's lead and the 40% derate included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Class of path
+     - Budget inside the slice
+     - Worst slack at SS
+   * - ``cr_*`` to S1
+     - 380 ps
+     - +39.2 ps
+   * - ``dec_bits`` to its register
+     - 430 ps
+     - +174.0 ps
+   * - ``nbw_rx``, ``nbe_rx`` to S2
+     - 475 ps
+     - +160.4 ps
+   * - S8 to ``llr_*``
+     - 335 ps
+     - +93.7 ps
+   * - to ``nbw_tx``, ``nbe_tx``
+     - 302 ps
+     - +73.9 ps
+   * - the scale, into S3
+     - 805 ps
+     - +41.1 ps
+   * - S3 to count select
+     - 805 ps
+     - +46.8 ps
+   * - table read cycle (S6), after the access
+     - 500 ps
+     - +340.4 ps
+   * - into the tables
+     - 805 ps less the macro's setup
+     - +114.2 ps
+   * - count-store update, after the access
+     - 423 ps
+     - +51.4 ps
+   * - into the count stores
+     - 805 ps less the macro's setup
+     - +51.4 ps
+   * - delay line read, through the bank select
+     - 500 ps
+     - +168.0 ps
+   * - into the delay line
+     - 805 ps less the macro's setup
+     - +127.3 ps
+   * - bank gate enables
+     - 805 ps
+     - +109.0 ps
+   * - refresh stage a (entry select)
+     - 805 ps
+     - +58.9 ps
+   * - refresh stage b
+     - 805 ps
+     - +42.9 ps
+   * - refresh stage c (row registers)
+     - 805 ps
+     - +111.8 ps
+   * - every ``core_clk`` path
+     - 805 ps
+     - +36.6 ps
+
+These are the layout tool's figures. The plan expected five classes at -48 to -68 ps before the layout's levers.
+Synthesis at 833 ps and the layout's repair took every class positive in the first layout, so no RTL change and
+no placement guide was needed. The sign-off reads the worst path 7 ps better, +43.9 ps at SS, from ``cr_valid`` to
+the input capture gate's enable. The count stores, whose update the 40% derate was set for, keep +51.4 ps.
+
+Synthesis and the Vt plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 833 ps synthesis gives 19,636 cells with the 32 macros (19,604 standard cells, 4,293 registers) against 19,090 at 941 ps,
+and estimates the clock missed by 9 ps before placement, on a register to ``llr_data`` path that the layout's port
+buffers take over. The project's own check (``make sfast-checks``) counts the SLVT cells by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - SLVT in synthesis
+     - SLVT routed
+     - share of the unit, routed
+   * - the scale (``u_scale``)
+     - 451
+     - 418
+     - 12.2%
+   * - the refresh engine (``u_refresh``)
+     - 80
+     - 145
+     - 4.7%
+   * - the four count stores' logic
+     - 138
+     - 124
+     - 11.5%
+   * - cells at the top (synthesis glue; the layout's repair, tree and port buffers)
+     - 843
+     - 1,121
+     - 8.6%
+   * - all standard cells
+     - 1,584 of 19,604 (8.1%)
+     - 1,926 of 28,851 (6.7%)
+     - cap 32%
+
+The SLVT cells go where the timing reports put the worst paths: the scale's products into S3, the count stores'
+update, the refresh stages and the table address registers. The share stays far below the 32% cap, so no further
+Vt lever was needed.
+
+Clock tree and the macro branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock root stays at the north centre, and the register tree (built to 15 ps, as in the split derivative) and
+the macro branch behind the four bank gates are built by the same scripts. On the extracted layout (``make
+clock-report`` on ``build/sfast``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - insertion of ``core_clk`` at the registers, mean
+     - 364.4 ps
+     - 212.1 ps
+   * - register skew of ``core_clk``
+     - 18.6 ps
+     - 15.3 ps
+   * - macro lead over the registers
+     - 150 to 193 ps
+     - 84 to 110 ps
+   * - ``apb_pclk`` insertion, skew
+     - 221.3 ps, 4.2 ps
+     - 134.2 ps, 7.8 ps
+
+The 40% derate also lengthens the macros' hold checks against that lead. Hold at FF is +12.3 ps in the sign-off,
+on a scan hop between configuration registers, and no macro input is among the worst hold paths. The clock
+report holds every macro at least 45 ps ahead at FF and the register skew within 30 ps.
+
+Power grid at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power of the grade is 85.6 mW at TT on the workload at 833 ps (release 1.2: 76.7 mW at 941 ps).
+The grid was derived again for it on the first layout, before any timing work. With release 1.2's grid (run
+sfast-g0) the drop at (46, 0) um reached 14.5 mV on VDD at ``macro_clock_branch_0`` (40.3, 77.5) um, the macro
+branch buffer near the west end of the north edge, over both 12.6 mV and 2%. The drop peaks at the strip's ends,
+farthest from the bumps, where the branch buffers and the tables draw the most current. M8 and M9 already fill
+92% of their tracks over the strip, so the grid gains below them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 16 16 16
+
+   * - Run
+     - Grid below M8
+     - Worst drop at (46, 0)
+     - M5, M6 share of the core
+     - Global route overflow
+   * - sfast-g0
+     - release 1.2's
+     - 14.5 mV VDD
+     - 11.0%, 14.2%
+     - 18 gcell edges, then clean
+   * - sfast-g1
+     - more M5 straps over 60 um at either end
+     - 11.4 mV VSS
+     - 11.8%, 14.2%
+     - 135 gcell edges, then clean
+   * - sfast-g2
+     - sfast-g1 and the core's M6 at 2.7 um
+     - 10.9 mV VSS
+     - 11.8%, 23.3%
+     - 628 gcell edges
+
+The end straps (``SFAST_PDN_END_M5``, 0.12 um straps between the core's own at 5.4 um, from each end of the core
+to 60 um inside it) take 0.8 points of M5 and bring the worst drop at (46, 0) um from 14.5 to 11.4 mV. M6 runs
+the length of the strip, so denser M6 cannot be kept to the ends. Doubled over the whole core it took 9 more
+points of M6, the main layer along the strip, and left four times the overflow, for 0.5 mV, so it was not kept.
+Over the tables at the ends M6 stays at 1.35 um, as in release 1.2. M7 keeps its 60%. The grade is laid out with
+sfast-g1.
+
+The drop of sfast-1's layout at every phase of release 1.1's row of bumps (``make sfast-phase-sweep``), in mV,
+VDD then VSS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - x shift (um)
+     - VDD
+     - VSS
+   * - 0
+     - 7.43
+     - 6.96
+   * - 4
+     - 11.7
+     - 10.0
+   * - 12.5
+     - 9.54
+     - 8.36
+   * - 25
+     - 8.32
+     - 7.41
+   * - 37.5
+     - 9.20
+     - 9.33
+   * - 46
+     - 10.3
+     - 11.4
+   * - 50
+     - 6.94
+     - 7.68
+   * - 54
+     - 10.3
+     - 11.6
+   * - 62.5
+     - 8.61
+     - 9.40
+   * - 75
+     - 7.54
+     - 7.40
+   * - 87.5
+     - 9.57
+     - 8.28
+   * - 96
+     - 11.7
+     - 9.90
+
+Every phase of the row stays under 12.6 mV (2% of 0.63 V) on both rails. The worst, 11.7 mV (1.67%), is at 4 and
+96 um, where a column of bumps has just left the die at one end, and the grade is signed off at release 1.1's
+worst phase of (46, 0) um, as release 1.2 is. The phases that leave one row of bumps on the die stay over 2%, as
+for the split derivative, and the Integration notes keep the slice pitch that avoids them.
+
 Results
 -------
 

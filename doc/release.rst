@@ -333,8 +333,9 @@ the cell name ``sdm_slice_tall_fast``. The Integration notes give its port budge
 link's 28 ps, and its drop at each bump phase with the share left to the chip's grid. The function, and so
 every weakness of the verification, is release 1.1's. In fastrel-1 the bench ran at 941 ps, and only the
 workload that gives power ran at the grade's clock. The grade's bench now also runs at 833 ps: eight runs
-form the extra bench of its sign-off, and ``make fast-bench-833`` runs all twelve with four listed misses, the
-three reset sweeps and ``bench_selftest`` (Verification, Faster grade). The drop is an estimate and holds at
+form the extra bench of its sign-off, and ``make fast-bench-833`` runs all twelve. The three reset sweeps had no
+vectors then and were listed misses. The model has placed them since the faster grade in the strip, and they
+pass (run sfb-5), which leaves ``bench_selftest`` the one miss (Verification, Faster grade). The drop is an estimate and holds at
 the phases swept.
 
 Tall derivative

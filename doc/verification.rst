@@ -637,19 +637,21 @@ items, mutants 2 of 2, with release 1.1's two survivors).
 
 ``make fast-bench-833`` runs the grade's bench at its own clock. The locked testbench is built once with release
 1.1's RTL, and its twelve runs take a core period of 0.833 ns: the eight of the extra bench, on the vectors
-that the model places for 833 ps, and four that cannot pass at this clock. A run passes when the simulator
-exits with 0 and its log ends with ``BENCH PASS`` and holds no error, mismatch or failed assertion. Eight runs
-pass. The reset sweeps ``reset_core``, ``reset_apb`` and ``reset_both`` have no vectors, because the model
-cannot place them at 12.0 core cycles per APB cycle. ``bench_selftest`` fails with six errors, because its
+that the model places for 833 ps, and four more. A run passes when the simulator exits with 0 and its log ends
+with ``BENCH PASS`` and holds no error, mismatch or failed assertion. When the grade was released eight runs
+passed, and the reset sweeps ``reset_core``, ``reset_apb`` and ``reset_both`` had no vectors, because the model
+could not place them at 12.0 core cycles per APB cycle. The model now places them (Faster grade in the strip
+below), and they pass on release 1.1's RTL (run sfb-5). ``bench_selftest`` fails with six errors, because its
 hand-written case is timed for 941 ps. Its write meant for A2 has its setup phase at A3 and is accepted, as the
 Rosalind-SDM slice interface allows, and its later accesses fall behind into the APB reset of the test-mode
-step. These four are listed misses, so the target fails and is not part of ``make ci``. ``make
+step. It is a listed miss, so the target fails and is not part of ``make ci``. ``make
 fast-bench-833-faults`` shows the verdict failing on a changed expected output, an empty vectors folder, a log
 without ``BENCH PASS``, an error line ahead of ``BENCH PASS`` and a nonzero exit status.
 
 The function is cycle-based, so the period alone changes no result of a run. The clock ratio does, on the APB
-side, and the reset sweeps and the window of edge C thus remain verified at 10.6 core cycles per APB cycle
-only. The grade shares the weaknesses below.
+side. The sign-off's extra bench of the tall grade still runs its eight runs, so there the reset sweeps and
+the window of edge C are verified at 10.6 core cycles per APB cycle, and at 12.0 only by ``make
+fast-bench-833``. The grade shares the weaknesses below.
 
 Split delay line derivative
 ---------------------------

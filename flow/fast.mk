@@ -49,9 +49,9 @@ $(FAST_CASES)/stamp: scripts/cases_at_period.py $(ECO1_SRC)/stamp
 	  --out $(@D) $(FAST_BENCH_TESTS)
 	@touch $@
 
-# the locked bench's twelve runs at 833 ps from one build: the extra bench's eight, then the three reset sweeps,
-# which have no vectors, and the self-test, whose hand-written case is timed for 941 ps. The target fails while
-# those four miss, so it stays out of make ci.
+# the locked bench's twelve runs at 833 ps from one build: the extra bench's eight, the three reset sweeps, and
+# the self-test, whose hand-written case is timed for 941 ps. The target fails while the self-test misses, so it
+# stays out of make ci.
 FAST_BENCH_DIR = build/fast833
 FAST_BENCH_TOP = sdm_slice_tb
 FAST_BENCH = $(ECO1_SRC)/tb/sdm_slice_tb.sv
