@@ -64,3 +64,9 @@ eco2-1,signoff,53.3,0.0,1.3,,0,23337.4,first metal-only ECO 2 on spare-1's route
 eco2-2,signoff,53.3,0.0,12.3,,0,23337.4,a spare BUFx4f on both scan hops of each used spare flop: 19 spares; 108 operations; 89 pins moved; 53 nets in the plan; 0 router markers; 29 checks passed; failed goals (nets_rerouted 55 over 53) and record; the bound was then set to 58
 rel12-1,signoff,,,,,,23337.4,release run at commit dbab94c from a clean checkout: release 1.0 and ECO 1 OPEN on routing; tall fast split PASS; spare failed record only (no row); ECO 2 stopped in make (its base netlist rule read the input record as DEF; fixed in 0034dbd); spare handoff and --record PASS; then cut off with its machine and its logs lost
 rel12-2,signoff,53.3,0.0,12.3,,0,23337.4,release run at commit 0034dbd from a clean checkout: make signoff (seven levels; spare and eco2 failed record only before their rows); handoff of spare and eco2 with checks and faults; checks-faults; spare-list; --record on both new levels SIGNOFF PASS; drc draws seeds 1 to 4 on both; eco2 nets rerouted 55; figures of spare-1 and eco2-2 again
+sfast-g0,eco,37.3,0.0,12.3,18,0,23337.4,grid trial of the faster grade in the strip with release 1.2's grid: 14.5 mV VDD at (46 0) at macro_clock_branch_0; 11.8 11.5 11.7 mV at 4 54 96 um
+sfast-g1,eco,36.6,0.0,12.5,135,0,23337.4,grid trial: M5 straps between the core's over 60 um at either end; 10.3 mV VDD and 11.4 mV VSS at (46 0); layout of sfast-1
+sfast-g2,eco,35.7,0.0,12.9,628,0,23337.4,grid trial: sfast-g1 and the core's M6 at 2.7 um; 9.81 and 10.9 mV at (46 0); M6 share 23.3%; not kept
+sfast-1,signoff,43.9,0.0,12.3,135,0,23337.4,faster grade in the strip at 833 ps (sfast-g1 grid); 29 checks passed; failed record (no row) and gatesim (release 1.2's vectors made again during the run); 85.61 mW TT and 85.0 mW SS; sweep of release 1.1's row worst 11.7 mV at 4 and 96 um; own checks pass
+sfast-2,signoff,43.9,0.0,12.3,135,0,23337.4,sfast-1's layout with the eleven runs at 833 ps in the extra bench; --record: SIGNOFF PASS 30 checks; 16 figures written to runs/signoff.csv
+sfp-1,power,,,,,,23337.4,own power run at 833 ps on sfast-1's routed netlist: 85.70 mW TT against the sign-off's 85.61 mW; 94.3 mW over the measured window

@@ -63,6 +63,22 @@ sdm_slice_split_eco2,setup_slack_ns,0.05328
 sdm_slice_split_eco2,synth_cells,19090
 sdm_slice_split_eco2,timed_endpoints,20198
 sdm_slice_split_eco2,wire_length_um,324420
+sdm_slice_split_fast,bench_cycles,24832
+sdm_slice_split_fast,bench_latency_cycles,8
+sdm_slice_split_fast,bench_symbols_per_cycle,2
+sdm_slice_split_fast,cell_area_um2,3940.99
+sdm_slice_split_fast,core_area_um2,23337.4
+sdm_slice_split_fast,die_area_um2,24166.9
+sdm_slice_split_fast,excepted_endpoints,10760
+sdm_slice_split_fast,exceptions,14
+sdm_slice_split_fast,hold_slack_ns,0.012253
+sdm_slice_split_fast,max_delays_ns,0.833
+sdm_slice_split_fast,period_ns,0.833
+sdm_slice_split_fast,power_mw,85.6055
+sdm_slice_split_fast,setup_slack_ns,0.043938
+sdm_slice_split_fast,synth_cells,19604
+sdm_slice_split_fast,timed_endpoints,20196
+sdm_slice_split_fast,wire_length_um,330202
 sdm_slice_split_spare,bench_cycles,24832
 sdm_slice_split_spare,bench_latency_cycles,8
 sdm_slice_split_spare,bench_symbols_per_cycle,2
