@@ -23,8 +23,8 @@ on after a failure, and ends with the count of passed and failed steps.
      - The checks of every landing.
    * - ``make levels-early``
      - Part of ``make ci``. The early sign-off and floorplan check of the tall derivative, the faster grade,
-       the split derivative and the spare-cell base on their placed DEFs, and of ECO 2 on its resynthesized
-       netlist, three at a time.
+       the split derivative, the spare-cell base and the faster grade in the strip on their placed DEFs, and of
+       ECO 2 on its resynthesized netlist, three at a time.
    * - ``make eco2-ci``
      - Part of ``make ci``. The patched model's tests (``make eco2-model-test``), then the lock, design and
        bench checks on release 1.2's patched RTL.
@@ -58,7 +58,7 @@ Release 1.0 and the whole sign-off
    * - ``make signoff``
      - Everything from the RTL to GDS, the sign-off command, then the project's own checks, for every level in
        turn: release 1.0, ECO 1, the tall derivative, the faster grade, the split derivative, the spare-cell
-       base and ECO 2. It exits non-zero if any level does not pass.
+       base, ECO 2 and the faster grade in the strip. It exits non-zero if any level does not pass.
 
 Release 1.1
 -----------
@@ -166,10 +166,42 @@ Spare-cell base and release 1.2
      - The sign-off of ``sdm_slice_split_eco2``, then the own checks on its netlist and layout
        (``make eco2-checks``).
 
+Faster grade in the strip
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make sfast-layout``
+     - The faster grade in the strip. Release 1.2's sources synthesized at 833 ps (``make sfast-synth``,
+       ``build/sfast/synth/``) through every layout stage into ``build/sfast/``, with the floorplan check and
+       the split and spare cases.
+   * - ``make signoff-sfast``
+     - The sign-off of ``sdm_slice_split_fast``, then the own checks on its layout (``make sfast-checks``),
+       the spare list among them (``make sfast-spare-list``).
+   * - ``make sfast-sources``, ``make sfast-phase-sweep``
+     - The grade's feed points at (46, 0) um (``signoff/sfast.toml``), and the sign-off's drop at every phase
+       of release 1.1's row of bumps.
+   * - ``make sfast-stage-slack``, ``make sfast-grid-share``
+     - The worst setup slack of each budgeted class of path, refresh stages a to c included, and the share of
+       M5 to M7 that the grid takes.
+   * - ``make sfast-bench-833``, ``make sfast-bench-833-faults``
+     - The twelve runs at 833 ps on release 1.2's RTL, with the self-test's copy timed for 833 ps, and the
+       judge and the planted self-test error shown failing.
+   * - ``make sfast-power-833``
+     - The project's own power at TT on the routed netlist, with the workload at 833 ps, against the
+       sign-off's figures.
+   * - ``make sfast-early``
+     - Part of ``make levels-early``: the early sign-off and the floorplan check on the placed DEF.
+
 DRC draws
 ---------
 
-``make tall-drc-draws``, ``fast-drc-draws``, ``split-drc-draws``, ``spare-drc-draws`` and ``eco2-drc-draws``
+``make tall-drc-draws``, ``fast-drc-draws``, ``split-drc-draws``, ``spare-drc-draws``, ``eco2-drc-draws`` and
+``sfast-drc-draws``
 run the sign-off's drc check of that level on four more draws of windows, seeds 1 to 4, each in a folder of
 its own.
 
@@ -209,5 +241,8 @@ views carry the level's name as cell name. ``make handoff-check`` confirms the v
    * - ``eco2``
      - release 1.2
      - ``build/handoff/sdm_slice_split_eco2/``
+   * - ``sfast``
+     - faster grade in the strip
+     - ``build/handoff/sdm_slice_split_fast/``
 
 The hand-off check holds release 1.2's LEF equal to the spare-cell base's but for the cell name.
