@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Faster grade in the strip
+-------------------------
+
+**Commit 10337c6, signed off: SIGNOFF PASS** (30 checks with the record), in the release run rel13-1
+from a clean clone (see the run record Faster grade in the strip release run). The faster grade in the strip
+``sdm_slice_split_fast`` is release 1.2's function with the core clock at 833 ps (1.2 GHz, 153.6 GBd over 64
+slices), synthesized again from release 1.2's sources by the same script, and laid out in release 1.2's slot,
+which is release 1.1's. Its die, core, pins, pin order and bump phase are release 1.1's, which its frozen check
+holds to release 1.0's placed DEF, so that a chip floorplan can take it in place of release 1.2. It carries the
+spare-cell base's spare plan, so that it too can take a metal-only ECO. The same stage scripts build it (``make
+sfast-layout``), driven by the settings in ``flow/sfast.mk`` (Physical design, Faster grade in the strip). No
+RTL change was needed, and every other level was rebuilt beside it and gave its recorded figures.
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: ``core_clk`` at 833 ps. The port budgets stay the requirements' figures in picoseconds, so the inside
+  budgets shrink by 108 ps, and the neighbor link keeps 28 ps (Integration notes, Faster grade in the strip).
+- Constraints: the SRAMs' typical views are derated by 40% on delays and checks, not 10%, in the sign-off and in
+  the hand-off's timing views.
+- Netlist: 19,636 cells with the 32 macros in synthesis (19,090 at 941 ps), 28,851 placed standard cells. The
+  utilization at the floorplan is 53.01%, which the floorplan check holds to at most 53.5% for this level.
+- Grid: more M5 straps over the 60 um at either end of the strip. The worst drop along release 1.1's row of bumps
+  is 11.7 mV.
+- Software sees no change. ``ID`` reads version 3, as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Faster grade in the strip (rel13-1)
+   * - setup at SS, func at 833 ps; shift
+     - >= 0
+     - +43.9 ps; +108.7 ps
+   * - hold at SS and FF (est. through the macros, derated 40%)
+     - >= 0
+     - +36.6 ps, +12.3 ps
+   * - clock skew at SS, macro lead at FF
+     - 30 ps, 45 ps
+     - 18.7 ps, 84 to 110 ps
+   * - static drop at the signed-off bump phase (46, 0) um; worst along release 1.1's row (est.)
+     - 2% (the power plan: 12.6 mV)
+     - 1.62% (11.4 mV, VSS); 1.67% (11.7 mV, VDD, sfast-1's sweep)
+   * - power, workload at 833 ps (est.)
+     -
+     - 85.6 mW at TT, 85.0 mW at SS (sfast-1)
+   * - core area; utilization at the floorplan, routed
+     - 24,160 to 24,175 um² of die; 52%
+     - 24,166.9 um² of die; 53.0%, 56.6%
+   * - synthesized cells; placed standard cells
+     - 40,000 planned
+     - 19,604; 28,851
+   * - SLVT share of placed cells; in synthesis
+     - 32%
+     - 6.7%; 8.1%
+   * - router markers
+     - 0
+     - 0
+   * - DRC (50 of 248 windows, and four more draws), LVS
+     - pass
+     - pass, pass
+   * - latency and throughput (bench run ``workload``)
+     - 8 cycles, 2 symbols
+     - 8, 2
+   * - coverage; mutants
+     - 90%; 26/30, 14/20
+     - 99.7%, 99.0%; 30/30, 19/20
+
+Its hand-off views are in ``build/handoff/sdm_slice_split_fast/`` (``make handoff RELEASE=sfast``), under the cell
+name ``sdm_slice_split_fast``. The twelve bench runs also pass at 833 ps (``make sfast-bench-833``), and the
+project's own power run at 833 ps gives 85.70 mW against the sign-off's 85.61 mW (``make sfast-power-833``).
+
+Open points:
+
+- The utilization at the floorplan, 53.01%, is outside the 1% around 52% that holds every level sized from its
+  own netlist, because the slot is frozen.
+- The drop is judged on the power averaged over the workload. Over the bench's measured window the block draws
+  94.3 mW, at which the worst phase would read about 12.9 mV, over the power plan's 12.6 mV but inside the
+  sign-off's 2% at 0.70 V. That drop was not run.
+- At 833 ps the model's shortest reset is 35.8 ns, under the 40 ns of the specification, so the reset sweeps at
+  the grade's clock test resets shorter than the minimum (Verification, Faster grade in the strip).
+- Bump phases with one row, the size and the other open points of release 1.2 stand.
+
 Release 1.2
 -----------
 

@@ -70,3 +70,4 @@ sfast-g2,eco,35.7,0.0,12.9,628,0,23337.4,grid trial: sfast-g1 and the core's M6 
 sfast-1,signoff,43.9,0.0,12.3,135,0,23337.4,faster grade in the strip at 833 ps (sfast-g1 grid); 29 checks passed; failed record (no row) and gatesim (release 1.2's vectors made again during the run); 85.61 mW TT and 85.0 mW SS; sweep of release 1.1's row worst 11.7 mV at 4 and 96 um; own checks pass
 sfast-2,signoff,43.9,0.0,12.3,135,0,23337.4,sfast-1's layout with the eleven runs at 833 ps in the extra bench; --record: SIGNOFF PASS 30 checks; 16 figures written to runs/signoff.csv
 sfp-1,power,,,,,,23337.4,own power run at 833 ps on sfast-1's routed netlist: 85.70 mW TT against the sign-off's 85.61 mW; 94.3 mW over the measured window
+rel13-1,signoff,43.9,0.0,12.3,,0,23337.4,release run at commit 10337c6 from a clean clone: make signoff of all eight levels (1.0 and 1.1 OPEN on routing; tall fast split spare eco2 and the faster grade in the strip PASS; record 18/18 each); handoff of sfast with check and faults; checks-faults; sfast-bench-833 12/12 and faults; sfast-power-833; --record on sfast PASS; drc draws seeds 1 to 4 pass; every digest equal to rel12-2 and sfast-2

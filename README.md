@@ -22,39 +22,41 @@ through a 2048x39 delay line, four 256x64 count stores and a refresh engine. The
 | `sdm_slice_split` | Split derivative, release 1.1 in the strip with its delay line on 20 `fakeram_512x8` | SIGNOFF PASS | 5759d41 | splitrel-1 |
 | `sdm_slice_split_spare` | Spare-cell base, the split derivative with 44 clusters of spare cells | SIGNOFF PASS | 0034dbd | rel12-2 |
 | `sdm_slice_split_eco2` | Release 1.2, metal-only ECO 2 (sparse entries) on the spare-cell base | SIGNOFF PASS | 0034dbd | rel12-2 |
-| `sdm_slice_split_fast` | Faster grade in the strip, release 1.2's function at 833 ps in release 1.1's slot | being closed | not yet | not yet |
+| `sdm_slice_split_fast` | Faster grade in the strip, release 1.2's function at 833 ps in release 1.1's slot | SIGNOFF PASS | 10337c6 | rel13-1 |
 
-Release 1.2 is the strip's current signed-off release. The [Release notes](doc/release.rst) give every
-level's figures with their runs.
+Release 1.2 is the strip's current signed-off release at 941 ps, and the faster grade in the strip its drop-in
+at 833 ps. The release run rel13-1 of commit 10337c6 rebuilt all eight levels from a clean clone, and each gave
+the verdict above. The [Release notes](doc/release.rst) give every level's figures with their runs.
 
 ## Targets
 
 Release 1.2's figures are from its release run rel12-2 of commit 0034dbd and the sign-off rows that the run
 wrote to `runs/signoff.csv`. The rest are from the runs spare-1 (the spare-cell base) and eco2-2, whose
 records name no commit, and whose sign-off figures rel12-2 gave again. Figures marked (est.) rest on the SRAMs'
-typical-only timing views, derated by 10%, or on their abstract power views and the specification's macro
-estimates. The last column is filled in after its release run.
+typical-only timing views, derated by 10% (40% for the faster grade), or on their abstract power views and the
+specification's macro estimates. The faster grade's figures are from its release run rel13-1, whose sign-off
+equals its closure run sfast-2, unless another run is named.
 
-| Requirement | Target | Release 1.2 | Run, commit | `sdm_slice_split_fast` |
+| Requirement | Target | Release 1.2 | Run, commit | `sdm_slice_split_fast` (rel13-1, 10337c6, unless a run is named) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps (833 ps for `sdm_slice_split_fast`) | +53.3 ps | rel12-2, 0034dbd | not yet signed off |
-| Hold at SS and FF | met | +36.9 ps SS, +12.3 ps FF (est.) | rel12-2, 0034dbd | not yet signed off |
-| APB clock and scan shift | 10 ns | +202.4 ps | rel12-2, 0034dbd | not yet signed off |
-| Latency | 8 cycles, cycle-exact against the model | 8, every bench run cycle-exact | rel12-2, 0034dbd | not yet signed off |
-| Throughput | 2 symbols per cycle | 2 (bench run `workload`) | rel12-2, 0034dbd | not yet signed off |
-| Bench time | all runs under 40 s | 12 runs, 867,352 cycles, 19.8 s | eco2-2 | not yet signed off |
-| SLVT share of cells | at most 32% | 1.5% routed, 3.2% in synthesis | rel12-2, 0034dbd | not yet signed off |
-| Starting utilization | 52% | 52.8% at the base's floorplan, 55.8% routed | spare-1 | not yet signed off |
-| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), release 1.1's die and pins; frozen check 0 changes in 10 items | rel12-2, 0034dbd | not yet signed off |
-| Static IR drop at bump phase (46, 0) um | at most 2% per rail | 1.53% VDD (10.7 mV), 1.46% VSS (est.) | VDD rel12-2, 0034dbd; VSS eco2-2 | not yet signed off |
-| Power at TT, workload | none set | 76.7 mW, macros 71.8 mW (est.) | rel12-2, 0034dbd | not yet signed off |
-| Clock skew; macro lead at FF | flops within 30 ps; macros 45 ps early | 13.2 ps in the sign-off, 14.8 ps in the clock report; 86 to 108 ps | sign-off rel12-2, 0034dbd; clock report spare-1, eco2-2 within 0.1 ps | not yet signed off |
-| Routing on M1 to M7 | clean | 0 router markers | rel12-2, 0034dbd | not yet signed off |
-| DRC, LVS | no class beyond a stock block's | DRC passes in 50 of 248 windows (242,957 stock markers not judged) and in four more draws; LVS passes | rel12-2, 0034dbd; count eco2-2 | not yet signed off |
-| Withdrawn 256x32 macro | build fails on any instance | checked on netlist, DEF and GDS; the faults check plants one | rel12-2, 0034dbd | not yet signed off |
-| Size | about 50,000 placed instances | 26,685 placed standard cells and 32 macros (19,090 in synthesis), missed | spare-1; synthesis rel12-2, 0034dbd | not yet signed off |
-| Coverage; mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 30 of 30, 19 of 20 | rel12-2, 0034dbd | not yet signed off |
-| ECO 2: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 58 | 0, 0, 0, 0; 55 | rel12-2, 0034dbd | not yet signed off |
+| Core clock, setup at SS | 941 ps (833 ps for `sdm_slice_split_fast`) | +53.3 ps | rel12-2, 0034dbd | +43.9 ps at 833 ps, with the macros derated 40% (est.) |
+| Hold at SS and FF | met | +36.9 ps SS, +12.3 ps FF (est.) | rel12-2, 0034dbd | +36.6 ps SS, +12.3 ps FF (est.) |
+| APB clock and scan shift | 10 ns | +202.4 ps | rel12-2, 0034dbd | +108.7 ps |
+| Latency | 8 cycles, cycle-exact against the model | 8, every bench run cycle-exact | rel12-2, 0034dbd | 8, every bench run cycle-exact; the 12 runs also pass at 833 ps (sfb-6) |
+| Throughput | 2 symbols per cycle | 2 (bench run `workload`) | rel12-2, 0034dbd | 2 (bench run `workload`) |
+| Bench time | all runs under 40 s | 12 runs, 867,352 cycles, 19.8 s | eco2-2 | release 1.2's 12 runs at 941 ps, 25.2 s |
+| SLVT share of cells | at most 32% | 1.5% routed, 3.2% in synthesis | rel12-2, 0034dbd | 6.7% routed, 8.1% in synthesis |
+| Starting utilization | 52% | 52.8% at the base's floorplan, 55.8% routed | spare-1 | 53.0% at its floorplan (bound 53.5%, frozen slot), 56.6% routed |
+| Outline | about 4:1 | core 305.424 x 76.410 um (4.00:1), release 1.1's die and pins; frozen check 0 changes in 10 items | rel12-2, 0034dbd | release 1.2's core, die and pins; frozen check 0 changes in 3 items |
+| Static IR drop at bump phase (46, 0) um | at most 2% per rail | 1.53% VDD (10.7 mV), 1.46% VSS (est.) | VDD rel12-2, 0034dbd; VSS eco2-2 | 1.48% VDD (10.3 mV), 1.62% VSS (11.4 mV) (est.); at most 11.7 mV along the row (sfast-1) |
+| Power at TT, workload | none set | 76.7 mW, macros 71.8 mW (est.) | rel12-2, 0034dbd | 85.6 mW at 833 ps, macros 80.7 mW (est.); 85.0 mW at SS (sfast-1); own run 85.7 mW (sfp-1) |
+| Clock skew; macro lead at FF | flops within 30 ps; macros 45 ps early | 13.2 ps in the sign-off, 14.8 ps in the clock report; 86 to 108 ps | sign-off rel12-2, 0034dbd; clock report spare-1, eco2-2 within 0.1 ps | 18.7 ps in the sign-off, 18.6 ps in the clock report; 84 to 110 ps |
+| Routing on M1 to M7 | clean | 0 router markers | rel12-2, 0034dbd | 0 router markers |
+| DRC, LVS | no class beyond a stock block's | DRC passes in 50 of 248 windows (242,957 stock markers not judged) and in four more draws; LVS passes | rel12-2, 0034dbd; count eco2-2 | DRC passes in 50 of 248 windows (244,372 stock markers not judged) and in four more draws; LVS passes |
+| Withdrawn 256x32 macro | build fails on any instance | checked on netlist, DEF and GDS; the faults check plants one | rel12-2, 0034dbd | checked on netlist, DEF and GDS; the faults check plants one |
+| Size | about 50,000 placed instances | 26,685 placed standard cells and 32 macros (19,090 in synthesis), missed | spare-1; synthesis rel12-2, 0034dbd | 28,851 placed standard cells and 32 macros (19,604 in synthesis), missed |
+| Coverage; mutants | 90%; 26 of 30 and 14 of 20 | 99.7% lines, 99.0% branches; 30 of 30, 19 of 20 | rel12-2, 0034dbd | 99.7% lines, 99.0% branches; 30 of 30, 19 of 20 |
+| ECO 2: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 58 | 0, 0, 0, 0; 55 | rel12-2, 0034dbd | not an ECO |
 
 ## Open
 
@@ -70,8 +72,13 @@ estimates. The last column is filled in after its release run.
 - The sign-off's random draw put no mutant in ECO 2's new logic. Four wrong copies of the refresh engine
   failed the `saturation` run outside the sign-off (Verification, Release 1.2).
 - ECO 2's early check stays open on the scan ports' bounds, a tool item (below).
-- The weaknesses listed in Verification, Known weaknesses, among them the faster grade's reset sweeps, which
-  run at release 1.1's clock ratio only.
+- The faster grade in the strip fills its frozen slot to 53.01% at the floorplan, beyond the 1% around 52% of
+  the other levels. Its drop was judged on the workload's average power, and over the bench's measured window
+  (94.3 mW) it would read about 12.9 mV at the worst phase, over the power plan's 12.6 mV (Release notes,
+  Faster grade in the strip).
+- At 833 ps the model's shortest reset is 35.8 ns, under the specification's 40 ns (Verification, Faster grade
+  in the strip), and the tall grade's sign-off runs its reset sweeps at release 1.1's clock ratio only.
+- The other weaknesses listed in Verification, Known weaknesses.
 
 The Release notes and the rows of `signoff/pending` give the rest, and where the spare-cell base and release
 1.2 depart from their plan.
@@ -92,6 +99,7 @@ and the four tools whose versions and steps are listed in [Tools](tools/README.r
 make ci                     # the test command, which .ci/run calls
 make signoff                # every level from the RTL to GDS, the sign-off command, then the own checks
 make handoff RELEASE=eco2   # release 1.2's hand-off views into build/handoff/sdm_slice_split_eco2/
+make handoff RELEASE=sfast  # the faster grade in the strip's, into build/handoff/sdm_slice_split_fast/
 ```
 
 Every result is rebuilt from committed files, and `build/` may be a link to a cache folder. The full list of
