@@ -12,6 +12,7 @@ HANDOFF_NETLIST ?= $(SYNTH_NETLIST)
 else ifeq ($(RELEASE),1.1)
 HANDOFF_LAYOUT ?= build/eco1/layout
 HANDOFF_NETLIST ?= build/eco1/synth/sdm_slice.synth.v
+HANDOFF_SIGNOFF ?= build/signoff/sdm_slice_eco1
 else ifeq ($(RELEASE),tall)
 HANDOFF_CELL = sdm_slice_tall
 HANDOFF_LAYOUT ?= build/tall
@@ -58,6 +59,8 @@ endif
 # the top constraint files of each mode: the faster grade has its own clock
 HANDOFF_CONSTRAINTS_TOP ?= constraints/sdm_slice
 HANDOFF_DIR ?= build/handoff/release-$(RELEASE)
+# the sign-off's outputs of the release, whose parasitics the timing models read
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_CELL)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_INPUTS = $(HANDOFF_DIR)/inputs
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.gds .lef .v .spef _ss.lib _ff.lib .func.sdc .shift.sdc)
@@ -79,6 +82,13 @@ endif
 # the layout's own parasitics when the router left them, else an extraction of the routed database
 HANDOFF_FLOW_SPEF = $(wildcard $(HANDOFF_LAYOUT)/eco.spef)
 
+# The views read the layout and the sign-off's outputs as they stand and build neither, so that the hand-off never
+# lays the slice out again behind the signed-off layout. The input stamps still hash them, so a new layout or
+# sign-off makes the views again.
+HANDOFF_DB = $(HANDOFF_LAYOUT)/eco.odb
+# $(call handoff_need,FILES,WHERE THEY COME FROM)
+handoff_need = @for file in $(1); do test -s $$file || { echo "handoff: $$file is missing; $(2)"; exit 1; }; done
+
 # the timing sessions of a derivative read the layout's own parasitics where there are, because the tool warns on
 # a file that names another design than the database
 HANDOFF_SESSION_SPEF = $(or $(if $(HANDOFF_RENAME),$(HANDOFF_FLOW_SPEF)),$(HANDOFF_DIR)/$(HANDOFF_CELL).spef)
@@ -92,67 +102,96 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/%: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_run,VIEW,LOG,SETTINGS)
-handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(HANDOFF_LAYOUT)/eco.odb HANDOFF_CELL=$(HANDOFF_CELL) $(3) \
+handoff_run = rm -f $@; HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.new HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CELL=$(HANDOFF_CELL) $(3) \
   $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$(2)) || { tail -5 $(HANDOFF_DIR)/$(2); exit 1; }; \
   test -s $@.new || { echo "handoff: $(@F) was not written, see $(HANDOFF_DIR)/$(2)"; exit 1; }; $(handoff_name)
 
 # layout
-$(HANDOFF_INPUTS)/gds.inputs: $(HANDOFF_LAYOUT)/eco.gds $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),)
+$(HANDOFF_INPUTS)/gds.inputs: $(HANDOFF_RENAME) FORCE
+	$(call handoff_need,$(HANDOFF_LAYOUT)/eco.gds,the layout flow of release $(RELEASE) writes it)
+	$(call flow_inputs,$(HANDOFF_LAYOUT)/eco.gds $(filter-out FORCE,$^),)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).gds: $(HANDOFF_INPUTS)/gds.inputs
 	cp $(HANDOFF_LAYOUT)/eco.gds $@.new
 	$(handoff_name)
 
-$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),)
+$(HANDOFF_INPUTS)/lef.inputs: flow/handoff.tcl $(HANDOFF_RENAME) FORCE
+	$(call handoff_need,$(HANDOFF_DB),the layout flow of release $(RELEASE) writes it)
+	$(call flow_inputs,$(firstword $^) $(HANDOFF_DB) $(filter-out FORCE $(firstword $^),$^),)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).lef: $(HANDOFF_INPUTS)/lef.inputs
 	$(call handoff_run,lef,lef.log)
 
 # netlist and parasitics
-$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),)
+$(HANDOFF_INPUTS)/netlist.inputs: flow/handoff.tcl $(HANDOFF_RENAME) FORCE
+	$(call handoff_need,$(HANDOFF_DB),the layout flow of release $(RELEASE) writes it)
+	$(call flow_inputs,$(firstword $^) $(HANDOFF_DB) $(filter-out FORCE $(firstword $^),$^),)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_INPUTS)/netlist.inputs
 	$(call handoff_run,netlist,netlist.log)
 
 ifneq ($(HANDOFF_FLOW_SPEF),)
-$(HANDOFF_INPUTS)/spef.inputs: $(HANDOFF_FLOW_SPEF) $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),copy)
+$(HANDOFF_INPUTS)/spef.inputs: $(HANDOFF_RENAME) FORCE
+	$(call flow_inputs,$(HANDOFF_FLOW_SPEF) $(filter-out FORCE,$^),copy)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).spef: $(HANDOFF_INPUTS)/spef.inputs
 	cp $(HANDOFF_FLOW_SPEF) $@.new
 	$(handoff_name)
 else
-$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(KIT_PLATFORM_DIR)/rcx_patterns.rules $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),extract)
+$(HANDOFF_INPUTS)/spef.inputs: flow/handoff.tcl $(KIT_PLATFORM_DIR)/rcx_patterns.rules $(HANDOFF_RENAME) FORCE
+	$(call handoff_need,$(HANDOFF_DB),the layout flow of release $(RELEASE) writes it)
+	$(call flow_inputs,$(firstword $^) $(HANDOFF_DB) $(filter-out FORCE $(firstword $^),$^),extract)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).spef: $(HANDOFF_INPUTS)/spef.inputs
 	$(call handoff_run,spef,spef.log)
 endif
 
 # timing models from the functional constraints without the driving cell, which the model would otherwise
-# count into every arc from the clock port
-$(HANDOFF_DIR)/model/sdm_slice.func.sdc: $(HANDOFF_CONSTRAINTS_TOP).func.sdc $(HANDOFF_CONSTRAINTS)
+# count into every arc from the clock port. The copies stand in a folder of their own, since it is emptied
+# whenever they are made again.
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/constraints/sdm_slice.func.sdc
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_CONSTRAINTS_TOP).func.sdc $(HANDOFF_CONSTRAINTS)
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	for file in $(HANDOFF_CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file) || exit 1; done
 	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_CONSTRAINTS_TOP).func.sdc > $@
 	grep -n set_driving_cell $(@D)/*; test $$? -eq 1
 
-$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
-                                $(HANDOFF_DIR)/model/sdm_slice.func.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$*)
+# The models read the sign-off's parasitics of their corner, not the layout's own: the two extractions differ in
+# wire capacitance by enough to move a port's slack by several ps against the sign-off, and the views are
+# written after it.
+HANDOFF_MODEL_SPEF_ss = $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_MODEL_SPEF_ff = $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 
+$(HANDOFF_INPUTS)/%.lib.inputs: flow/handoff.tcl scripts/view_ocv.py $(HANDOFF_MODEL_SDC) $(HANDOFF_CONSTRAINTS) \
+                                $(FLOW_KIT_STAMP) FORCE
+	$(call handoff_need,$(HANDOFF_DB),the layout flow of release $(RELEASE) writes it)
+	$(call handoff_need,$(HANDOFF_MODEL_SPEF_$*),the sign-off run that writes $(HANDOFF_SIGNOFF) makes it)
+	$(call flow_inputs,$(firstword $^) $(HANDOFF_DB) $(HANDOFF_MODEL_SPEF_$*) $(filter-out FORCE $(firstword $^),$^),$*)
+
+# The writer's own model of the corner stays in model/ as written. The session also times each port with the
+# derates and without, and writes the model once more without them; scripts/view_ocv.py then adds to each arc
+# what the derates change at its port less what the writer put in, and records it in model/CORNER.ocv.txt.
 $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_INPUTS)/%.lib.inputs
-	$(call handoff_run,model,$*.log,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	  HANDOFF_SPEF=$(HANDOFF_SESSION_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/model/sdm_slice.func.sdc)
+	rm -f $@ $(HANDOFF_DIR)/model/$(HANDOFF_CELL)_$*.written.lib $(addprefix $(HANDOFF_DIR)/model/$*,.nominal.lib .ports.tsv .ocv.txt)
+	HANDOFF_VIEW=model HANDOFF_OUT=$(HANDOFF_DIR)/model/$(HANDOFF_CELL)_$*.written.lib HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  HANDOFF_SPEF=$(HANDOFF_MODEL_SPEF_$*) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
+	  HANDOFF_NOMINAL=$(HANDOFF_DIR)/model/$*.nominal.lib HANDOFF_PORTS=$(HANDOFF_DIR)/model/$*.ports.tsv \
+	  $(call layout_run,flow/handoff.tcl,$(HANDOFF_DIR)/$*.log) || { tail -5 $(HANDOFF_DIR)/$*.log; exit 1; }
+	$(PYTHON) scripts/view_ocv.py --written $(HANDOFF_DIR)/model/$(HANDOFF_CELL)_$*.written.lib \
+	  --nominal $(HANDOFF_DIR)/model/$*.nominal.lib --ports $(HANDOFF_DIR)/model/$*.ports.tsv \
+	  --ocv $(HANDOFF_DIR)/model/$*.ocv.txt --out $@.new
+	mv $@.new $@
 
 # constraints of each mode, resolved against the routed tree
-$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(HANDOFF_LAYOUT)/eco.odb $(HANDOFF_SESSION_SPEF) \
+# (the parasitics are the hand-off's own view where the layout left none)
+$(HANDOFF_INPUTS)/%.sdc.inputs: flow/handoff.tcl $(filter $(HANDOFF_DIR)/%,$(HANDOFF_SESSION_SPEF)) \
                                 $(HANDOFF_CONSTRAINTS_TOP).%.sdc $(HANDOFF_CONSTRAINTS) $(FLOW_KIT_STAMP) $(HANDOFF_RENAME) FORCE
-	$(call flow_inputs,$(filter-out FORCE,$^),$*)
+	$(call handoff_need,$(HANDOFF_DB) $(HANDOFF_SESSION_SPEF),the layout flow of release $(RELEASE) writes it)
+	$(call flow_inputs,$(firstword $^) $(HANDOFF_DB) $(HANDOFF_SESSION_SPEF) \
+	  $(filter-out FORCE $(firstword $^) $(HANDOFF_SESSION_SPEF),$^),$*)
 
 $(HANDOFF_DIR)/$(HANDOFF_CELL).%.sdc: $(HANDOFF_INPUTS)/%.sdc.inputs
 	$(call handoff_run,sdc,$*.log,HANDOFF_MODE=$* HANDOFF_LIBS="$(FLOW_LIBS_SS) $(FLOW_LIBS_FF)" \
