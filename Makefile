@@ -73,3 +73,6 @@ ci:
 -include flow/sfast.mk
 -include flow/sfast_bench.mk
 -include flow/sfast_power.mk
+-include flow/link.mk
+-include flow/ports.mk
+-include flow/integration.mk
