@@ -41,8 +41,7 @@ sfast-bench-833: $(SFAST_BENCH_NEEDS)
 
 # bad inputs, each of which must fail for its own reason. One build runs neighbor on the real vectors, pilots
 # with one expected output changed, delay on an empty folder and the self-test without its N line, so that its
-# planted group 2 is a mismatch. The judge then reads copies of the neighbor log without its BENCH PASS, with an
-# error line ahead of it and with an exit status of 1.
+# planted group 2 is a mismatch. The judge then reads copies of the neighbor log, as for the tall grade.
 SFAST_BENCH_FAULTS = $(SFAST_BENCH_DIR)/faults
 
 sfast-bench-833-faults: $(SFAST_BENCH_NEEDS)
@@ -72,18 +71,25 @@ sfast-bench-833-faults: $(SFAST_BENCH_NEEDS)
 	grep -q '^bench_selftest  *FAIL  mismatch: cycle [0-9]* llr (line [0-9]*): no alternative of group 2 holds ' \
 	  $(SFAST_BENCH_FAULTS)/verdict.txt
 	grep -q '^sfast bench faults: 1 of 4 pass; misses: pilots, delay, bench_selftest$$' $(SFAST_BENCH_FAULTS)/verdict.txt
-	grep -vx 'BENCH PASS' $(SFAST_BENCH_FAULTS)/sim/1.log > $(SFAST_BENCH_FAULTS)/judge/1.log
-	sed '$$i error: a line ahead of the verdict' $(SFAST_BENCH_FAULTS)/sim/1.log > $(SFAST_BENCH_FAULTS)/judge/2.log
-	cp $(SFAST_BENCH_FAULTS)/sim/1.log $(SFAST_BENCH_FAULTS)/judge/3.log
-	echo 0 > $(SFAST_BENCH_FAULTS)/judge/1.status
-	echo 0 > $(SFAST_BENCH_FAULTS)/judge/2.status
-	echo 1 > $(SFAST_BENCH_FAULTS)/judge/3.status
-	@printf '%s\n' '+test=no_pass_line' '+test=error_line' '+test=exit_status' > $(SFAST_BENCH_FAULTS)/judge/plusargs.txt
-	$(PYTHON) $(FAST_BENCH_JUDGE) --runs $(SFAST_BENCH_FAULTS)/judge/plusargs.txt --results $(SFAST_BENCH_FAULTS)/judge \
-	  --logs $(SFAST_BENCH_FAULTS)/judge/runs --title "sfast bench judge faults" > $(SFAST_BENCH_FAULTS)/judge.txt; \
-	  status=$$?; cat $(SFAST_BENCH_FAULTS)/judge.txt; test $$status -ne 0
-	grep -q '^no_pass_line  *FAIL  the log ends without BENCH PASS: checked ' $(SFAST_BENCH_FAULTS)/judge.txt
-	grep -q '^error_line  *FAIL  error: a line ahead of the verdict$$' $(SFAST_BENCH_FAULTS)/judge.txt
-	grep -q '^exit_status  *FAIL  simulator exit 1$$' $(SFAST_BENCH_FAULTS)/judge.txt
-	grep -q '^sfast bench judge faults: 0 of 3 pass; ' $(SFAST_BENCH_FAULTS)/judge.txt
+	$(call bench_judge_faults,$(SFAST_BENCH_FAULTS),sfast bench judge faults)
 	@echo "sfast-bench-833-faults: the judge failed every bad run and the planted self-test, and passed the good one"
+
+# every reset at the specification's minimum length at 833 ps, from release 1.2's model on its RTL
+SFAST_RESET_MIN_DIR = build/reset_min_sfast
+SFAST_RESET_MIN_FILES = $(filter-out $(SFAST_BENCH_SRC)/%,$(SFAST_BENCH_FILES)) $(ECO2_SRC)/tb/sdm_slice_tb.sv
+
+.PHONY: sfast-reset-min-833 sfast-reset-min-833-faults
+
+$(SFAST_RESET_MIN_DIR)/cases_833/stamp: $(RESET_MIN) $(ECO2_SRC)/stamp
+	$(call reset_min_cases,$(ECO2_SRC)/model)
+
+$(SFAST_RESET_MIN_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SFAST_RESET_MIN_FILES) > $@
+
+sfast-reset-min-833: $(SFAST_RESET_MIN_DIR)/cases_833/stamp $(ECO2_SRC)/stamp $(SFAST_RESET_MIN_DIR)/files.f
+	$(call reset_min_runs,$(SFAST_RESET_MIN_DIR),sfast reset min 833)
+
+sfast-reset-min-833-faults: $(SFAST_RESET_MIN_DIR)/cases_833/stamp $(SFAST_CASES)/stamp $(ECO2_SRC)/tests/cases/stamp
+	$(call reset_min_faults,$(SFAST_RESET_MIN_DIR),$(SFAST_CASES),$(ECO2_SRC)/tests/cases,$(ECO2_SRC)/model)
+	@echo "sfast-reset-min-833-faults: the short resets and the changed model failed, the release's vectors passed"
