@@ -73,6 +73,7 @@ ci:
 -include flow/sfast.mk
 -include flow/sfast_bench.mk
 -include flow/sfast_power.mk
+-include flow/drop.mk
 -include flow/link.mk
 -include flow/ports.mk
 -include flow/integration.mk

@@ -39,6 +39,48 @@ def dump_unit(vcd):
     return int(match.group(1)) * TIME_UNITS[match.group(2)]
 
 
+def configuration(path, seen=()):
+    if path in seen:
+        raise Failure(f"{path} includes itself")
+    try:
+        table = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{path}: {error}")
+    included = table.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in configuration(name, seen + (path,)).items():
+            table.setdefault(key, value)
+            if isinstance(value, dict) and isinstance(table[key], dict):
+                for inner, setting in value.items():
+                    table[key].setdefault(inner, setting)
+    return table
+
+
+# as the sign-off picks it: [power] workload, else the bench's run named after the workload, else its first run,
+# with the first clock's period added where the run sets none
+def workload(arguments):
+    table = configuration(arguments.config)
+    text = table.get("power", {}).get("workload")
+    try:
+        design = json.loads(Path(table["design"]).read_text())
+        runs = design["bench"]["plusargs"]
+        period = design["clocks"][0]["period_ns"]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise Failure(f"{arguments.config}: no bench runs or clocks in its design description ({error})")
+    if text is None:
+        text = next((run for run in runs if "workload" in run), runs[0] if runs else None)
+    if not text or not text.lstrip().startswith("+"):
+        raise Failure(f"{arguments.config}: the workload '{text}' is no list of plusargs")
+    if "period_ns" not in plusargs_names(text):
+        text = f"{text} +period_ns={period:g}"
+    plusargs(text)
+    print(text)
+
+
+def plusargs_names(text):
+    return {word.lstrip("+").partition("=")[0] for word in text.split()}
+
+
 # the bench counts cycle N from the core clock's rising edge at (N + 0.5) periods
 def window(arguments):
     workload = plusargs(arguments.workload)
@@ -145,6 +187,8 @@ def compare(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
+    resolve = commands.add_parser("workload", help="the plusargs of the run that gives the sign-off's power")
+    resolve.add_argument("--config", required=True, help="the level's sign-off configuration")
     first = commands.add_parser("window", help="the bench's measured window in the dump's time steps")
     first.add_argument("--workload", required=True, help="the bench's plusargs")
     first.add_argument("--vcd", required=True, type=Path)
@@ -157,6 +201,9 @@ def main():
     second.add_argument("--name", default="power")
     arguments = parser.parse_args()
     try:
+        if arguments.command == "workload":
+            workload(arguments)
+            return 0
         if arguments.command == "window":
             window(arguments)
             return 0
