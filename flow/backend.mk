@@ -127,11 +127,14 @@ $(FLOW_OUT)/eco.png: flow/picture.tcl $(FLOW_OUT)/eco.def
 
 # the whole sign-off: the command on the routed GDS of release 1.0, the project's own checks, then the same
 # for ECO 1, which is patched into that layout, the tall derivative, the faster grade, the split derivative, its
-# spare-cell base, ECO 2, which is patched into the base's layout, and the faster grade in the strip
+# spare-cell base, ECO 2, which is patched into the base's layout, and the faster grade in the strip; then the
+# integration check of the strip's two current releases, and its planted faults
 signoff: $(FLOW_OUT)/eco.gds $(FLOW_OUT)/clock_report.txt check-floorplan
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/sdm_slice.toml -j $(SIGNOFF_JOBS); \
 	  status=$$?; $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco1 || status=1; $(MAKE) --no-print-directory signoff-tall || status=1; \
 	  $(MAKE) --no-print-directory signoff-fast || status=1; $(MAKE) --no-print-directory signoff-split || status=1; \
 	  $(MAKE) --no-print-directory signoff-spare || status=1; $(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	  $(MAKE) --no-print-directory signoff-sfast || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-sfast || status=1; \
+	  $(MAKE) --no-print-directory integration-check || status=1; \
+	  $(MAKE) --no-print-directory integration-faults || status=1; exit $$status
