@@ -197,6 +197,49 @@ Faster grade in the strip
    * - ``make sfast-early``
      - Part of ``make levels-early``: the early sign-off and the floorplan check on the placed DEF.
 
+Integration check
+-----------------
+
+``make signoff`` ends with ``make integration-check`` and ``make integration-faults``. They read the layouts,
+the sign-off's outputs and the hand-off views of release 1.2 and the faster grade in the strip, and start
+neither the flow nor a sign-off. Each check's output is in ``build/link/``, ``build/ports/``, ``build/drop/``
+and the bench folders named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make integration-views``
+     - The hand-off views of the spare-cell base, release 1.2 and the faster grade in the strip, with the
+       hand-off check and its faults.
+   * - ``make link-eco2``, ``make link-sfast``
+     - Two slices of one release 350 um apart, with the 64 link nets routed and extracted across the channel,
+       timed flat and by the views at SS setup, SS hold and FF hold, and judged by the link rules
+       (Integration notes, Slice chain). ``LINK_VIEWS=written`` times the views as the writer left them.
+   * - ``make link-eco2-written``, ``make link-sfast-written``
+     - The same pair by the written views, which must fail the rule on the view's error.
+   * - ``make ports-eco2``, ``make ports-sfast``
+     - One slice timed flat and by its views at every port group, written and final views side by side.
+   * - ``make eco2-power-941``
+     - Release 1.2's own power at TT on its routed netlist at 941 ps, as ``make sfast-power-833`` is the
+       grade's.
+   * - ``make drop-eco2``, ``make drop-sfast``
+     - The static drop at the whole workload's and the measured window's activity, at the signed-off phase
+       and, for the grade, at the two worst phases of its sweep. ``DROP_GRID=layout`` solves it with the
+       layout tool instead.
+   * - ``make fast-reset-min-833``, ``make sfast-reset-min-833``
+     - The three reset runs with every reset at the specification's minimum length at 833 ps, on release
+       1.1's and release 1.2's RTL.
+   * - ``make fast-selftest-833``
+     - The tall grade's self-test with its case timed again for both clocks, at 833 ps and 941 ps.
+   * - ``make integration-faults``
+     - The ``-faults`` target of each check above: a channel net made slow and a view with one setup arc
+       20 ps short for the link, the same view for the port groups, a high sign-off figure, a scaled window
+       and a missing report for the drop, short resets and a changed model for the reset runs, and the
+       planted self-test error. Each must fail for its own reason.
+
 DRC draws
 ---------
 
@@ -245,4 +288,6 @@ views carry the level's name as cell name. ``make handoff-check`` confirms the v
      - faster grade in the strip
      - ``build/handoff/sdm_slice_split_fast/``
 
-The hand-off check holds release 1.2's LEF equal to the spare-cell base's but for the cell name.
+The hand-off check holds release 1.2's LEF equal to the spare-cell base's but for the cell name. The Liberty
+views read the sign-off's parasitics, so ``make handoff`` needs the level's sign-off run, and it never lays out
+or signs off the level itself.

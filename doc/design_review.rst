@@ -618,3 +618,57 @@ figures. Its findings are FS1 to FS5.
        that the model places for the grade's clock.
      - the sign-off's power, 85.6 mW at TT (run sfast-1), against the project's own power run at 833 ps
        (``make sfast-power-833``, run sfp-1)
+
+Review of the integration check
+-------------------------------
+
+One reviewer who had no part in the plan read the plan of the integration check of the strip's current
+releases (release 1.2 and the faster grade in the strip), with their measured figures. Its findings are IC1 to
+IC5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IC1
+     - The timing model writer sets derates aside, and the chip's 5% OCV does not reach a view's check arcs,
+       so against flat timing a view reads high by about 18 ps on every input at SS, and at FF hold alike.
+     - serious
+     - The model runs carry what the chip applies. The view's script adds the slice's inside OCV to its arcs,
+       taken from the layout at each corner by timing every port with and without the derates, less what the
+       writer already carried, and the views read the sign-off's parasitics. The pair is also timed with OCV
+       off in both runs.
+     - ``make link-eco2``, ``make link-sfast``, ``make ports-eco2`` and ``make ports-sfast`` (Integration
+       notes, Strip releases at the chip)
+   * - IC2
+     - The own drop run's 5% tolerance is as large as the window's margin to the sign-off's 14.0 mV.
+     - minor as corrected
+     - Each rail's window figure is corrected by the ratio of the sign-off's drop to the own run's at the
+       whole workload, and a corrected figure at or over 14.0 mV is a listed miss of that release.
+     - ``make drop-eco2``, ``make drop-sfast``
+   * - IC3
+     - The only failing rule compared model with flat, and both use the same channel, so a slow channel net
+       lowers both and passes.
+     - serious
+     - Every flat link figure must be at least 0, and each flat setup figure at least 28 ps less the nominal
+       channel delay.
+     - ``make link-eco2-faults``, ``make link-sfast-faults`` (a channel net 50 times as slow fails both rules)
+   * - IC4
+     - A 5 ps tolerance on the view's error lets the chip time each link up to 5 ps optimistically.
+     - serious
+     - A view may read at most 1 ps above flat, on every link figure, every link bit and every port. An excess
+       that the view's script cannot remove is stated per port group as a margin that the chip adds.
+     - the ``-faults`` targets of the link and port checks (one setup arc 20 ps short fails both)
+   * - IC5
+     - The tall grade cannot take the strip grade's bench patch, and changing released runs in place changes
+       their records.
+     - serious
+     - The tall grade's self-test is timed again by a patch of its own on release 1.1's bench, and the reset
+       runs of minimum length are new runs. No sign-off configuration or recorded run changes.
+     - ``make fast-selftest-833`` and ``make fast-selftest-833-faults``; ``make fast-reset-min-833`` and
+       ``make sfast-reset-min-833``

@@ -35,8 +35,9 @@ cell name ``sdm_slice_tall`` in every view and file name, so that both outlines 
      - the interior, so nothing of the chip routes over the slice
    * - Liberty
      - ``sdm_slice_ss.lib``, ``sdm_slice_ff.lib``
-     - a timing model of the routed database with its SPEF and the functional constraints, one corner loaded in
-       each session
+     - a timing model of the routed database with the sign-off's parasitics of that corner and the functional
+       constraints, one corner loaded in each session, with the slice's inside OCV added to its output arcs
+       (Strip releases at the chip)
      - mode ``shift``, and the drivers of the inputs
    * - Netlist
      - ``sdm_slice.v``
@@ -211,6 +212,9 @@ its lane 0, the lane 1 sample of slice 63 from cycle *n* - 1. So:
 - slice 63's ``nbe_tx`` reaches slice 0's ``nbw_rx`` through one extra register on ``core_clk``.
 
 A plain ring connection would give two wrong windows in every 128 symbols of each polarization.
+
+The links of release 1.2 and of the faster grade in the strip were timed flat across a routed channel, and the
+skew allowance between neighbors that they leave is given in Strip releases at the chip.
 
 Clocks
 ------
@@ -802,6 +806,206 @@ plan's 12.6 mV (2% of 0.63 V), and 2.3 mV (0.33% of 0.70 V) of the sign-off's 2%
 (Physical design, Faster grade in the strip, for the drop at each phase). The phases that leave one row of bumps
 on the die are a miss, as for the split derivative, and the chip must place the grade at release 1.1's row phase,
 which the slice pitch of 350 um does for every slice.
+
+Strip releases at the chip
+--------------------------
+
+Release 1.2 (``sdm_slice_split_eco2``) and the faster grade in the strip (``sdm_slice_split_fast``) are the
+blocks for the strip's slots. The figures below are the project's own checks of each as the chip will use it
+(``make integration-check``, which ``make signoff`` runs), from run ic-1 on the layouts of release runs rel12-2
+and rel13-1. The sign-off command judges none of them.
+
+Timing views
+~~~~~~~~~~~~
+
+The writer of the timing models sets derates aside. Its setup and hold arcs are taken from the derated session
+and carry the slice's OCV, but its output arcs do not, so a view read the sending slice's clock-to-output
+about 24 ps early at SS and late at hold. The Liberty views of both releases therefore carry the slice's
+inside OCV on every output arc. The session times each port with the sign-off's derates and without, and adds
+the difference less what the writer carried, late on the later group and early on the earlier one. The written
+model and the added figures stay in ``model/`` beside the views (``CORNER.ocv.txt``). The views also read the
+sign-off's parasitics of their corner, because with the layout flow's own extraction the core inputs read up
+to 4.8 ps above flat at setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup arcs
+     - Hold arcs
+     - Output arcs, late
+     - Output arcs, early
+   * - SS
+     - as written (23.2 ps of OCV)
+     - as written (23.3 ps)
+     - +23.9 ps (17 to 29)
+     - -23.0 ps (16 to 28)
+   * - FF
+     - as written (13.2 ps)
+     - as written (13.3 ps)
+     - +13.6 ps (10 to 16)
+     - -13.1 ps (10 to 15)
+
+These are release 1.2's figures, and the grade's are within 1 ps. The clock pins' clock-tree groups keep the
+nominal insertion, which a chip tree is balanced to. The chip must not derate the views, since they carry the
+slice's own variation, and applies its OCV to its own cells and nets only.
+
+Each port group of the Interface table was timed flat, on the signed-off netlist with the sign-off's parasitics
+and the release's functional constraints, and by its view with the same external delays, driver and load.
+On every port the view reads at most 1 ps above flat, except the hold of the inputs below. A Liberty pin holds
+its whole net as one lumped capacitance, which the outside driver charges more slowly than the flat RC net, so
+data reach the view's pin late and hold reads high. The excess grows with the pin's capacitance (0.45 ps/fF on
+the APB inputs, whose nets run far into the slice). No change of the view's script removes it, so the chip adds
+these margins to the hold of those inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Inputs
+     - Check
+     - Release 1.2
+     - Faster grade in the strip
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - hold at SS
+     - 13 ps (excess 12.6 ps)
+     - 11 ps (excess 10.4 ps)
+   * - the same
+     - hold at FF
+     - 9 ps (8.6 ps)
+     - 8 ps (7.1 ps)
+   * - ``cr_valid``, ``cr_pilot``, ``cr_data``
+     - hold at SS
+     - 2 ps (1.1 ps)
+     - none (0.3 ps at most)
+
+Every output group reads 8 to 42 ps below flat with the added OCV. Flat timing of a lone slice credits the
+clock path that the launching register shares with the reference register of the port budget, which a
+receiving register in another block never shares.
+
+Neighbor link across a channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two slices of one release were placed 350 um apart, west slice W at x = 0 and east slice E at 350 um. The router
+joined the 64 link nets between their hand-off LEFs as straight M4 wires of 42.47 um, with no marker, and the
+channel was extracted with the kit's rules (0.77 kOhm and 2.8 fF a net, one extraction for both corners, since
+the rules have one corner). One ``core_clk`` port feeds both slices with the same arrival, so each figure is
+what is left for the chip's skew between neighbors. Flat timing uses both signed-off netlists with the
+sign-off's parasitics, its derates and the functional case settings, with 28 ps of setup and 10 ps of hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Link slack (ps)
+     - SS setup W to E
+     - SS setup E to W
+     - SS hold W to E
+     - SS hold E to W
+     - FF hold W to E
+     - FF hold E to W
+   * - Release 1.2, flat
+     - 504.9
+     - 529.0
+     - 183.9
+     - 180.7
+     - 82.6
+     - 84.6
+   * - by the views, less flat
+     - -2.2
+     - -2.8
+     - -2.2
+     - -2.3
+     - -1.8
+     - -1.8
+   * - Faster grade, flat
+     - 382.0
+     - 329.8
+     - 159.5
+     - 159.7
+     - 71.6
+     - 74.6
+   * - by the views, less flat
+     - -2.6
+     - -3.1
+     - -2.5
+     - -2.5
+     - -1.9
+     - -1.8
+
+Every path runs from ``u_input`` (``nbe_tx`` or ``nbw_tx`` register) to ``u_window.s2_sample`` in the other
+slice. The views read each link within 1 ps of flat or below it, on the figures and on each of the 32 bits. By
+the views as the writer left them, the same links read 10.6 to 23.3 ps above flat, the missing output OCV.
+Each setup figure is far above the 28 ps, less the nominal channel delay of 1.6 to 5.2 ps, that the port
+budgets guarantee, because each side meets its inside budget with margin.
+
+Any skew between the two slices helps one direction and hurts the other, so the chip's skew allowance between
+neighbors is the smallest figure. This is the limit for the chip's clock tree at each neighbor pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Release
+     - Skew allowance
+     - Bound by
+   * - ``sdm_slice_split_eco2``
+     - 82.6 ps
+     - hold at FF, W to E; the views read it 1.8 ps low
+   * - ``sdm_slice_split_fast``
+     - 71.6 ps
+     - hold at FF, W to E; the views read it 1.9 ps low
+
+The allowance holds for these layouts. A new layout of either release is only held to the port budgets, which
+leave 28 ps at SS.
+
+Drop at the measured window's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off judges the drop at the power of the whole workload run, which includes the start-up before LLR
+enable. Over the bench's measured window release 1.2 draws 83.3 mW against 76.7 mW (run e2p-1) and the grade
+94.3 mW against 85.7 mW (run sfp-1). The project's own drop run solves the grid at the sign-off's feed points,
+first at the whole run's activity, where every rail agreed with the sign-off within 0.1%, then at the window's,
+and corrects each window figure by the ratio of the sign-off's drop to its own at the whole run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Release, bump phase
+     - VDD, whole run
+     - VDD, window
+     - VSS, whole run
+     - VSS, window
+   * - Release 1.2, (46, 0) um
+     - 10.7 mV
+     - 11.4 mV
+     - 10.2 mV
+     - 10.9 mV
+   * - Faster grade, (46, 0) um
+     - 10.3 mV
+     - 11.2 mV
+     - 11.4 mV
+     - 11.9 mV
+   * - Faster grade, (4, 0) um
+     - 11.7 mV
+     - 12.2 mV
+     - 10.0 mV
+     - 10.5 mV
+   * - Faster grade, (96, 0) um
+     - 11.7 mV
+     - 12.2 mV
+     - 9.9 mV
+     - 10.5 mV
+
+The drop grows by 4 to 7% over the window while the power grows by 9 to 10%, because the extra power is in the
+logic and the worst nodes are at the table macros, whose power barely moves. Every window figure stays under
+the power plan's 12.6 mV (2% of 0.63 V), so the chip's grid keeps at least 1.2 mV of it for release 1.2 and
+0.4 mV for the grade, and at least 1.8 mV of the sign-off's 14.0 mV (2% of 0.70 V). Release 1.2 was run at its
+signed-off phase, the worst of the split derivative's sweep, and its own sweep was not made. The grid is solved
+by OpenROAD's analysis, since the layout tool's read 8.0% over the sign-off on VDD (Tools).
 
 Open routing item
 -----------------

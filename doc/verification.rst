@@ -1149,14 +1149,66 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The model's reset of minimum length is 43 bench cycles, four ``apb_pclk`` periods at 941 ps but 35.8 ns at
-  833 ps, short of the 40 ns that the specification requires. The runs placed at 833 ps before keep it, and so
-  does every start-up reset of 45 cycles (37.5 ns), because their vectors must stay byte for byte the same. The
-  sweeps use the same length, so at 833 ps they test resets shorter than the specification allows, and no run
-  tests one of exactly the minimum length. The RTL passes them all.
+  833 ps, short of the 40 ns that the specification requires. The runs placed at 833 ps before keep it, and
+  every start-up reset at 833 ps lasts 46 cycles (38.3 ns), because their vectors must stay byte for byte the
+  same. The sweeps use the same length, so at 833 ps they test resets shorter than the specification allows.
+  Resets of exactly the minimum length are run apart from them (Resets of minimum length at 833 ps).
 - The commit that the resend replaces in the core is not placed at 12.0 core cycles per APB cycle, as above.
 - Only the RTL runs at 833 ps. Neither coverage, mutants nor the gate-level simulation ran with these runs, and
   the sign-off's bench of the grade still runs at 941 ps.
-- The patched self-test is timed for 833 ps only and was not run at 941 ps.
+- The patched self-test is timed for 833 ps only and was not run at 941 ps. The tall grade's own patch is run
+  at both clocks (Tall grade's self-test at 833 ps).
 - As at 941 ps, the window sweep leaves PSLVERR unchecked where the setup phase may fall at C, here at offsets
   14 to 26.
 - Neither target is in ``make ci``.
+
+Resets of minimum length at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification holds each reset pin low for at least 16 ``core_clk`` periods and four ``apb_pclk`` periods
+(40 ns). The bench drives the reset pins at falling edges of ``core_clk``, so a reset lasts a whole number of
+core cycles, and the minimum at 833 ps is 49 cycles (40.8 ns), since 48 cycles last 39.98 ns.
+``model/reset_min/gen_reset_min.py`` loads a release's own model with the core period, ``MINIMUM_RESET`` and
+the single resets that open ``reset_core`` and ``reset_apb`` set to that minimum, and writes the three reset
+runs again as ``reset_core_min``, ``reset_apb_min`` and ``reset_both_min``, with their own seeds. At 941 ps it
+gives 43 cycles and rebuilds ``reset_both`` but for its name. Every reset in them lasts exactly 49 cycles, except
+the start-up reset (52 cycles) and the one APB reset of ``reset_both`` that must outlast a core reset. The
+script refuses a run with a reset under the minimum, and the check that it applies to a vector file fails on a
+copy with one reset a cycle short and on every earlier run at 833 ps.
+
+With the longer reset, a sweep point that loses its table load can leave a row with a write of uncertain
+outcome, under which the model cannot place the next uncertain write. The script then places one certain load
+of that row ahead of the point, as the model's own sweeps do, which adds 4 loads to ``reset_core_min`` and 12 to
+``reset_both_min``. A note line in each vector file says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Run
+     - Tall grade, release 1.1's RTL
+     - Faster grade in the strip, release 1.2's RTL
+   * - ``reset_core_min``
+     - pass, 460 core resets of 49 cycles
+     - pass, the same
+   * - ``reset_apb_min``
+     - pass, 65 APB resets of 49 cycles
+     - pass, the same
+   * - ``reset_both_min``
+     - pass, 410 core and 409 APB resets of 49 cycles
+     - pass, the same
+
+These are ``make fast-reset-min-833`` and ``make sfast-reset-min-833`` in run ic-1. Every vector file written
+before is unchanged.
+
+Tall grade's self-test at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall grade has release 1.1's function, so the strip grade's patch of the self-test, which expects ECO 2's
+sparse-entry rule and ``ID`` version 3, does not apply to it. ``eco/tall_selftest/bench.patch`` times the
+hand-written case again on a copy of release 1.1's bench, at cycles that hold at 941 ps and at 833 ps, with at
+least 3.2 ns from every ``apb_pclk`` edge that matters. ``make fast-selftest-833`` passes it at both clocks, and
+``make fast-selftest-833-faults`` fails it at 833 ps without its ``N`` line, on the planted group 2 (run ic-1).
+``make fast-bench-833`` keeps the locked case and its listed miss, and the tall grade's sign-off configuration is
+unchanged.
+

@@ -25,17 +25,16 @@ through a 2048x39 delay line, four 256x64 count stores and a refresh engine. The
 | `sdm_slice_split_fast` | Faster grade in the strip, release 1.2's function at 833 ps in release 1.1's slot | SIGNOFF PASS | 10337c6 | rel13-1 |
 
 Release 1.2 is the strip's current signed-off release at 941 ps, and the faster grade in the strip its drop-in
-at 833 ps. The release run rel13-1 of commit 10337c6 rebuilt all eight levels from a clean clone, and each gave
+at 833 ps. Timed flat across a routed channel, the neighbor links leave the chip a skew allowance of 82.6 ps
+(release 1.2) and 71.6 ps (the grade), and at the power of the bench's measured window the worst drop is
+11.4 mV and 12.2 mV, under the power plan's 12.6 mV (Integration notes, Strip releases at the chip). The release run rel13-1 of commit 10337c6 rebuilt all eight levels from a clean clone, and each gave
 the verdict above. The [Release notes](doc/release.rst) give every level's figures with their runs.
 
 ## Targets
 
-Release 1.2's figures are from its release run rel12-2 of commit 0034dbd and the sign-off rows that the run
-wrote to `runs/signoff.csv`. The rest are from the runs spare-1 (the spare-cell base) and eco2-2, whose
-records name no commit, and whose sign-off figures rel12-2 gave again. Figures marked (est.) rest on the SRAMs'
+Each figure names its run, and the commit where the run names one. Figures marked (est.) rest on the SRAMs'
 typical-only timing views, derated by 10% (40% for the faster grade), or on their abstract power views and the
-specification's macro estimates. The faster grade's figures are from its release run rel13-1, whose sign-off
-equals its closure run sfast-2, unless another run is named.
+specification's macro estimates.
 
 | Requirement | Target | Release 1.2 | Run, commit | `sdm_slice_split_fast` (rel13-1, 10337c6, unless a run is named) |
 |---|---|---|---|---|
@@ -73,11 +72,12 @@ equals its closure run sfast-2, unless another run is named.
   failed the `saturation` run outside the sign-off (Verification, Release 1.2).
 - ECO 2's early check stays open on the scan ports' bounds, a tool item (below).
 - The faster grade in the strip fills its frozen slot to 53.01% at the floorplan, beyond the 1% around 52% of
-  the other levels. Its drop was judged on the workload's average power, and over the bench's measured window
-  (94.3 mW) it would read about 12.9 mV at the worst phase, over the power plan's 12.6 mV (Release notes,
-  Faster grade in the strip).
-- At 833 ps the model's shortest reset is 35.8 ns, under the specification's 40 ns (Verification, Faster grade
-  in the strip), and the tall grade's sign-off runs its reset sweeps at release 1.1's clock ratio only.
+  the other levels.
+- By their Liberty views, the APB inputs' hold reads up to 12.6 ps high against the layout, so the chip adds a
+  margin on them (Integration notes, Strip releases at the chip).
+- At 833 ps the earlier runs' resets, start-up included, are under the specification's 40 ns. Runs with every
+  reset at the minimum pass apart from them (Verification, Faster grade in the strip), and the tall grade's
+  sign-off runs its reset sweeps at release 1.1's clock ratio only.
 - The other weaknesses listed in Verification, Known weaknesses.
 
 The Release notes and the rows of `signoff/pending` give the rest, and where the spare-cell base and release
