@@ -813,7 +813,8 @@ Strip releases at the chip
 Release 1.2 (``sdm_slice_split_eco2``) and the faster grade in the strip (``sdm_slice_split_fast``) are the
 blocks for the strip's slots. The figures below are the project's own checks of each as the chip will use it
 (``make integration-check``, which ``make signoff`` runs), from run ic-1 on the layouts of release runs rel12-2
-and rel13-1. The sign-off command judges none of them.
+and rel13-1, which the release run rel14-1 of commit e30749b gave again byte for byte. The sign-off command
+judges none of them.
 
 Timing views
 ~~~~~~~~~~~~

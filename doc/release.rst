@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Integration check of the strip's current releases
+-------------------------------------------------
+
+**Commit e30749b, in the release run rel14-1** from a clean clone (see the run record Integration check of the
+strip's current releases). No design, RTL, layout, limit, sign-off configuration or verdict changed, and every
+level was rebuilt byte for byte with its recorded verdict. ``make signoff`` now ends with the project's own
+checks of release 1.2 and the faster grade in the strip as the chip will use them (Integration notes, Strip
+releases at the chip).
+
+What changed for the chip:
+
+- The Liberty views of every level read the sign-off's parasitics of their corner and carry the slice's inside
+  OCV on their output arcs, about 24 ps at SS and 13 ps at FF, late and early. The chip must not derate them.
+  ``make handoff`` needs the level's sign-off run, and no longer lays out or signs off the level itself.
+- By the views, the APB inputs' hold reads up to 12.6 ps high against the layout, so the chip adds a hold margin
+  of 13 ps at SS and 9 ps at FF on them for release 1.2, 11 and 8 ps for the grade, and 2 ps at SS on the
+  carrier inputs of release 1.2.
+- The skew allowance between neighbors is 82.6 ps for release 1.2 and 71.6 ps for the grade, both bound by hold
+  at FF, from flat timing across a routed 42.4 um channel. The views read each link within 1 ps of flat or
+  below it.
+- At the power of the bench's measured window the worst drop is 11.4 mV (release 1.2, VDD at (46, 0) um) and
+  12.2 mV (the grade, VDD at the shifts of 4 and 96 um), under the power plan's 12.6 mV.
+
+What changed in verification:
+
+- Runs with every reset at the specification's minimum length at 833 ps (49 core cycles) pass on both faster
+  grades. The earlier runs at 833 ps keep their shorter resets.
+- The tall grade's self-test, timed again by a patch of its own, passes at 833 ps and 941 ps and fails with its
+  planted error.
+
+Open points:
+
+- The drop at the window's power of release 1.2 was run at its signed-off phase only, which the split
+  derivative's sweep found the worst, and not swept on its own layout.
+- The flat port timing of a lone slice picks other reference registers for the port budgets in the layout tool
+  than in the sign-off, so its flat figures differ from the sign-off's by -1.0 to +2.3 ps on inputs and read 5
+  to 29 ps lower on outputs. Views and flat are compared in the same tool.
+- ECO 2's early 'tool:' row was tried again with the sign-off command 1.6d and stands.
+
 Faster grade in the strip
 -------------------------
 

@@ -1198,7 +1198,7 @@ of that row ahead of the point, as the model's own sweeps do, which adds 4 loads
      - pass, 410 core and 409 APB resets of 49 cycles
      - pass, the same
 
-These are ``make fast-reset-min-833`` and ``make sfast-reset-min-833`` in run ic-1. Every vector file written
+These are ``make fast-reset-min-833`` and ``make sfast-reset-min-833`` in runs ic-1 and rel14-1. Every vector file written
 before is unchanged.
 
 Tall grade's self-test at 833 ps
@@ -1208,7 +1208,7 @@ The tall grade has release 1.1's function, so the strip grade's patch of the sel
 sparse-entry rule and ``ID`` version 3, does not apply to it. ``eco/tall_selftest/bench.patch`` times the
 hand-written case again on a copy of release 1.1's bench, at cycles that hold at 941 ps and at 833 ps, with at
 least 3.2 ns from every ``apb_pclk`` edge that matters. ``make fast-selftest-833`` passes it at both clocks, and
-``make fast-selftest-833-faults`` fails it at 833 ps without its ``N`` line, on the planted group 2 (run ic-1).
+``make fast-selftest-833-faults`` fails it at 833 ps without its ``N`` line, on the planted group 2 (runs ic-1 and rel14-1).
 ``make fast-bench-833`` keeps the locked case and its listed miss, and the tall grade's sign-off configuration is
 unchanged.
 

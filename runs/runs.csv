@@ -71,3 +71,7 @@ sfast-1,signoff,43.9,0.0,12.3,135,0,23337.4,faster grade in the strip at 833 ps 
 sfast-2,signoff,43.9,0.0,12.3,135,0,23337.4,sfast-1's layout with the eleven runs at 833 ps in the extra bench; --record: SIGNOFF PASS 30 checks; 16 figures written to runs/signoff.csv
 sfp-1,power,,,,,,23337.4,own power run at 833 ps on sfast-1's routed netlist: 85.70 mW TT against the sign-off's 85.61 mW; 94.3 mW over the measured window
 rel13-1,signoff,43.9,0.0,12.3,,0,23337.4,release run at commit 10337c6 from a clean clone: make signoff of all eight levels (1.0 and 1.1 OPEN on routing; tall fast split spare eco2 and the faster grade in the strip PASS; record 18/18 each); handoff of sfast with check and faults; checks-faults; sfast-bench-833 12/12 and faults; sfast-power-833; --record on sfast PASS; drc draws seeds 1 to 4 pass; every digest equal to rel12-2 and sfast-2
+e2p-1,power,,,,,,,own power run of release 1.2 at 941 ps on its routed netlist (make eco2-power-941): 76.75 mW TT against the sign-off's 76.66 mW; 83.31 mW over the measured window
+ic-0,integration,,,,,,,pair and port groups on the views of the earlier view script: views over flat by up to 22.1 ps (release 1.2) and 23.1 ps (faster grade in the strip) on the link figures; the missing output OCV
+ic-1,integration,,,,,0,,make integration-check and integration-faults on the layouts of rel12-2 and rel13-1: link PASS both (skew allowance 82.6 ps release 1.2 and 71.6 ps grade; views 1.8 to 3.1 ps under flat); ports PASS with hold margins on the APB inputs (13/9 and 11/8 ps) and release 1.2's carrier inputs (2 ps); drop at the window's power 11.4 mV and 12.2 mV worst; minimum resets 3/3 on both grades; tall self-test at 833 and 941 ps; every plant failed
+rel14-1,signoff,,,,,0,,release run at commit e30749b from a clean clone: make signoff of all eight levels (1.0 and 1.1 OPEN on routing; the other six PASS; record 18/18 each) then integration-check and integration-faults (all pass; listed hold margins); every digest equal to rel13-1; link ports and drop reports equal to ic-1

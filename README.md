@@ -25,10 +25,11 @@ through a 2048x39 delay line, four 256x64 count stores and a refresh engine. The
 | `sdm_slice_split_fast` | Faster grade in the strip, release 1.2's function at 833 ps in release 1.1's slot | SIGNOFF PASS | 10337c6 | rel13-1 |
 
 Release 1.2 is the strip's current signed-off release at 941 ps, and the faster grade in the strip its drop-in
-at 833 ps. Timed flat across a routed channel, the neighbor links leave the chip a skew allowance of 82.6 ps
-(release 1.2) and 71.6 ps (the grade), and at the power of the bench's measured window the worst drop is
-11.4 mV and 12.2 mV, under the power plan's 12.6 mV (Integration notes, Strip releases at the chip). The release run rel13-1 of commit 10337c6 rebuilt all eight levels from a clean clone, and each gave
-the verdict above. The [Release notes](doc/release.rst) give every level's figures with their runs.
+at 833 ps. The release run rel14-1 of commit e30749b rebuilt all eight levels from a clean clone, and each gave
+the verdict above. Timed flat across a routed channel, the neighbor links leave the chip a skew allowance of
+82.6 ps (release 1.2) and 71.6 ps (the grade), and at the bench's measured window the worst drop is 11.4 and
+12.2 mV, under the power plan's 12.6 mV (rel14-1; Integration notes, Strip releases at the chip). The [Release
+notes](doc/release.rst) give every level's figures with their runs.
 
 ## Targets
 
@@ -100,6 +101,7 @@ make ci                     # the test command, which .ci/run calls
 make signoff                # every level from the RTL to GDS, the sign-off command, then the own checks
 make handoff RELEASE=eco2   # release 1.2's hand-off views into build/handoff/sdm_slice_split_eco2/
 make handoff RELEASE=sfast  # the faster grade in the strip's, into build/handoff/sdm_slice_split_fast/
+make integration-check      # both strip releases as the chip uses them, the last step of make signoff
 ```
 
 Every result is rebuilt from committed files, and `build/` may be a link to a cache folder. The full list of
