@@ -211,7 +211,8 @@ its lane 0, the lane 1 sample of slice 63 from cycle *n* - 1. So:
   ``cr_data[31:0]`` in the same cycle, within the 330 ps input budget;
 - slice 63's ``nbe_tx`` reaches slice 0's ``nbw_rx`` through one extra register on ``core_clk``.
 
-A plain ring connection would give two wrong windows in every 128 symbols of each polarization.
+A plain ring connection would give two wrong windows in every 128 symbols of each polarization. A core reset
+of one slice alone reaches both neighbors through these links (Resets and start-up below).
 
 The links of release 1.2 and of the faster grade in the strip were timed flat across a routed channel, and the
 skew allowance between neighbors that they leave is given in Strip releases at the chip.
@@ -261,6 +262,15 @@ sequence resumes at the commit. In release 1.1 it restarts from the loads instea
 before that commit or during a threshold change, because a load that the reset dropped is not written. The
 slice keeps no record of a core reset once the core is ready again, so software learns of it from the chip's
 reset control.
+
+A core reset of one slice sends zero samples to both neighbors until its core is ready again, about 300 core
+cycles from the start of a reset of minimum length, and their edge lanes use them, marked valid and, with
+counting enabled, counted. The chip
+therefore resets the cores of all slices together, and resumes the start-up sequence on a slice only once it
+and both its neighbors show the core ready. To reset one slice alone, the chip first commits freeze set and
+counting enable and LLR enable clear to both neighbors and waits until each shows no update pending, and
+commits their own configuration again once the reset slice shows the core ready. Release 1.0 has no LLR
+enable, so there the neighbors' LLRs of that time stay marked valid.
 
 In release 1.1 ``llr_valid`` is low after either reset until the commit that sets LLR enable is applied. A
 change of thresholds or scale clears LLR enable first, reloads the tables of each changed polarization, and

@@ -61,7 +61,7 @@ Ports
      - out
      - east
      - 611 ps
-     - own lane 1 samples of the previous slot
+     - own lane 1 samples of the previous slot (lane 0 at ``LANES`` = 1)
    * - ``dec_bits[23:0]``
      - in
      - south
@@ -210,9 +210,12 @@ The centre thresholds reset to *tc*\ [j] = -112 + 16j (registers 0xC0B0_A090, 0x
 0x0070_6050 for each polarization), and the neighbor thresholds to -64, 0 and 64. Reads of configuration
 registers return the staged values. ``COMMIT``, ``CLEAR`` and ``LOAD`` read as zero.
 
-Status bits are synchronized into the APB domain, so they follow the core by two to three ``apb_pclk``
-cycles. Update pending is set by a commit and by the APB side's own resend after either reset (at A3 after an
-APB reset), and cleared when the core's acknowledge arrives. Load pending and clear busy are set by their
+A STATUS bit changes at a rising edge of ``apb_pclk``, no earlier than the second edge after its core event and
+no later than the third edge after the event plus four core cycles. A read returns the bits as they stand at
+its setup phase. The core events are the boundary at which an update is applied (ready, update pending), the
+write of a loaded row (load pending), the end *E* of a clear (clear busy) and the core's reset taking hold
+(any bit). Update pending is set by a commit and by the APB side's own resend after either reset (at A3 after
+an APB reset), and cleared when the core's acknowledge arrives. Load pending and clear busy are set by their
 commands and cleared in the same way. They also show a command that the core took before an APB reset, until
 the core has finished it, so that a new command cannot meet it. Only bits 10:0 of a ``DELAY`` write are range
 checked; the upper bits are ignored.
@@ -239,11 +242,13 @@ completes. An access ends with PSLVERR in these cases:
      - PSLVERR, the register keeps its value
    * - ``COMMIT`` while update pending
      - PSLVERR, nothing is sent
-   * - ``LOAD`` while load pending or while the core is not ready
+   * - ``LOAD`` while load pending or while the core is not ready (STATUS bit 0 clear at the setup phase, or
+       from edge C of a core reset, see Core reset in the specification)
      - PSLVERR
    * - ``LOAD_INDEX``, ``LOAD_DATA0`` or ``LOAD_DATA1`` written while load pending
      - PSLVERR, the staged row is kept for the pending load
-   * - ``CLEAR`` while clear busy, while the core is not ready, or with both mask bits zero
+   * - ``CLEAR`` while clear busy, while the core is not ready (STATUS bit 0 clear at the setup phase, or from
+       edge C of a core reset), or with both mask bits zero
      - PSLVERR
 
 Where requests meet
@@ -264,8 +269,9 @@ Where requests meet
    * - Staging write while a commit is pending
      - Accepted; the pending update carries the values committed earlier.
    * - Commit that lands during traffic
-     - Applies to every slot from boundary *B* on, where *B* is the first boundary at least 6 core cycles after
-       the completing APB edge (see Configuration and commands in the specification). No slot uses a mix.
+     - Applies to every slot from boundary *B* on. *B* is a boundary that begins after the completing APB edge,
+       at the latest the first one that begins at least 6 core cycles after it (see Configuration and commands
+       in the specification). No slot uses a mix.
    * - Commit and clear applied at the same boundary
      - The clear uses the *D* of the new configuration.
    * - *D* changed while counting

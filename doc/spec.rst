@@ -315,9 +315,9 @@ never runs on a mix of old and new values. A commit, a table load and a clear ar
 once and the command reaches the core through a request and acknowledge handshake with held data.
 
 Let *T* be the rising edge of ``apb_pclk`` at which the write completes. The core applies an update or command
-at the first boundary that begins at least 6 core cycles after *T*. It never applies it at a boundary that
-begins before *T*, and may apply it at one that begins within 6 core cycles after *T*. Software and the
-testbench time a write so that no boundary begins within 6 core cycles after *T* when the exact cycle matters.
+at a boundary *B* from cycle 256 on that begins after *T*, at the latest the first such one that begins at
+least 6 core cycles after *T*. Software and the testbench time a write so that no boundary begins within 6 core
+cycles after *T* when the exact cycle matters.
 
 .. list-table::
    :header-rows: 1

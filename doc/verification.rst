@@ -47,10 +47,13 @@ an outcome only when it is the same over the whole range.
 
 * The phase is sampled at 65 points over one APB period, including the bench's own (first rising edge at 5 ns).
   Every APB operation is evaluated at each of them.
-* A core event reaches the APB status bits between the cycle in which it happens and 3 APB periods plus
-  4 core cycles later. A core reset is seen by the APB side within 3 core cycles plus that time.
-* A command applies at the first boundary at least 6 core cycles after its completing edge. The model
-  places each command write so that this boundary is the same for every phase and fails where it is not.
+* A status bit changes as the interface states under its register table (Rosalind-SDM slice interface,
+  Registers). The model holds the bit open from the cycle of its core event to 3 APB periods plus 4 core
+  cycles later, the latest that the statement allows at any phase, and takes a core reset as seen by the APB
+  side within 3 core cycles plus that time.
+* A command applies at a boundary that begins after its completing edge, at the latest the first one that
+  begins at least 6 core cycles after it (Rosalind-SDM slice specification, Configuration and commands). The
+  model places each command write so that these are one boundary for every phase and fails where they are not.
   A table load may fall on either of two boundaries when no idle slot lies between them, because it is then
   written in the same cycle.
 * For each sampled phase, R1 is the first rising edge of ``apb_pclk`` after ``apb_presetn`` falls and A1 the
@@ -538,8 +541,6 @@ whose outcome depends on it.
 
    * - Case
      - Reading
-   * - ``nbe_tx`` at ``LANES`` = 1
-     - carries lane 0, the slice's last symbol, which the east slice needs as its previous neighbor
    * - ``DELAY`` written with bits above 10:0
      - the range check applies to bits 10:0; the runs write no upper bits
    * - Outputs in the cycles after ``core_rst_n`` falls
